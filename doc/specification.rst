@@ -1,0 +1,328 @@
+HORST-FCM specification
+=======================
+
+HORST-FCM is the fail capture memory and trigger sequencer of a 128-channel tester pin ASIC. In every cycle of the 117.5 MHz main clock it takes a 256-bit compare record, with a fail-high and a fail-low bit for each channel, together with the 32-bit vector address of that cycle. It keeps the last 1,024 records and their vector addresses in SRAM, counts the fails of each pin, tags the first failing cycles of each pin and runs a four-level trigger sequencer over all 128 channels. When the sequencer fires, the history freezes and can then be unloaded, oldest record first, over a 64-bit valid/ready stream to the host DMA. The block is configured over APB3 on a separate 50 MHz clock.
+
+The block is built in IHP SG13G2 as four instances of one hardened partition under a top level. Its ports, registers, resets and the cycle contract between the two levels are given in the interface specification and are not repeated here.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - partition
+     - ``fcm_partition``
+     - ``u_part0`` to ``u_part3``, west to east
+     - 32 channels with their input register, level match, pin statistics, record history in two 512x64 SRAMs and register bus slave
+   * - top
+     - ``horst_fcm``
+     - one
+     - APB bridge, registers, cycle counter, vector history in two 512x32 SRAMs, trigger sequencer and unload engine
+
+Partition *k* serves ``compare_record[64k+63:64k]``. The four instances share one netlist and one layout, so the partition is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``fcm_record_input``
+     - partition
+     - input register of the record, and a local copy of the low 24 bits of the cycle count
+   * - ``fcm_level_match``
+     - partition
+     - per level a 64-bit mask, the masked fail flag and the count of failing pins, in two stages
+   * - ``fcm_pin_stats``
+     - partition
+     - per pin a 20-bit saturating fail counter and ``FIRST_FAIL_SLOTS`` 24-bit first-fail tags
+   * - ``fcm_history``
+     - partition
+     - even and odd 512x64 SRAMs, write pointer and pair count, freeze on a pair boundary, read port for the unload
+   * - ``fcm_partition_regs``
+     - partition
+     - register bus slave for masks, counters and tags, with a pipelined read multiplexer
+   * - ``fcm_apb_bridge``
+     - top
+     - APB3 slave on ``pclk``, with a request and acknowledge handshake into ``clk``
+   * - ``fcm_regs``
+     - top
+     - control, status and sequencer settings, and forwarding of accesses to the partitions' register buses
+   * - ``fcm_cycle_counter``
+     - top
+     - 48-bit cycle counter
+   * - ``fcm_vector_history``
+     - top
+     - vector address pipeline, even and odd 512x32 SRAMs
+   * - ``fcm_sequencer``
+     - top
+     - four trigger levels, occurrence counts, post-trigger count, freeze and ``trigger_out``
+   * - ``fcm_unload``
+     - top
+     - oldest-first read sequence over all ten SRAMs, 16-entry FIFO of 64-bit words, valid/ready stream
+
+The SRAMs, clock gates and synchronizers sit behind wrappers. ``fcm_sram_512x64`` and ``fcm_sram_512x32`` hold RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist with the BIST inputs tied off, the bit mask tied high and A_DLY tied to 1 as the datasheet recommends. ``fcm_clock_gate`` holds sg13g2_slgcp_1. ``fcm_sync`` is a two-stage synchronizer and ``fcm_reset_sync`` a reset synchronizer that is bypassed in test mode.
+
+The parameter ``FIRST_FAIL_SLOTS`` sets the number of first-fail tags per pin. It is 2 and may be set from 1 to 3 once the first synthesis gives the cell count. Each slot adds 32 x 24 = 768 tag bits to each partition, which makes it the parameter that moves the size most.
+
+Function
+--------
+
+Capture
+~~~~~~~
+
+The top drives ``capture_enable``, ``cycle_clear`` and ``freeze`` to the four partitions in the same cycle, so the partitions act on the same record. A rise of ``capture_enable`` arms a partition. The partition then clears its write pointer, its pair count, its fail counters and its first-fail tags, and the record of that cycle is the first one captured. The rules for capture, arming and freeze at the partition's pins are given in the interface specification, Partition timing.
+
+``fcm_record_input`` registers the record at the south pins. The same register drives the write data of both SRAMs, so the record is written at the end of the following cycle with no further stage.
+
+Statistics
+~~~~~~~~~~
+
+``fcm_pin_stats`` holds a 20-bit counter and ``FIRST_FAIL_SLOTS`` tags for each pin. A tag holds the low 24 bits of the cycle number of the record in which it was filled. The partition keeps a copy of these 24 bits in ``fcm_record_input``, cleared by its ``cycle_clear`` pin, so no cycle count bus crosses the die. The top's 48-bit ``fcm_cycle_counter`` and the four copies are cleared on the same record and therefore agree.
+
+Counters and tags change only on captured records. Arming clears them, and a freeze stops them with the last record written to the history, so they describe the same records that an unload returns.
+
+Level match
+~~~~~~~~~~~
+
+``fcm_level_match`` applies the four 64-bit masks of the partition to the captured record. A pin counts for a level when at least one of its two fail bits is 1 and set in that level's mask, and a pin that fails in both polarities counts once. The first stage counts the masked failing pins of each level in four groups of eight. The second stage adds the four group counts into a count of 0 to 32 per level, and the flag is set when any group count is not zero. Both are registered at the north pins as ``level_flag`` and ``level_count``. A record that is not captured gives a flag and a count of 0.
+
+Trigger sequencer
+~~~~~~~~~~~~~~~~~
+
+``fcm_sequencer`` takes the four partitions' summaries one cycle after they leave the partitions. The pin condition is the OR of the four flags, and the fail-count condition compares the sum of the four counts with the 9-bit threshold. The vector-address and cycle conditions of all four levels are computed one cycle ahead from the delayed vector address pipeline and the cycle count, and the current level selects among them in the decision cycle. Only the sum of the four counts, the occurrence count and the state update fall into that cycle. A level's condition is the AND of the conditions that it enables. The vector-address and cycle conditions are qualified with the same capture state as the partitions, so the sequencer judges captured records only.
+
+When the last used level is passed, ``trigger_out`` is set and the post-trigger count starts. When it expires, ``freeze`` is driven to the partitions. The settings and the outcome of each case are given in the interface specification, Trigger sequencer.
+
+Pipeline and freeze latency
+---------------------------
+
+Cycle 0 is the cycle in which the triggering record *N* is on ``compare_record``, and the post-trigger count is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Register loaded at the end of the cycle
+   * - 0
+     - partition, south pins
+     - input register
+   * - 1
+     - partition
+     - masked fail counts of groups of eight pins, and the record is written to its SRAM
+   * - 2
+     - partition
+     - ``level_flag`` and ``level_count`` at the north pins
+   * - 3
+     - top, wire across the die
+     - the four summaries, next to the sequencer
+   * - 4
+     - top
+     - sequencer state, ``freeze`` and ``trigger_out``
+   * - 5
+     - top to partition, wire across the die
+     - ``freeze`` at the partition's north pins
+   * - 6
+     - partition
+     - none, and no SRAM write enable is asserted
+
+The SRAM write enables are decoded from the partition's ``freeze`` pin register through logic alone. Record *N*\ +5 would be written in cycle 6 and is dropped, so the history ends with record *N*\ +4 and writes stop in cycle 6, a latency of 6 cycles. When record *N*\ +5 is the odd half of a pair it is still written, so that the history ends on a whole pair, and the latency becomes 7. This is the limit given in the interface specification, Freeze latency, so the path has no cycle to spare. No register can be added to it without removing another, and the summary and ``freeze`` ports are registered on the partition side only for that reason.
+
+Cross-die wires
+~~~~~~~~~~~~~~~
+
+The sequencer sits at the centre of the north band at x = 3,570 um. The north pins of partition 0 are at x = 25 + 875 = 900 um, so the summary wire runs 3,570 - 900 = 2,670 um east plus the rise into the north band, about 2.8 mm in all, and the same holds for partition 3. With the platform's wire estimate of 2.07 ohm/um and 0.173 fF/um this is 5.8 kohm and 0.48 pF, an unbuffered delay of 0.38 x 5.8 kohm x 0.48 pF, or about 1.1 ns. Buffering shortens it, but cycle 4 already holds the sum of four counts, the occurrence count and the state update, and cannot carry a wire of this length as well. Each crossing therefore has a whole cycle, from a register at the partition's pins to a register beside the sequencer (cycle 3) and back (cycle 5). The history read and register buses cross the same distance and are registered at the pins on both sides, which gives the wire most of a cycle.
+
+History and unload
+------------------
+
+Each partition writes its slice of a captured record into the even or the odd 512x64 SRAM, starting with the even one at arming. The top writes the vector address into the matching 512x32 SRAM. Both halves of a pair are written at the address of a write pointer that advances after the odd half and wraps from 511 to 0. The pointer and the pair count are cleared by arming alone, so clearing the cycle count during a capture does not reorder the history. Because writes stop only after an odd half, each address holds both halves of one pair. The history layout and the unload order are given in the interface specification, Capture and Unload.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read data of each SRAM is registered next to its pins with no logic in between. At the slow corner the clock-to-output of the 512x64 SRAM is 6.48 ns in the datasheet, and with 5% OCV, the setup uncertainty and the 0.30 ns setup of a scan flop the path leaves
+
+   8.51 - 0.25 - 6.48 x 1.05 - 0.30 = 1.16 ns
+
+before clock OCV. The Liberty model gives 6.42 to 6.6 ns depending on slew and load, which takes the slack down to 1.03 ns. This margin must cover the clock OCV on both sides and the wire from the pins, so the read register is placed within about 100 um of the SRAM's pins. The same holds for the 512x32 SRAMs, whose clock-to-output is 6.45 ns.
+
+Unload engine
+~~~~~~~~~~~~~
+
+``fcm_unload`` reads the history pair by pair, oldest first, and issues one read for each beat. A vector beat reads both 512x32 SRAMs at once. A record beat reads one partition's even or odd SRAM over its history read bus. Pairs that were not written since arming are sent as zero words without a read. Reads are issued only while the history is frozen, so a single-port SRAM is not asked to read and write in the same cycle.
+
+A partition read passes the wire out, the partition's four cycles and the wire back. The vector SRAMs' read data is delayed to match, so all ten SRAMs return data in issue order after the same number of cycles. The loop from a read's issue to the release of its FIFO entry is about eight cycles. The engine issues a read only against a FIFO entry that is free for the data's return, so the 16 entries carry one beat per cycle with ``unload_ready`` held high and hold all reads in flight when it falls. The stream's outputs are registered.
+
+Registers
+---------
+
+The APB3 slave ``fcm_apb_bridge`` runs on ``pclk``. An access crosses into ``clk`` by a four-phase level handshake, with request and acknowledge each passing an ``fcm_sync``. The address, direction and write data are held in ``pclk`` registers without reset, which are loaded only while the handshake is idle. The read data is held in ``clk`` registers without reset, loaded only before the acknowledge rises. A reset of one domain alone therefore cannot change what the other side samples during an access. After either reset each side acts only once it has seen the other side idle, and the ``pclk`` side's view of the ``clk`` reset resets to "in reset". ``pready`` stays low until the acknowledge returns.
+
+``fcm_regs`` holds ``CONTROL``, ``STATUS``, ``CYCLE_LO``, ``CYCLE_HI``, ``POST_COUNT`` and the sequencer settings. It forwards an access in a partition's window over that partition's register bus, which carries a word address (``paddr[9:2]``) because the partition's map reaches word 0xBD. ``fcm_partition_regs`` holds the masks and reads ``HISTORY_STATUS``, the fail counters and the tags through a pipelined multiplexer. The address map, the fields and the outcome of accesses that meet other events are given in the interface specification, Registers and Order of events.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 50 ns
+     - all but the APB bridge's ``pclk`` side
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns
+     - the APB bridge's ``pclk`` side
+
+The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shift mode ``shift`` has both at 1. Timing is closed at slow_1p08V_125C with maximum RC and 5% OCV, and hold also at fast_1p32V_m40C with minimum RC. The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. The skew between ``clk`` registers is at most 0.7 ns across the hierarchy.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port.
+
+Clock tree
+~~~~~~~~~~
+
+The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay, so the registers of both levels meet within the 0.7 ns skew limit. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
+
+Floorplan
+---------
+
+The outlines below are derived from the planned sizes. The partition is resized once the first synthesis gives its cell area, and both outlines are fixed at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+The partition's outline is set by its two SRAMs side by side and by the 54% utilization that its cells and macros must reach. The estimate of its cell area is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Area
+   * - registers, as sg13g2_sdfrbpq_1 at 63.5 um2
+     - 3,100
+     - 197,000 um2
+   * - other cells at about 10 um2
+     - 12,400
+     - 124,000 um2
+   * - two 512x64 SRAMs at 784.48 x 191.34 um
+     - 2
+     - 300,200 um2
+   * - total
+     -
+     - 621,200 um2
+
+Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits) and the masks (256 bits). At 54% the core needs 621,200 / 0.54 = 1,150,000 um2. The SRAMs set the width at 2 x 784.48 + 150 = 1,719 um with a 150 um gap between them, which is rounded to 1,750 um. The height is then 1,150,000 / 1,750 = 657 um, rounded up to 670 um. The outline of 1,750 x 670 um gives 1,172,500 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - SRAMs
+     - R0 against the north edge, even to the west and odd to the east, pins facing south into the logic, 150 um gap at the centre
+   * - logic
+     - below the SRAMs, 670 - 191.34 = 478.66 um deep
+   * - input register
+     - along the south pins
+   * - pin statistics
+     - above their pins
+   * - SRAM interface registers
+     - along the SRAM pin edges
+   * - south pins
+     - ``compare_record[63:0]`` in channel order, west to east
+   * - north pins
+     - all others, in the centre gap
+
+The 204 north pins share the 150 um gap, one for each 0.73 um of edge.
+
+Top
+~~~
+
+The top's width follows from the partition row. With 25 um margins and 30 um channels it is 2 x 25 + 4 x 1,750 + 3 x 30 = 7,140 um, and partition *k* is placed at x = 25 + 1,780\ *k*. The fuse bank keep-out takes one eighth of the width and one quarter of the height in the north-west corner. The north band holds the keep-out's height and a 100 um routing channel below it, through which partition 0's north pins reach the top logic. With the 40 um south strip, the height *H* satisfies *H* = 40 + 670 + 100 + *H*/4, so *H* = 1,080 um, the keep-out is 892.5 x 270 um and the north band is 370 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - die
+     - 7,140 x 1,080 um
+   * - south strip
+     - y 0 to 40 um, the port buffers of ``compare_record``
+   * - partition row
+     - y 40 to 710 um, partition *k* at x = 25 + 1,780\ *k*, 30 um channels
+   * - north band
+     - y 710 to 1,080 um
+   * - fuse bank keep-out
+     - x 0 to 892.5 um, y 810 to 1,080 um, with nothing placed or routed on any layer
+   * - top SRAMs
+     - R0 against the north edge on either side of the centre, pins facing south
+   * - top logic
+     - sequencer, unload engine and ``fcm_regs`` at the centre, APB bridge near its pins east of the keep-out
+   * - south pins
+     - ``compare_record`` in channel order, west to east, under their partitions
+   * - north pins
+     - all east of the keep-out, west to east: APB, scan and test, ``vector_address``, ``clk``, ``trigger_out``, unload stream
+
+No signal needs the channels, because the partitions block Metal1 to Metal5 and each signal between the levels enters a partition at its south or north edge. The channels are therefore kept narrow and carry the TopMetal1 straps that feed the row.
+
+Power grid and IR budget
+------------------------
+
+The block has one supply, VDD and VSS, and the SRAMs' VDDARRAY is joined to VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Straps
+   * - partition
+     - Metal1 rails, TopMetal1 vertical straps in VDD and VSS pairs that form the supply pins, and Metal5 horizontal straps over the SRAMs that cross their Metal4 pins
+   * - top
+     - TopMetal2 horizontal straps across the whole width and over the partitions, and TopMetal1 vertical straps outside the partitions only (north band, channels, margins and south strip)
+
+Above y = 810 um the TopMetal2 straps start east of the keep-out, and west of the keep-out's edge the TopMetal1 straps end at y = 810 um. TopMetal2 lines wider than 5 um that run side by side for more than 50 um keep 5 um apart (TM2.bR).
+
+Each rail is fed at five TopMetal2 taps. Three are on the south edge at the channels (x = 1,790, 3,570 and 5,350 um) and two on the north edge at about x = 0.3 x 7,140 = 2,142 um and 0.7 x 7,140 = 4,998 um, both east of the keep-out. It is not known yet whether the top's drop analysis conducts through the partitions' TopMetal1 pins. If it does not, the current over the row rises only in the channels and margins, and the south taps at the channels serve that case as well.
+
+The limit is a static drop of 2% per rail at 1.25 times the power of the power-virus workload. Static drop scales with current, so at the workload's power the limit is 2% / 1.25 = 1.6%. The drops of the two levels add, and the budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Drop at the workload's power
+     - At 1.2 V
+   * - top, from the taps to its cells and the partitions' supply pins
+     - 1.2%
+     - 14.4 mV
+   * - partition, from its supply pins to its cells
+     - 0.4%
+     - 4.8 mV
+   * - total
+     - 1.6%
+     - 19.2 mV
+
+The top takes the larger share because it carries the current of all four partitions over 7 mm of TopMetal2 from five taps, while each partition cell lies close to a TopMetal1 pair. Hot spots are expected at the keep-out's edge beside the dense top logic and under the clock root. They are cleared with local straps, more vias and spread clock buffers, and each one is mapped before and after its fix.
+
+Scan and clock gating
+---------------------
+
+Every register is a mux-D scan flop. Each partition has 8 chains on ``clk``. The top has 9 chains. Chain *k* (0 to 7) runs through a ``clk`` segment of the top and then through chain *k* of partitions 0 to 3, and chain 8 holds the ``pclk`` registers. No chain ends on the first stage of a synchronizer. The chains are stitched in the layout flow, and the RTL declares the scan ports with ``scan_out`` tied low. In shift mode each port has 20 ns on either side of the 50 ns cycle.
+
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the partition boundary. A register on ``scan_en`` or ``test_mode`` would sit in a chain and switch the mode with pattern data, and the reset may pass only stages that assert asynchronously.
+
+The SRAMs are outside the chains. Their wrappers hold A_MEN low while ``scan_en`` is high, so shifting does not read or write an array. Registers that load rarely (masks, tags, settings, FIFO entries and the per-pin counters) sit behind ``fcm_clock_gate``, whose test enable is driven by ``scan_en`` so that the gated registers shift too.
