@@ -203,7 +203,7 @@ The outlines below are derived from the planned sizes. The partition is resized 
 Partition
 ~~~~~~~~~
 
-The partition's outline is set by its two SRAMs side by side and by the 54% utilization that its cells and macros must reach. The estimate of its cell area is:
+The partition's outline is set by its two SRAMs side by side and by the 54% utilization that its cells and macros must reach. The estimate of its cell and macro area is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ The partition's outline is set by its two SRAMs side by side and by the 54% util
      -
      - 621,200 um2
 
-Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits) and the masks (256 bits). At 54% the core needs 621,200 / 0.54 = 1,150,000 um2. The SRAMs set the width at 2 x 784.48 + 150 = 1,719 um with a 150 um gap between them, which is rounded to 1,750 um. The height is then 1,150,000 / 1,750 = 657 um, rounded up to 670 um. The outline of 1,750 x 670 um gives 1,172,500 um2.
+Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits and the tags' filled bits) and the masks (256 bits). At 54% the core needs 621,200 / 0.54 = 1,150,000 um2. The SRAMs set the width at 2 x 784.48 + 150 = 1,719 um with a 150 um gap between them, which is rounded to 1,750 um. The height is then 1,150,000 / 1,750 = 657 um, rounded up to 670 um. The outline of 1,750 x 670 um gives 1,172,500 um2, which the estimate fills to 53%.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ The limit is a static drop of 2% per rail at 1.25 times the power of the power-v
 
    * - Share
      - Drop at the workload's power
-     - At 1.2 V
+     - In mV of 1.2 V
    * - top, from the taps to its cells and the partitions' supply pins
      - 1.2%
      - 14.4 mV
