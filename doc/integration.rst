@@ -37,7 +37,7 @@ The block's tree delivers the partitions' clocks early by their insertion delay,
 Port timing budgets
 -------------------
 
-Delays count from the mean clock arrival at the block's registers, not from the clock pin. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output. A weaker driver or a larger load uses up part of the chip's share and must be checked in the chip's own timing.
+Delays count from the mean clock arrival at the block's registers, not from the clock pin. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output. A weaker driver or a larger load slows the block's side of the path beyond what the block was closed for, and must then be checked in the chip's timing.
 
 .. list-table::
    :header-rows: 1
