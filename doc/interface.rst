@@ -161,7 +161,7 @@ Every partition port is driven or sampled by a register of the partition unless 
      - 28
      - out
      - output register
-     - per level, 7 bits: failing pins with an unmasked fail bit, 0 to 32
+     - per level, 7 bits: failing pins with a fail bit set in the level's mask, 0 to 32
    * - ``history_read``, ``history_select``
      - 1 each
      - in
@@ -223,7 +223,7 @@ The top and the partition meet on the following cycle relations. Cycle *t* is th
    * - arming
      - When ``capture_enable`` is low in cycle *t*-1 and high in cycle *t*, the write pointer, the pair count, the fail counters and the first-fail tags are cleared, and record *t* is the first one captured, into the even SRAM at address 0.
    * - freeze
-     - When ``freeze`` is high in cycle *t* and record *t* would go to the even SRAM, record *t* and every later record are not captured. A record that would go to the odd SRAM is still captured, so the history ends on a whole pair. ``freeze`` stays high until the next arming.
+     - When ``freeze`` is high in cycle *t* and record *t* would go to the even SRAM, record *t* and every later record are not captured. A record that would go to the odd SRAM is still captured, so the history ends on a whole pair. ``freeze`` stays high until the next arming, and is low in the cycle in which ``capture_enable`` rises.
    * - cycle number
      - When ``cycle_clear`` is high in cycle *t*, record *t* has cycle number 0, record *t*\ +1 has 1, and so on. The partition keeps the low 24 bits. After ``rst_n``, the first cycle in which ``rst_n`` is high has cycle number 0.
    * - summary
@@ -250,7 +250,7 @@ Capture stops on a freeze, from the trigger sequencer or from software (``CONTRO
 Statistics
 ~~~~~~~~~~
 
-Each pin has a 20-bit fail counter, which counts the captured records in which the pin fails and stops at 1,048,575. Each pin has ``FIRST_FAIL_SLOTS`` first-fail tags (2 in this design). The first captured record in which the pin fails fills slot 0 with the low 24 bits of its cycle number, the second fills slot 1, and so on. Further fails change no tag.
+Each pin has a 20-bit fail counter, which counts the captured records in which the pin fails and stops at 1,048,575. Each pin has ``FIRST_FAIL_SLOTS`` first-fail tags (3 in this design). The first captured record in which the pin fails fills slot 0 with the low 24 bits of its cycle number, the second fills slot 1, and so on. Further fails change no tag.
 
 The cycle count is a 48-bit count of ``clk`` cycles. ``CONTROL.cycle_clear`` and ``rst_n`` set it to 0. The cycle number of a record is the cycle count that belongs to it, so a record *n* cycles after another has a cycle number greater by *n*. The tags, the cycle condition and ``CYCLE_LO`` and ``CYCLE_HI`` use the same count.
 
@@ -424,7 +424,7 @@ Word addresses on ``reg_address``; the byte offset in the partition's window is 
      - R
      - 23:0 cycle number, 31 filled; *s* below ``FIRST_FAIL_SLOTS``
 
-The last tag of pin 31 is at word 0xBD (byte offset 0x2F4).
+The last tag of pin 31 is at word 0xBE (byte offset 0x2F8).
 
 Order of events
 ---------------
