@@ -1,0 +1,179 @@
+# Synthesis by gatesyn, layout by laypnr in OpenROAD-flow-scripts, equivalence by eqcheck.
+# The top-level Makefile sets LEVEL, ROOT, BUILD, DESIGN_CONFIG and NUM_CORES.
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include $(DESIGN_CONFIG)
+
+RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS := $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/$(LEVEL).json'))['files']))")
+STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# The flow times and repairs the shift paths too; sign-off holds scan_en by case analysis.
+export SCAN_MODE_FREE = 1
+
+# synthesis
+$(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(DESIGN_CONFIG)
+	mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_DIR)/stages
+	cd $(SYNTH_DIR) && env NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
+	  SYNTH_LIBS="$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))" \
+	  SYNTH_STAGES=stages SYNTH_REPORTS=reports SYNTH_NETLIST=$(NETLIST).tmp \
+	  $(GATESYN) $(ROOT)/tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; false; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	mv $(NETLIST).tmp $@
+
+# Cell counts at each size of FIRST_FAIL_SLOTS, each in a folder of its own.
+COUNT_SLOTS ?= 1 2 3
+$(BUILD)/counts/summary.txt: $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(ROOT)/tools/count_cells.py
+	rm -rf $(BUILD)/counts
+	for slots in $(COUNT_SLOTS); do \
+	  mkdir -p $(BUILD)/counts/slots$$slots/reports; \
+	  (cd $(BUILD)/counts/slots$$slots && env NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
+	    SYNTH_LIBS="$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
+	    SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="FIRST_FAIL_SLOTS=$$slots" \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL_FILES))" \
+	    SYNTH_STAGES=stages SYNTH_REPORTS=reports SYNTH_NETLIST=netlist.v \
+	    $(GATESYN) $(ROOT)/tools/synth.tcl > synth.log 2>&1) || exit 1; \
+	done
+	python3 $(ROOT)/tools/count_cells.py $(foreach slots,$(COUNT_SLOTS),$(slots)=$(BUILD)/counts/slots$(slots)/reports/cells.txt) \
+	  | tee $@
+
+# layout stages of OpenROAD-flow-scripts, run by laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+hooks = $(PRE_$(1)_TCL) $(POST_$(1)_TCL)
+WRITE_DEF = ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+RUN_STAGE = $(ORFS) do-$(notdir $(basename $@)) && $(WRITE_DEF)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(IO_CONSTRAINTS) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(call hooks,FLOORPLAN)
+	$(RUN_STAGE)
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(MACRO_PLACEMENT_TCL) $(call hooks,MACRO_PLACE)
+	$(RUN_STAGE)
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(TAPCELL_TCL) $(call hooks,TAPCELL)
+	$(RUN_STAGE)
+
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(PDN_TCL) $(call hooks,PDN)
+	$(RUN_STAGE)
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+	$(WRITE_DEF)
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call hooks,GLOBAL_PLACE_SKIP_IO)
+	$(RUN_STAGE)
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(call hooks,IO_PLACEMENT)
+	$(RUN_STAGE)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call hooks,GLOBAL_PLACE)
+	$(RUN_STAGE)
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call hooks,RESIZE)
+	$(RUN_STAGE)
+
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb $(call hooks,DETAIL_PLACE)
+	$(RUN_STAGE)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc
+	$(WRITE_DEF)
+
+# later stages keep the flow's own dependencies
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) cts
+	$(WRITE_DEF)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) route
+	$(WRITE_DEF)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) finish
+	$(WRITE_DEF)
+
+# timing, constraint and placement checks on a stage's database
+TIMING_LIBS = $(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
+$(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
+	mkdir -p $(BUILD)/reports
+	env -u SCAN_MODE_FREE ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
+	  TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
+	  $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.tmp $@
+
+$(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/check_placed.tcl
+	mkdir -p $(BUILD)/reports
+	env -u SCAN_MODE_FREE ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
+	  SETUP_REPORT=$(@:.checks.rpt=.check_setup.txt) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
+	  $(ROOT)/flow/common/check_placed.tcl > $@.log 2>&1 || { tail -30 $@.log; false; }
+	mv $@.log $@
+
+# abstract: one session for each corner, from the constraints without the driving cells
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_DIR := $(BUILD)/abstract
+ABSTRACT_SDC := $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
+
+$(ABSTRACT_SDC): $(SDC_FILE)
+	mkdir -p $(ABSTRACT_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb $(ROOT)/flow/common/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR)
+	ODB_FILE=$< ABSTRACT_LEF=$@ $(LAYPNR) -no_init -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; false; }
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
+	ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_LIBS="$(STD_LIB_$(call upper,$*)) $(ADDITIONAL_$(call upper,$*)_LIBS)" \
+	  $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; false; }
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# equivalence of the last placed netlist with the RTL, in the real build folder
+EQ_DIR = $(realpath $(ROOT)/build)/$(LEVEL)/eqcheck
+EQ_STAGE ?= 3_3_place_gp
+EQ_BUDGET ?= 600
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/$(EQ_STAGE).odb $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_NAME) --lib $(STD_LIB_SLOW) $(addprefix --lib ,$(ADDITIONAL_SLOW_LIBS)) \
+	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.found \
+	  -o $(EQ_DIR)/in/ref.v $(addprefix $(ROOT)/,$(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 || { tail $(EQ_DIR)/ref.log; false; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	ODB_FILE=$< NETLIST=$(EQ_DIR)/in/net.v $(LAYPNR) -no_init -exit $(ROOT)/tools/eq_netlist.tcl > $(EQ_DIR)/net.log 2>&1 \
+	  || { tail $(EQ_DIR)/net.log; false; }
+	python3 $(ROOT)/tools/eq_job.py --top $(DESIGN_NAME) --libs "$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
+	  --design $(ROOT)/designs/$(LEVEL).json --budget $(EQ_BUDGET) --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
