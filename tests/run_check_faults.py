@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/layout"
 OUT = ROOT / "build/checks/cases"
-SCRIPTS = {"floorplan": "scripts/check_floorplan.py"}
+SCRIPTS = {"floorplan": "scripts/check_floorplan.py", "tm2": "scripts/check_tm2_spacing.py"}
 
 
 def edited(source, edits, name):
