@@ -27,6 +27,7 @@ LEVELS = {
     "horst_fcm": {"sram": "RM_IHPSG13_1P_512x32_c2_bm_bist", "channels": 128, "chains": 9},
 }
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
+SCAN_FLOP_PINS = {"CLK", "D", "SCE", "SCD"}
 SETTINGS = ["PLATFORM", "DESIGN_NAME", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "DIE_AREA"]
 
 failures = []
@@ -251,7 +252,7 @@ def trace_chain(design, lef, drivers, pin_nets, chain):
         master = design.components[instance]["master"]
         pins = lef.signal_pins(master)
         inputs = [name for name, direction in pins.items() if direction == "INPUT"]
-        if {"SCD", "SCE", "CLK"} <= set(pins):
+        if SCAN_FLOP_PINS <= set(pins):
             flops += 1
             upstream = "SCD"
         elif master == "fcm_partition" and pin.startswith("scan_out["):
@@ -308,7 +309,7 @@ def check_scan(design, lef, level, before_scan):
         macro = lef.macros[component["master"]]
         pins = set(macro["pins"])
         if macro["class"].startswith("CORE") and {"CLK", "D"} <= pins:
-            if "SCD" in pins:
+            if SCAN_FLOP_PINS <= pins:
                 scan_flops += 1
             else:
                 plain_flops += 1
