@@ -1,0 +1,209 @@
+Layout checks
+=============
+
+Two scripts of the project hold the placed layout and the flow's settings to the targets that the sign-off command does not measure: the floorplan, the fuse bank keep-out, the scan chains, the signal layers and the TopMetal2 wide-line spacing. Both read a DEF and the kit's LEFs in Python 3.11 with the standard library alone, so they need no layout tool and run in about a second on a placed partition. The targets come from the specification (Floorplan, Power grid and IR budget, Scan and clock gating) and from row R9 of the design review.
+
+Running the checks
+------------------
+
+.. code-block:: sh
+
+   python3 scripts/check_floorplan.py build/fcm_partition/results/ihp-sg13g2/fcm_partition/base/3_3_place_gp.def
+   python3 scripts/check_floorplan.py --before-scan build/horst_fcm/results/ihp-sg13g2/horst_fcm/base/3_3_place_gp.def
+   python3 scripts/check_tm2_spacing.py build/horst_fcm/results/ihp-sg13g2/horst_fcm/base/6_final.def
+   python3 tests/run_check_faults.py
+
+The level is taken from the DEF's design name. The floorplan check reads the level's settings from ``flow/LEVEL/config.mk`` through make, so included files and conditionals count as they do in the flow, and a setting that the file leaves to the platform counts as not set. It reads the technology, cell and SRAM LEFs of the kit from ``$PDK_ROOT`` and, at the top, the partition's abstract in ``build/fcm_partition/abstract/``. ``--config`` and ``--partition-lef`` name other files.
+
+Every item prints one line with ``pass`` or ``FAIL``, the item and its figure. An item with many offending objects prints the first 20 and a count of the rest. The last line gives the result, and the exit code is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exit code
+     - Meaning
+   * - 0
+     - every item passed
+   * - 1
+     - at least one item failed
+   * - 2
+     - the check cannot run: a file is missing, a DEF or LEF statement that the check needs cannot be read, a cell has no LEF, or make cannot read the settings. A check that cannot run fails.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` judges the items below. The last column names the case in ``tests/cases/layout/cases.toml`` on which the item was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Limit
+     - Seen to fail on
+   * - setting ``PLATFORM``, ``DESIGN_NAME``
+     - both
+     - ``ihp-sg13g2`` and the DEF's design
+     -
+   * - setting ``MAX_ROUTING_LAYER``
+     - both
+     - Metal5, set in the level's own settings
+     - partition_max_layer, partition_max_layer_unset
+   * - setting ``MIN_ROUTING_LAYER``
+     - both
+     - Metal1 to Metal5 where it is set
+     -
+   * - signal wires above Metal5
+     - both
+     - no regular wire or via on TopVia1 or above
+     - partition_wire_on_topmetal1
+   * - signal pins above Metal5
+     - both
+     - no pin shape of a signal port on TopVia1 or above
+     - partition_pin_on_topmetal1
+   * - utilization
+     - partition
+     - 54% within 2 points
+     - partition_utilization
+   * - sram count
+     - both
+     - two of RM_IHPSG13_1P_512x64_c2_bm_bist (partition) or RM_IHPSG13_1P_512x32_c2_bm_bist (top)
+     -
+   * - sram orientation
+     - both
+     - N (R0)
+     - partition_sram_mirrored, top_sram_rotated
+   * - sram north edge
+     - both
+     - top edge less than one row (3.78 um) below the core's top edge
+     - partition_sram_low
+   * - sram sides
+     - both
+     - the instance named ``even`` west of the one named ``odd``
+     - partition_sram_swapped
+   * - sram gap centre
+     - both
+     - partition: centre of the gap within 5 um of the core's centre. Top: one SRAM on either side of the core's centre.
+     - partition_gap_off_centre
+   * - compare_record pins present
+     - both
+     - all 64 (partition) or 256 (top) bits placed
+     - partition_record_missing
+   * - compare_record pins on the south edge
+     - both
+     - every pin shape touches the die's south edge
+     - partition_record_on_north_edge
+   * - compare_record channel order
+     - both
+     - both pins of channel *c* west of both pins of channel *c*\ +1
+     - partition_record_order
+   * - compare_record pins under their partition
+     - top
+     - channel *c* within the x extent of the partition that serves it (``u_part0`` for channels 0 to 31 and so on)
+     - top_record_in_channel
+   * - other signal pins on the north edge
+     - both
+     - every other signal pin touches the die's north edge
+     - partition_pin_on_south_edge
+   * - north pins in the SRAM gap
+     - partition
+     - between the east edge of the even SRAM and the west edge of the odd one
+     - partition_pin_outside_gap
+   * - north pins east of the keep-out
+     - top
+     - west edge at 892.5 um or east of it
+     - top_signal_pin_in_keepout
+   * - die
+     - top
+     - (0, 0) to (7,140, 1,080) um, and ``DIE_AREA`` the same where it is set
+     - top_die, top_die_setting
+   * - partition orientation
+     - top
+     - N for ``u_part0`` to ``u_part3``
+     - top_partition_mirrored
+   * - partition row
+     - top
+     - south edge at 40 um within one row (3.78 um)
+     - top_partition_high
+   * - channel
+     - top
+     - 0 to 30 um between neighbours, ``u_part0`` to ``u_part3`` west to east
+     - top_channel_wide
+   * - keep-out
+     - top
+     - no instance, pin, wire, via, special wire or fill overlaps x 0 to 892.5 um, y 810 to 1,080 um
+     - top_topmetal2_strap_in_keepout, top_topmetal1_strap_in_keepout, top_cell_in_keepout, top_supply_pin_in_keepout, top_wire_in_keepout, top_fill_in_keepout
+   * - scan chains stitched
+     - both
+     - 8 (partition) or 9 (top) chains
+     - partition_unstitched
+   * - scan chain *k*
+     - both
+     - a path from ``scan_out[k]`` back to ``scan_in[k]``. At the top, chains 0 to 7 pass chain *k* of ``u_part0`` to ``u_part3`` in that order and chain 8 passes no partition.
+     - partition_chain_broken, top_chain_skips_partition
+   * - flops without scan
+     - both
+     - none
+     - partition_plain_flop
+   * - scan flops on a chain
+     - both
+     - every scan flop of the level
+     - partition_chain_broken
+
+Utilization is the area of the cells and macros over the core, which is the bounding box of the rows as OpenROAD takes it from a DEF. Fill and decap cells (LEF class CORE SPACER) are left out. The 2 points allow for the buffers that timing repair, the clock tree and hold fixing add after the outline has been sized from the synthesized area, and for rounding the outline to whole rows and sites. A partition outside them needs a new outline.
+
+An SRAM less than one row below the core's top edge leaves no room for a row above it. The gap may sit off the centre by a few placement sites, which the 5 um allow. The flow may snap the partitions to the row grid, so their south edge is held to 40 um within one row.
+
+The keep-out is judged on every layer. A component counts with the outline of its LEF size, and a via with all its layers. A shape that only touches the keep-out's edge, such as a TopMetal1 strap that ends at y = 810 um, does not overlap it. Blockages are not drawn and are not judged.
+
+Scan chains are traced backwards from the net of ``scan_out[k]``, because every net has exactly one driver. The trace passes cells with one input and one output (buffers, inverters and delay cells), passes a scan flop from its output to its SCD pin, and at the top passes a partition from ``scan_out[j]`` to ``scan_in[j]``. A scan flop is a core cell with CLK, D, SCE and SCD pins, and a flop without scan has CLK and D but no SCD. A layout with no chain stitched fails unless ``--before-scan`` is given, which prints a note instead. Once any chain is stitched, every scan item is judged, with or without the option.
+
+TopMetal2 spacing check
+-----------------------
+
+``scripts/check_tm2_spacing.py`` holds a DEF to the kit's TM2.bR. Two TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um and they face each other over more than 50 um. The kit's rule deck runs TM2.bR only among its recommended rules, which sign-off does not run.
+
+The check takes the special wires, regular wires, vias and pin shapes on TopMetal2, and leaves out fill. Pieces that continue one another along a line, such as a strap drawn in segments, are joined first. The width of a line is the smaller side of its rectangle. Shapes that touch or overlap are one piece of metal and are not judged against each other. On a pass the check prints the distance of the nearest wide pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Added to the good top
+     - Result
+   * - tm2_narrow_beside_wide
+     - a 4 um line 3 um from a 10 um strap over 200 um
+     - fails
+   * - tm2_wide_pair
+     - a 10 um line 3 um from a 10 um strap over 200 um
+     - fails
+   * - tm2_strap_in_pieces
+     - the same in two pieces of 30 um
+     - fails
+   * - tm2_run_over_50
+     - the same over 50.5 um
+     - fails
+   * - tm2_run_of_50
+     - the same over exactly 50 um
+     - passes
+   * - tm2_narrow_pair
+     - two 4 um lines 3 um apart over 200 um
+     - passes
+   * - tm2_wide_pair_at_5
+     - a 10 um line 5 um from a 10 um strap over 200 um
+     - passes
+
+Bad inputs
+----------
+
+``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 45 cases give the expected result.
+
+Runs on the layouts
+-------------------
+
+The floorplan and TopMetal2 checks were run on the partition's first global placement (``3_3_place_gp.def``). Every item passed but utilization, at 56.30% (351,077 um2 of cells and 300,205 um2 of SRAM in a core of 1,156,725 um2), which OpenROAD's design area report confirms. The 8 chains hold 501 or 502 scan flops each, 4,013 in all, and no flop is without scan. No top level had been placed by the flow yet, so the top items and the keep-out were seen only on the cases above and on a trial floorplan of the top, where every item passed but the partition row at y = 41.58 um, which the row-grid tolerance now admits. The TopMetal2 check passed there, with the nearest wide pair exactly 5 um apart.
+
+Limits of the checks
+--------------------
+
+The checks read the DEF, not the GDS, so a shape that exists only in a macro's GDS is not seen. The SRAM LEFs and the partition's abstract have no TopMetal2. A polygon counts as its bounding box, and the spacing check does not judge notches within one piece of metal. Some placement targets of the specification are not judged: the x position of each partition, the width of the partition's SRAM gap, the order of the pin groups on the top's north edge, that each top chain passes its own segment before the partitions, and that no chain ends on the first stage of a synchronizer.
