@@ -206,4 +206,4 @@ The floorplan and TopMetal2 checks were run on the partition's first global plac
 Limits of the checks
 --------------------
 
-The checks read the DEF, not the GDS, so a shape that exists only in a macro's GDS is not seen. The SRAM LEFs and the partition's abstract have no TopMetal2. A polygon counts as its bounding box, and the spacing check does not judge notches within one piece of metal. Some placement targets of the specification are not judged: the x position of each partition, the width of the partition's SRAM gap, the order of the pin groups on the top's north edge, that each top chain passes its own segment before the partitions, and that no chain ends on the first stage of a synchronizer.
+The checks read the DEF, not the GDS, so a shape that exists only in a macro's GDS is not seen. The SRAM LEFs and the partition's abstract have no TopMetal2. A polygon and a via's array of cuts count as their bounding boxes, and the spacing check does not judge notches within one piece of metal. Some placement targets of the specification are not judged: the x position of each partition, the width of the partition's SRAM gap, the order of the pin groups on the top's north edge, that each top chain passes its own segment before the partitions, and that no chain ends on the first stage of a synchronizer.

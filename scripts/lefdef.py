@@ -243,8 +243,6 @@ class Def:
             self.line = line
             try:
                 self.read_statement(statement)
-            except ParseError:
-                raise
             except (IndexError, ValueError, KeyError) as error:
                 raise ParseError(f"{self.path}:{line}: cannot read '{' '.join(statement[:12])}' ({error!r})")
 
