@@ -9,7 +9,8 @@ DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
 include $(ROOT)/tools/flow.mk
 
-.PHONY: help synth counts floorplan gpl place cts route finish timing checks lef abstract equivalence ci-flow clean
+.PHONY: help synth counts floorplan gpl place cts route finish timing checks lef abstract equivalence \
+  ci ci-flow ci-layout ci-early clean
 
 help:
 	@echo "make TARGET [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
@@ -25,6 +26,7 @@ help:
 	@echo "  abstract   LEF and slow, typical and fast Liberty of the placed design"
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  ci-flow    synth, gpl, checks and equivalence"
+	@echo "  ci         ci-flow, the floorplan and scan check and the early sign-off of the placed level"
 
 synth: $(NETLIST)
 
@@ -57,6 +59,14 @@ abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow
 
 ci-flow: gpl checks
 	$(MAKE) --no-print-directory equivalence
+
+ci-layout: $(RESULTS)/3_3_place_gp.odb
+	python3 $(ROOT)/scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.def
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place_gp.def
+
+ci: ci-flow ci-layout ci-early
 
 clean:
 	rm -rf $(BUILD)
