@@ -20,14 +20,15 @@ STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# The flow times and repairs the shift paths too; sign-off holds scan_en by case analysis.
-export SCAN_MODE_FREE = 1
+# Synthesis and layout time the shift paths too, so that the flow repairs
+# their hold; sign-off and the reports below hold scan_en by case analysis.
+SCAN_FREE = SCAN_MODE_FREE=1
 
 # synthesis
 $(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(DESIGN_CONFIG)
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_DIR)/stages
-	cd $(SYNTH_DIR) && env NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
+	cd $(SYNTH_DIR) && env $(SCAN_FREE) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
 	  SYNTH_LIBS="$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
 	  SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
@@ -43,7 +44,7 @@ $(BUILD)/counts/summary.txt: $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(RO
 	rm -rf $(BUILD)/counts
 	for slots in $(COUNT_SLOTS); do \
 	  mkdir -p $(BUILD)/counts/slots$$slots/reports; \
-	  (cd $(BUILD)/counts/slots$$slots && env NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
+	  (cd $(BUILD)/counts/slots$$slots && env $(SCAN_FREE) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
 	    SYNTH_LIBS="$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
 	    SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" \
 	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="FIRST_FAIL_SLOTS=$$slots" \
@@ -55,7 +56,7 @@ $(BUILD)/counts/summary.txt: $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(RO
 	  | tee $@
 
 # layout stages of OpenROAD-flow-scripts, run by laypnr
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+ORFS = $(SCAN_FREE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 hooks = $(PRE_$(1)_TCL) $(POST_$(1)_TCL)
@@ -125,14 +126,14 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 TIMING_LIBS = $(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
 $(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
 	mkdir -p $(BUILD)/reports
-	env -u SCAN_MODE_FREE ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
+	ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
 	  TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
 	  $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 	mv $@.tmp $@
 
 $(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/check_placed.tcl
 	mkdir -p $(BUILD)/reports
-	env -u SCAN_MODE_FREE ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
+	ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
 	  SETUP_REPORT=$(@:.checks.rpt=.check_setup.txt) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
 	  $(ROOT)/flow/common/check_placed.tcl > $@.log 2>&1 || { tail -30 $@.log; false; }
 	mv $@.log $@
