@@ -35,7 +35,7 @@ counts: $(BUILD)/counts/summary.txt
 floorplan: $(RESULTS)/2_floorplan.odb
 
 gpl: $(RESULTS)/3_3_place_gp.odb $(BUILD)/reports/3_3_place_gp.timing.rpt
-	@sed -n '/^wns/,/^tns/p' $(BUILD)/reports/3_3_place_gp.timing.rpt
+	@head -3 $(BUILD)/reports/3_3_place_gp.timing.rpt
 
 place: $(RESULTS)/3_place.odb
 
