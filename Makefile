@@ -1,7 +1,7 @@
 LEVEL ?= fcm_partition
 NUM_CORES ?= 4
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD := $(ROOT)/build/$(LEVEL)
+BUILD ?= $(ROOT)/build/$(LEVEL)
 DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
 .DEFAULT_GOAL := help
