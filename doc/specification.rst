@@ -68,7 +68,7 @@ Partition *k* serves ``compare_record[64k+63:64k]``. The four instances share on
 
 The SRAMs, clock gates and synchronizers sit behind wrappers. ``fcm_sram_512x64`` and ``fcm_sram_512x32`` hold RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist with the BIST inputs tied off, the bit mask tied high and A_DLY tied to 1 as the datasheet recommends. ``fcm_clock_gate`` holds sg13g2_slgcp_1. ``fcm_sync`` is a two-stage synchronizer and ``fcm_reset_sync`` a reset synchronizer that is bypassed in test mode.
 
-The parameter ``FIRST_FAIL_SLOTS`` sets the number of first-fail tags per pin. It is 2 and may be set from 1 to 3 once the first synthesis gives the cell count. Each slot adds 32 x 24 = 768 tag bits to each partition, which makes it the parameter that moves the size most.
+The parameter ``FIRST_FAIL_SLOTS`` sets the number of first-fail tags per pin, from 1 to 3. Each slot adds a 24-bit tag and its filled bit to each of 32 pins, 800 registers a partition, which makes it the parameter that moves the size most. It is set to 3, the number that came nearest the planned size in the first synthesis (First synthesis and the number of first-fail slots, in the run records).
 
 Function
 --------
@@ -137,7 +137,7 @@ The SRAM write enables are decoded from the partition's ``freeze`` pin register 
 Cross-die wires
 ~~~~~~~~~~~~~~~
 
-The sequencer sits at the centre of the north band at x = 3,570 um. The north pins of partition 0 are at x = 25 + 875 = 900 um, so the summary wire runs 3,570 - 900 = 2,670 um east plus the rise into the north band, about 2.8 mm in all, and the same holds for partition 3. With the platform's wire estimate of 2.07 ohm/um and 0.173 fF/um this is 5.8 kohm and 0.48 pF, an unbuffered delay of 0.38 x 5.8 kohm x 0.48 pF, or about 1.1 ns. Buffering shortens it, but cycle 4 already holds the sum of four counts, the occurrence count and the state update, and cannot carry a wire of this length as well. Each crossing therefore has a whole cycle, from a register at the partition's pins to a register beside the sequencer (cycle 3) and back (cycle 5). The history read and register buses cross the same distance and are registered at the pins on both sides, which gives the wire most of a cycle.
+The sequencer sits at the centre of the north band at x = 3,570 um. The north pins of partition 0 are at x = 25 + 875 = 900 um, so the summary wire runs 3,570 - 900 = 2,670 um east plus the rise into the north band, and the same holds for partition 3. With repeaters such a wire takes about 2 ns at the slow corner, and with the clock-to-output, setup and uncertainty the top's part of the path is about 3 ns (Timing budgets, Registers at the boundary). Cycle 4 holds the sum of four counts, the occurrence count and the state update, which are given the whole cycle. Each crossing therefore has a cycle of its own, from a register at the partition's pins to a register beside the sequencer (cycle 3) and back (cycle 5). The history read and register buses cross the same distance and are registered at the pins on both sides, so their wires also have most of a cycle.
 
 History and unload
 ------------------
@@ -158,14 +158,14 @@ Unload engine
 
 ``fcm_unload`` reads the history pair by pair, oldest first, and issues one read for each beat. A vector beat reads both 512x32 SRAMs at once. A record beat reads one partition's even or odd SRAM over its history read bus. Pairs that were not written since arming are sent as zero words without a read. Reads are issued only while the history is frozen, so a single-port SRAM is not asked to read and write in the same cycle.
 
-A partition read passes the wire out, the partition's four cycles and the wire back. The vector SRAMs' read data is delayed to match, so all ten SRAMs return data in issue order after the same number of cycles. The loop from a read's issue to the release of its FIFO entry is about eight cycles. The engine issues a read only against a FIFO entry that is free for the data's return, so the 16 entries carry one beat per cycle with ``unload_ready`` held high and hold all reads in flight when it falls. The stream's outputs are registered.
+A partition read passes the top's request register, the wire out, the partition's four cycles and the wire back into the top's read data register, and returns six cycles after its issue. The vector SRAMs' read request is held back three cycles to match, so all ten SRAMs return data in issue order after the same six cycles. The loop from a read's issue to the release of its FIFO entry is about eight cycles. The engine issues a read only against a FIFO entry that is free for the data's return, so the 16 entries carry one beat per cycle with ``unload_ready`` held high and hold all reads in flight when it falls. The stream's outputs are registered.
 
 Registers
 ---------
 
 The APB3 slave ``fcm_apb_bridge`` runs on ``pclk``. An access crosses into ``clk`` by a four-phase level handshake, with request and acknowledge each passing an ``fcm_sync``. The address, direction and write data are held in ``pclk`` registers without reset, which are loaded only while the handshake is idle. The read data is held in ``clk`` registers without reset, loaded only before the acknowledge rises. A reset of one domain alone therefore cannot change what the other side samples during an access. After either reset each side acts only once it has seen the other side idle, and the ``pclk`` side's view of the ``clk`` reset resets to "in reset". ``pready`` stays low until the acknowledge returns.
 
-``fcm_regs`` holds ``CONTROL``, ``STATUS``, ``CYCLE_LO``, ``CYCLE_HI``, ``POST_COUNT`` and the sequencer settings. It forwards an access in a partition's window over that partition's register bus, which carries a word address (``paddr[9:2]``) because the partition's map reaches word 0xBD. ``fcm_partition_regs`` holds the masks and reads ``HISTORY_STATUS``, the fail counters and the tags through a pipelined multiplexer. The address map, the fields and the outcome of accesses that meet other events are given in the interface specification, Registers and Order of events.
+``fcm_regs`` holds ``CONTROL``, ``STATUS``, ``CYCLE_LO``, ``CYCLE_HI``, ``POST_COUNT`` and the sequencer settings. It forwards an access in a partition's window over that partition's register bus, which carries a word address (``paddr[9:2]``) because the partition's registers take more than 64 words. ``fcm_partition_regs`` holds the masks and reads ``HISTORY_STATUS``, the fail counters and the tags through a pipelined multiplexer. The address map, the fields and the outcome of accesses that meet other events are given in the interface specification, Registers and Order of events.
 
 Clocks, modes and resets
 ------------------------
@@ -195,36 +195,78 @@ Clock tree
 
 The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay, so the registers of both levels meet within the 0.7 ns skew limit. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
 
+Port budgets
+~~~~~~~~~~~~
+
+Each delay is the part of the cycle that lies outside the top, counted from the mean clock arrival at the top's registers. Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay in ``func``
+   * - ``compare_record``
+     - south
+     - ``clk``
+     - 3.0 ns input
+   * - ``vector_address``
+     - north
+     - ``clk``
+     - 3.0 ns input
+   * - ``unload_data``, ``unload_valid``
+     - north
+     - ``clk``
+     - 4.3 ns output
+   * - ``unload_ready``
+     - north
+     - ``clk``
+     - 4.3 ns input
+   * - ``trigger_out``
+     - north
+     - ``clk``
+     - 4.6 ns output
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - north
+     - ``pclk``
+     - 9.0 ns input
+   * - ``prdata``, ``pready``, ``pslverr``
+     - north
+     - ``pclk``
+     - 9.0 ns output
+   * - ``scan_en``, ``test_mode``
+     - north
+     -
+     - static in ``func``
+
+``unload_ready`` is given the same 4.3 ns as the stream's outputs, because no other figure is known for the DMA side. In ``shift`` each port has 20 ns on either side of the 50 ns cycle. The partition's budgets are derived from these in Timing budgets.
+
 Floorplan
 ---------
 
-The outlines below are derived from the planned sizes. The partition is resized once the first synthesis gives its cell area, and both outlines are fixed at RTL freeze.
+Both outlines are fixed at RTL freeze. The top's die is 7,140 x 1,080 um, and the partition's outline is sized so that its cells and SRAMs fill 54% of its core.
 
 Partition
 ~~~~~~~~~
 
-The partition's outline is set by its two SRAMs side by side and by the 54% utilization that its cells and macros must reach. The estimate of its cell and macro area is as follows.
+The two SRAMs side by side set the width, at 2 x 784.48 + 150 = 1,719 um with a 150 um gap between them, which is rounded to 1,750 um. The height then follows from the area of the cells and SRAMs at 54% utilization. At the first timing-driven global placement, with scan flops and timing buffers, the partition had the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
      - Area
-   * - registers, as sg13g2_sdfrbpq_1 at 63.5 um2
-     - 3,100
-     - 197,000 um2
-   * - other cells at about 10 um2
-     - 12,400
-     - 124,000 um2
+   * - standard cells (14,323)
+     - 352,915 um2
    * - two 512x64 SRAMs at 784.48 x 191.34 um
-     - 2
-     - 300,200 um2
+     - 300,205 um2
    * - total
-     -
-     - 621,200 um2
+     - 653,120 um2
+   * - core at 54%, 653,120 / 0.54
+     - 1,209,481 um2
 
-Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits and the tags' filled bits) and the masks (256 bits). At 54% the core needs 621,200 / 0.54 = 1,150,000 um2. The SRAMs set the width at 2 x 784.48 + 150 = 1,719 um with a 150 um gap between them, which is rounded to 1,750 um. The height is then 1,150,000 / 1,750 = 657 um, rounded up to 670 um. The outline of 1,750 x 670 um gives 1,172,500 um2, which the estimate fills to 53%.
+With a core 1,748.64 um wide between whole placement sites, the height is 1,209,481 / 1,748.64 = 691.7 um, or 183 rows of 3.78 um. With a row's margin at the south and north pins the outline is 1,750 x 700 um. Clock tree and timing repair add cells after this point, and the check of the placed partition allows for them (Layout checks, Floorplan check).
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +274,9 @@ Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits and the t
    * - Item
      - Place
    * - SRAMs
-     - R0 against the north edge, even to the west and odd to the east, pins facing south into the logic, 150 um gap at the centre
+     - R0 against the north edge of the core, even to the west and odd to the east, pins facing south into the logic, 150 um gap at the centre
    * - logic
-     - below the SRAMs, 670 - 191.34 = 478.66 um deep
+     - below the SRAMs, 691.74 - 191.34 = 500 um deep
    * - input register
      - along the south pins
    * - pin statistics
@@ -246,12 +288,14 @@ Most registers are the pin statistics (32 x (20 + 2 x 24) = 2,176 bits and the t
    * - north pins
      - all others, in the centre gap
 
-The 204 north pins share the 150 um gap, one for each 0.73 um of edge.
+The 204 north pins stand in pairs, one on Metal2 and one on Metal4 at the same x. At two track pitches (0.96 um) the 102 pairs take 101 x 0.96 = 97 um of the 150 um gap.
 
 Top
 ~~~
 
-The top's width follows from the partition row. With 25 um margins and 30 um channels it is 2 x 25 + 4 x 1,750 + 3 x 30 = 7,140 um, and partition *k* is placed at x = 25 + 1,780\ *k*. The fuse bank keep-out takes one eighth of the width and one quarter of the height in the north-west corner. The north band holds the keep-out's height and a 100 um routing channel below it, through which partition 0's north pins reach the top logic. With the 40 um south strip, the height *H* satisfies *H* = 40 + 670 + 100 + *H*/4, so *H* = 1,080 um, the keep-out is 892.5 x 270 um and the north band is 370 um high.
+The top's width follows from the partition row. With 25 um margins and 30 um channels it is 2 x 25 + 4 x 1,750 + 3 x 30 = 7,140 um, and partition *k* is placed at x = 25 + 1,780\ *k*. The fuse bank keep-out takes one eighth of the width and one quarter of the height in the north-west corner, which is 892.5 x 270 um, from y = 810 um up. The partition row stands on a 40 um south strip, snapped to the row grid at y = 41.58 um, and ends at y = 741.58 um. The height left between the row and the keep-out, 810 - 741.58 = 68.4 um, is the routing channel through which partition 0's north pins reach the top logic.
+
+Partition 0's pin span runs from about x = 850 um to 950 um, so fewer than half of its 204 north pins lie west of the keep-out's east edge at x = 892.5 um and must turn east under it. The channel holds 68.4 / 0.42 = 162 horizontal tracks on each of Metal3 and Metal5, more than three times as many as these pins need.
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +305,15 @@ The top's width follows from the partition row. With 25 um margins and 30 um cha
    * - die
      - 7,140 x 1,080 um
    * - south strip
-     - y 0 to 40 um, the port buffers of ``compare_record``
+     - y 0 to 41.58 um, the port buffers of ``compare_record``
    * - partition row
-     - y 40 to 710 um, partition *k* at x = 25 + 1,780\ *k*, 30 um channels
+     - y 41.58 to 741.58 um, partition *k* at x = 25 + 1,780\ *k*, 30 um channels
    * - north band
-     - y 710 to 1,080 um
+     - y 741.58 to 1,080 um
    * - fuse bank keep-out
      - x 0 to 892.5 um, y 810 to 1,080 um, with nothing placed or routed on any layer
    * - top SRAMs
-     - R0 against the north edge on either side of the centre, pins facing south
+     - R0 against the north edge, one on either side of a 240 um gap at the centre, pins facing south
    * - top logic
      - sequencer, unload engine and ``fcm_regs`` at the centre, APB bridge near its pins east of the keep-out
    * - south pins
@@ -321,7 +365,7 @@ The top takes the larger share because it carries the current of all four partit
 Scan and clock gating
 ---------------------
 
-Every register is a mux-D scan flop. Each partition has 8 chains on ``clk``. The top has 9 chains. Chain *k* (0 to 7) runs through a ``clk`` segment of the top and then through chain *k* of partitions 0 to 3, and chain 8 holds the ``pclk`` registers. No chain ends on the first stage of a synchronizer. The chains are stitched in the layout flow, and the RTL declares the scan ports with ``scan_out`` tied low. In shift mode each port has 20 ns on either side of the 50 ns cycle.
+Every register is a mux-D scan flop. Each partition has 8 chains on ``clk``. The top has 9 chains. Chain *k* (0 to 7) runs through a ``clk`` segment of the top and then through chain *k* of partitions 0 to 3, and chain 8 holds the ``pclk`` registers. No chain ends on the first stage of a synchronizer. The chains are stitched in the layout flow, and the RTL declares the scan ports with ``scan_out`` tied low.
 
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the partition boundary. A register on ``scan_en`` or ``test_mode`` would sit in a chain and switch the mode with pattern data, and the reset may pass only stages that assert asynchronously.
 
