@@ -37,58 +37,14 @@ The block's tree delivers the partitions' clocks early by their insertion delay,
 Port timing budgets
 -------------------
 
-Delays count from the mean clock arrival at the block's registers, not from the clock pin. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output. A weaker driver or a larger load slows the block's side of the path beyond what the block was closed for, and must then be checked in the chip's timing.
+The budgets of the top's ports are given in the specification, Port budgets. They are the parts of each cycle that lie outside the block, and they count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's paths to and from the block must fit in them at the slow corner, with the same 0.25 ns setup uncertainty and 5% OCV.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Clock
-     - Delay outside the block in ``func``
-   * - ``compare_record``
-     - south
-     - ``clk``
-     - 3.0 ns input
-   * - ``vector_address``
-     - north
-     - ``clk``
-     - 3.0 ns input
-   * - ``unload_data``, ``unload_valid``
-     - north
-     - ``clk``
-     - 4.3 ns output
-   * - ``unload_ready``
-     - north
-     - ``clk``
-     - 4.3 ns input
-   * - ``trigger_out``
-     - north
-     - ``clk``
-     - 4.6 ns output
-   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
-     - north
-     - ``pclk``
-     - 9.0 ns input
-   * - ``prdata``, ``pready``, ``pslverr``
-     - north
-     - ``pclk``
-     - 9.0 ns output
-   * - ``scan_en``, ``test_mode``
-     - north
-     -
-     - static in ``func``
-   * - every port in ``shift``
-     - both
-     - ``clk``, ``pclk``
-     - 20 ns input and output in a 50 ns cycle
-
-The DMA's ``unload_ready`` has the same 4.3 ns as the stream's outputs, since no other figure is given for the DMA side. ``trigger_out`` is a ``clk`` register output and must be synchronized by the chip where it is used in another clock. The derivation of these budgets and of the partition's own budgets is in the timing budgets document.
+The block was closed with an sg13g2_buf_4 driving each input and 20 fF on each output. A weaker driver or a larger load slows the block's side of the path beyond what the block was closed for, and must then be checked in the chip's timing. ``trigger_out`` is a ``clk`` register output and must be synchronized by the chip where it is used in another clock. The derivation of the partition's own budgets is in Timing budgets.
 
 Pins
 ----
 
-The 256 ``compare_record`` pins lie on the south edge in channel order, west to east, each partition's 64 pins under that partition (partition *k* spans x = 25 + 1,780\ *k* to 1,775 + 1,780\ *k* um). The north pins lie east of x = 892.5 um in this order from west to east: APB, scan and test, ``vector_address``, ``clk``, ``trigger_out``, unload stream. ``pclk``, ``rst_n`` and ``presetn`` are on the north edge too. Signals are routed on Metal1 to Metal5, and the pin layers follow from the layout.
+The 256 ``compare_record`` pins lie on the south edge in channel order, west to east, each partition's 64 pins under that partition (partition *k* spans about x = 25 + 1,780\ *k* to 1,775 + 1,780\ *k* um, from y = 41.58 to 741.58 um). The north pins lie east of x = 892.5 um in this order from west to east: APB, scan and test, ``vector_address``, ``clk``, ``trigger_out``, unload stream. ``pclk``, ``rst_n`` and ``presetn`` are on the north edge too. Signals are routed on Metal1 to Metal5, and the pin layers follow from the layout.
 
 Fuse bank keep-out
 ------------------
@@ -103,24 +59,20 @@ The block has one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' array supply
 .. list-table::
    :header-rows: 1
 
-   * - Tap
-     - Edge
+   * - Taps
      - x
-   * - south 1
-     - south
-     - about 1,790 um (channel between partitions 0 and 1)
-   * - south 2
-     - south
-     - about 3,570 um (channel between partitions 1 and 2)
-   * - south 3
-     - south
-     - about 5,350 um (channel between partitions 2 and 3)
-   * - north 1
-     - north
-     - about 2,142 um
-   * - north 2
-     - north
-     - about 4,998 um
+     - y of VDD
+     - y of VSS
+   * - south, at the three channels
+     - 1,789.9, 3,569.7 and 5,349.6 um
+     - 13.3 um
+     - 28.3 um
+   * - north, at 0.3 and 0.7 of the width
+     - 2,142.0 and 4,998.0 um
+     - 1,053.4 um
+     - 1,068.4 um
+
+Each tap lies on the lowest or the highest TopMetal2 pair of the grid, which is 10 um wide per strap with 5 um between VDD and VSS. The grid step writes the taps of the current grid to ``flow/horst_fcm/power_sources.toml``, which the drop analysis reads.
 
 The block's static drop budget counts from its taps to its cells (specification, Power grid and IR budget). The chip's own drop up to the taps comes on top of it and must be budgeted by the chip. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
 
@@ -167,4 +119,4 @@ The kit's fast SRAM views are characterized at -55 C and stand in at fast_1p32V_
 Sign-off status
 ---------------
 
-Nothing is signed off yet. No layout of either level has been built, so none of the views above exists, and every physical figure in these notes is a target or an estimate from the specification.
+Nothing is signed off. The partition has been taken through global placement, and an abstract of the placed partition lets the top's layout start. The top has a trial floorplan only. No level has been routed, so none of the views above exists in its final form, and the physical figures in these notes are targets or come from the specification's derivations.
