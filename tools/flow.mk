@@ -24,8 +24,14 @@ STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 # their hold; sign-off and the reports below hold scan_en by case analysis.
 SCAN_FREE = SCAN_MODE_FREE=1
 
+# The netlist follows the synthesis settings alone, not every line of the
+# level's settings, so they are kept in a file that changes only with them.
+SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
+SYNTH_SETTING_TEXT := $(DESIGN_NAME) $(SYNTH_PARAMETERS) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) $(RTL_FILES)
+$(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTING_TEXT)' | cmp -s - $(SYNTH_SETTINGS) || echo '$(SYNTH_SETTING_TEXT)' > $(SYNTH_SETTINGS))
+
 # synthesis
-$(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(DESIGN_CONFIG)
+$(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(SYNTH_SETTINGS)
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_DIR)/stages
 	cd $(SYNTH_DIR) && env $(SCAN_FREE) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
@@ -109,17 +115,17 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_place do-3_place.sdc
 	$(WRITE_DEF)
 
-# later stages keep the flow's own dependencies
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
-	$(ORFS) cts
+# later stages, each from the one before
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call hooks,CTS)
+	$(ORFS) do-cts
 	$(WRITE_DEF)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) route
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE)
+	$(ORFS) do-route
 	$(WRITE_DEF)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 	$(WRITE_DEF)
 
 # timing, constraint and placement checks on a stage's database
