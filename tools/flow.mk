@@ -1,6 +1,3 @@
-# Synthesis by gatesyn, layout by laypnr in OpenROAD-flow-scripts, equivalence by eqcheck.
-# The top-level Makefile sets LEVEL, ROOT, BUILD, DESIGN_CONFIG and NUM_CORES.
-
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
@@ -21,7 +18,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # Synthesis and layout time the shift paths too, so that the flow repairs
-# their hold; sign-off and the reports below hold scan_en by case analysis.
+# their hold. Sign-off and the reports below hold scan_en by case analysis.
 SCAN_FREE = SCAN_MODE_FREE=1
 
 # The netlist follows the synthesis settings alone, not every line of the
