@@ -1,6 +1,10 @@
 include = "signoff/fcm_partition.limits.toml"
 design = "designs/fcm_partition.json"
 
+# the partition is tested by the top's bench, which also holds the top's SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [files]
 synth = "build/fcm_partition/synth/fcm_partition.v"
 def = "build/fcm_partition/final/fcm_partition.def"
@@ -19,3 +23,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
+
+# port budgets, derived from the top's in the timing budgets document
+[[timing.port]]
+name = ["compare_record*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["capture_enable", "cycle_clear", "freeze", "history_read", "history_select", "history_address*", "reg_write", "reg_read", "reg_address*", "reg_wdata*", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["level_flag*", "level_count*", "history_data*", "reg_rdata*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
