@@ -69,8 +69,8 @@ The block has one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' array supply
      - 28.3 um
    * - north, at 0.3 and 0.7 of the width
      - 2,142.0 and 4,998.0 um
-     - 1,053.4 um
-     - 1,068.4 um
+     - 1,053.5 um
+     - 1,068.5 um
 
 Each tap lies on the lowest or the highest TopMetal2 pair of the grid, which is 10 um wide per strap with 5 um between VDD and VSS. The grid step writes the taps of the current grid to ``flow/horst_fcm/power_sources.toml``, which the drop analysis reads.
 
@@ -119,4 +119,4 @@ The kit's fast SRAM views are characterized at -55 C and stand in at fast_1p32V_
 Sign-off status
 ---------------
 
-Nothing is signed off. The partition has been taken through global placement, and an abstract of the placed partition lets the top's layout start. The top has a trial floorplan only. No level has been routed, so none of the views above exists in its final form, and the physical figures in these notes are targets or come from the specification's derivations.
+Nothing is signed off. The partition has been taken through global placement, and an abstract of the placed partition lets the top's layout start. The top has been through trial placement and global routing only. No level has been routed, so none of the views above exists in its final form, and the physical figures in these notes are targets or come from the specification's derivations.

@@ -321,7 +321,7 @@ Partition 0's pin span runs from about x = 850 um to 950 um, so fewer than half 
    * - north pins
      - all east of the keep-out, west to east: APB, scan and test, ``vector_address``, ``clk``, ``trigger_out``, unload stream
 
-No signal needs the channels, because the partitions block Metal1 to Metal5 and each signal between the levels enters a partition at its south or north edge. The channels are therefore kept narrow and carry the TopMetal1 straps that feed the row.
+No signal needs the channels, because the partitions block Metal1 to Metal5 and each signal between the levels enters a partition at its south or north edge. The channels and margins beside the row are therefore kept narrow and free of cells, and carry the TopMetal1 straps that feed the row.
 
 Power grid and IR budget
 ------------------------
