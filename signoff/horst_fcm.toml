@@ -1,4 +1,4 @@
-include = "signoff/horst_fcm.limits.toml"
+include = ["signoff/horst_fcm.limits.toml", "flow/horst_fcm/power_sources.toml"]
 design = "designs/horst_fcm.json"
 
 [files]
@@ -19,6 +19,28 @@ sdc = ["constraints/horst_fcm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/horst_fcm_shift.sdc"]
+
+# scan ports in functional mode: half a period outside, as the constraints give them, so that
+# the chains' end registers stay timed; chain 8 is on pclk
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.25]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
