@@ -10,7 +10,7 @@ DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 include $(ROOT)/tools/flow.mk
 
 .PHONY: help synth counts floorplan gpl place cts route finish timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early clean
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults clean
 
 help:
 	@echo "make TARGET [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
@@ -26,7 +26,10 @@ help:
 	@echo "  abstract   LEF and slow, typical and fast Liberty of the placed design"
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  ci-flow    synth, gpl, checks and equivalence"
-	@echo "  ci         ci-flow, the floorplan and scan check and the early sign-off of the placed level"
+	@echo "  ci-layout  the floorplan and scan check of the placed level"
+	@echo "  ci-early   the early sign-off of the placed level"
+	@echo "  ci         the landing check: bench and mutants, the partition through ci-flow and its abstract,"
+	@echo "             the top through global placement, the layout checks and the early sign-off of both"
 
 synth: $(NETLIST)
 
@@ -64,9 +67,22 @@ ci-layout: $(RESULTS)/3_3_place_gp.odb
 	python3 $(ROOT)/scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.def
 
 ci-early: $(RESULTS)/3_3_place_gp.odb
-	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place_gp.def
+	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff/$(LEVEL).early
 
-ci: ci-flow ci-layout ci-early
+# sources, bench and mutants of each level; the partition is tested by the top's bench
+ci-bench:
+	cd $(ROOT) && signoff run signoff/horst_fcm.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/horst_fcm.bench
+	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
+
+# the layout checks' own bad inputs
+ci-check-faults:
+	python3 $(ROOT)/tests/run_check_faults.py
+
+# the whole landing check: the partition placed, its abstract, then the top placed on it
+ci: ci-bench ci-check-faults
+	$(MAKE) --no-print-directory LEVEL=fcm_partition ci-flow ci-layout ci-early abstract
+	$(MAKE) --no-print-directory LEVEL=horst_fcm gpl checks ci-layout ci-early
+	python3 $(ROOT)/scripts/check_tm2_spacing.py $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm/base/3_3_place_gp.def
 
 clean:
 	rm -rf $(BUILD)
