@@ -1,0 +1,110 @@
+POPPY ?= poppy
+PDK_ROOT ?= /opt/pdk
+SIM_DIR := $(ROOT)/build/sims
+SIM_SEED ?= 1
+RESET_SEEDS ?= 1 2 3
+RESET_NETLISTS ?= rtl synth
+
+# kit models, with the SRAMs' functional view
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+# Every register and memory starts unknown, because nothing sets an initial value.
+POPPY_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --build-threads $(NUM_CORES)
+
+# a run's log, its arguments and the lines kept from it
+define run_sim
+start=$$(date +%s%N); $(POPPY_SIM) $(2) > $(1) 2>&1; status=$$?; \
+  echo "run time $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(1); \
+  grep -E "$(3)|PASS|FAIL|run time" $(1); [ $$status -eq 0 ]
+endef
+
+# A bad input passes only when the testbench itself reports the failure.
+define expect_fail
+! $(POPPY_SIM) $(2) > $(1) 2>&1 && grep -q "$(3)" $(1) && echo "$(notdir $(1)): $(3), as it must"
+endef
+
+# netlists of the layout stages, from the router's databases
+PARTITION_RESULTS := $(ROOT)/build/fcm_partition/results/ihp-sg13g2/fcm_partition/base
+TOP_RESULTS := $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm/base
+SIM_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
+latest_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
+SIM_PARTITION_STAGE ?= $(or $(SIM_STAGE),$(call latest_stage,$(PARTITION_RESULTS)))
+SIM_TOP_STAGE ?= $(or $(SIM_STAGE),$(call latest_stage,$(TOP_RESULTS)))
+PARTITION_NETLIST := $(SIM_DIR)/netlists/fcm_partition.$(SIM_PARTITION_STAGE).v
+TOP_NETLIST := $(SIM_DIR)/netlists/horst_fcm.$(SIM_TOP_STAGE).v
+
+define write_netlist
+mkdir -p $(@D)
+printf 'read_db %s\nwrite_verilog %s\n' $< $@.tmp > $@.tcl
+$(LAYPNR) -no_init -exit $@.tcl > $@.log 2>&1 || { tail $@.log; false; }
+mv $@.tmp $@
+endef
+
+$(SIM_DIR)/netlists/fcm_partition.%.v: $(PARTITION_RESULTS)/%.odb
+	$(write_netlist)
+
+$(SIM_DIR)/netlists/horst_fcm.%.v: $(TOP_RESULTS)/%.odb
+	$(write_netlist)
+
+.PHONY: sim-stages scan-sim reset-sim sim-synth-netlists sim-faults
+
+sim-stages:
+	@test -n "$(SIM_PARTITION_STAGE)" || { echo "no placed partition in $(PARTITION_RESULTS)"; false; }
+	@test "$(LEVEL)" = fcm_partition -o -n "$(SIM_TOP_STAGE)" || { echo "no placed top in $(TOP_RESULTS)"; false; }
+
+# scan shift through every chain of the level, the top with the partitions' netlists inside
+SCAN_NETLISTS := $(PARTITION_NETLIST) $(if $(filter horst_fcm,$(LEVEL)),$(TOP_NETLIST))
+SCAN_LOG := $(SIM_DIR)/scan/$(LEVEL).$(if $(filter horst_fcm,$(LEVEL)),$(SIM_TOP_STAGE),$(SIM_PARTITION_STAGE))
+
+scan-sim: sim-stages $(SCAN_NETLISTS)
+	mkdir -p $(SIM_DIR)/scan
+	python3 $(ROOT)/tb/scan_chains.py --top $(LEVEL) $(SCAN_NETLISTS) > $(SCAN_LOG).args
+	$(call run_sim,$(SCAN_LOG).log,$(if $(filter horst_fcm,$(LEVEL)),-DHORST_FCM) $(SIM_MODELS) $(SCAN_NETLISTS) \
+	  $(ROOT)/tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) $$(cat $(SCAN_LOG).args),scan: )
+
+# the top from unknown registers and memories through both resets, on each kind of netlist
+TOP_RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/horst_fcm.json'))['files']))"))
+SYNTH_NETLISTS := $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(ROOT)/build/horst_fcm/synth/horst_fcm.v
+reset_files.rtl = $(TOP_RTL)
+reset_files.synth = $(SYNTH_NETLISTS)
+reset_files.layout = $(PARTITION_NETLIST) $(TOP_NETLIST)
+
+reset-sim: $(addprefix reset-sim-,$(RESET_NETLISTS))
+
+reset-sim-synth: sim-synth-netlists
+
+sim-synth-netlists:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=fcm_partition synth
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=horst_fcm synth
+
+reset-sim-layout: sim-stages $(PARTITION_NETLIST) $(TOP_NETLIST)
+
+reset-sim-%:
+	mkdir -p $(SIM_DIR)/reset
+	for seed in $(RESET_SEEDS); do \
+	  $(call run_sim,$(SIM_DIR)/reset/$*.seed$$seed.log,$(SIM_MODELS) $(reset_files.$*) \
+	    $(ROOT)/tb/reset_x_tb.sv --top reset_x_tb --seed $$seed +seed=$$seed,unknown) || exit 1; \
+	done
+
+# the bad inputs of both testbenches, each of which must fail
+FAULT_DIR := $(SIM_DIR)/faults
+
+sim-faults: sim-stages $(PARTITION_NETLIST)
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	python3 $(ROOT)/tb/scan_chains.py --top fcm_partition $(PARTITION_NETLIST) > $(FAULT_DIR)/scan.args
+	for kind in tie skip; do \
+	  python3 $(ROOT)/tests/faults/scan_chain_fault.py $$kind $(PARTITION_NETLIST) $(FAULT_DIR)/scan_$$kind.v || exit 1; \
+	  $(call expect_fail,$(FAULT_DIR)/scan_$$kind.log,$(SIM_MODELS) $(FAULT_DIR)/scan_$$kind.v \
+	    $(ROOT)/tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) $$(cat $(FAULT_DIR)/scan.args),SCAN FAIL) || exit 1; \
+	done
+	mkdir -p $(FAULT_DIR)/rtl
+	cp -r $(ROOT)/rtl $(FAULT_DIR)/rtl/
+	patch -s -d $(FAULT_DIR)/rtl -p1 < $(ROOT)/tests/faults/trigger_out_reset.patch
+	$(call expect_fail,$(FAULT_DIR)/reset_rtl.log,$(SIM_MODELS) $(subst $(ROOT)/rtl/,$(FAULT_DIR)/rtl/rtl/,$(TOP_RTL)) \
+	  $(ROOT)/tb/reset_x_tb.sv --top reset_x_tb --seed 1 +seed=1,RESET FAIL)
