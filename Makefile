@@ -9,7 +9,7 @@ DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
 include $(ROOT)/tools/flow.mk
 
-.PHONY: help synth counts floorplan gpl place cts route finish timing checks lef abstract equivalence \
+.PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults clean
 
 help:
@@ -20,6 +20,7 @@ help:
 	@echo "  gpl        global placement with the scan chains stitched, and its timing"
 	@echo "  place      resized and legal placement"
 	@echo "  cts route finish"
+	@echo "  final      DEF and GDS for sign-off in build/LEVEL/final"
 	@echo "  timing     placed timing at the slow corner in func mode"
 	@echo "  checks     constraints, macros and supply pins of the placed design"
 	@echo "  lef        abstract LEF of the latest floorplan or placement"
@@ -47,6 +48,14 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
 finish: $(RESULTS)/6_final.odb
+
+# the layout that sign-off reads
+FINAL_DIR := $(BUILD)/final
+final: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.odb
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.$* $@
 
 timing: $(BUILD)/reports/3_3_place_gp.timing.rpt
 
