@@ -125,13 +125,40 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	$(WRITE_DEF)
 
-# timing, constraint and placement checks on a stage's database
+# timing, clock, constraint and placement checks on a stage's database
 TIMING_LIBS = $(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
+corner_libs = $(STD_LIB_$(1)) $(ADDITIONAL_$(1)_LIBS)
+stage_parasitics = $(if $(filter 1_% 2_% 3_%,$(1)),ideal,$(if $(filter 4_%,$(1)),placement,$(if $(filter 5_1_%,$(1)),global,extracted)))
+
+define timing_report
+mkdir -p $(BUILD)/reports
+ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) \
+  TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
+  $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+mv $@.tmp $@
+endef
+
 $(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
+	$(call timing_report,SLOW)
+
+$(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
+	$(call timing_report,FAST)
+
+# clock latency, skew and slew at the slow, typical and fast corners
+define clock_report
+echo "corner $(1)" >> $@.tmp
+ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) \
+  CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
+  $(ROOT)/flow/common/report_clock.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+cat $@.corner >> $@.tmp
+
+endef
+
+$(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl
 	mkdir -p $(BUILD)/reports
-	ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(TIMING_LIBS)" \
-	  TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
-	  $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	rm -f $@.tmp
+	$(foreach corner,SLOW TYP FAST,$(call clock_report,$(corner)))
+	rm $@.corner
 	mv $@.tmp $@
 
 $(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/check_placed.tcl
