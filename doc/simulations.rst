@@ -61,7 +61,7 @@ Each chain gets its own stream of bits. A pseudo-random part 61 bits longer than
 
 The registers start unknown, so ``scan_out`` stays unknown until the first bit arrives. A bit lost behind a late clock branch, which a zero-delay simulation can produce, would make the chain come out short and fail the length check, and it would not pass unseen. This run covers case R5 of the design review, because a register on ``scan_en`` or ``test_mode`` at the partition boundary would sit in a chain and switch the mode with the pattern.
 
-The table gives the results on the partition's final netlist and on the top's placed netlist (``3_place``) with the partition's final netlist inside.
+The table gives the results on the final netlists (``6_final``) of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ The table gives the results on the partition's final netlist and on the top's pl
      - 90
      - pass
 
-Every top chain *k* below 8 holds 368 registers of the top and the four partitions' chain *k*. The chains hold all 4,013 scan flops of the partition and all 19,086 of the top. The partition ran 2,571 shift cycles in 0.7 s and the top 11,941 in 2.3 s.
+Every top chain *k* below 8 holds 368 registers of the top and the four partitions' chain *k*. The chains hold all 4,013 scan flops of the partition and all 19,086 of the top. The partition ran 2,571 shift cycles in under 1 s and the top 11,941 in 2 to 4 s. The placed netlists (``3_place``) of both levels gave the same lengths and results.
 
 Reset simulation
 ----------------
@@ -114,11 +114,11 @@ From the release on, every output of the top (``unload_data``, ``unload_valid``,
      - 6,934 to 6,941
      - pass
      - 1.3 s
-   * - partition final and top placed netlists
+   * - final netlists
      - 1
      - 6,934
      - fail, ``scan_out`` unknown
-     - 1.9 s
+     - 1.5 s
 
 On the layout netlists ``scan_out`` is unknown in 6,545 of the 6,934 samples, up to 39,189 ns, near the end of the unload. Each ``scan_out`` shows the last register of its chain in functional operation too, and chains 0 to 2 and 4 to 7 end on the partitions' SRAM read-data registers, which have no reset. The interface specification gives ``scan_out`` no value in functional operation, so this run is not part of the default. A chain that ends on a register with a reset, or a ``scan_out`` gated by ``scan_en``, would make it pass.
 
@@ -144,4 +144,4 @@ A third case, not kept as a bad input, moved one register of chain 8 from ``pclk
 What is not covered
 -------------------
 
-Both simulations run without delays, so they show neither setup nor hold in shift. Capture cycles with ``scan_en`` low, ATPG patterns and the SRAMs, which are outside the chains, are not simulated. The reset bypass of ``test_mode`` is held inactive in shift, since the resets stay high. The reset simulation asserts both resets once, from the unknown start. Each reset alone, in mid-traffic and from a random start, is left to the top-level testbench. The top's final netlist did not exist yet, so the top's results above are from its placed netlist.
+Both simulations run without delays, so they show neither setup nor hold in shift. Capture cycles with ``scan_en`` low, ATPG patterns and the SRAMs, which are outside the chains, are not simulated. The reset bypass of ``test_mode`` is held inactive in shift, since the resets stay high. The reset simulation asserts both resets once, from the unknown start. Each reset alone, in mid-traffic and from a random start, is left to the top-level testbench.
