@@ -8,6 +8,7 @@ DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 .DELETE_ON_ERROR:
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/sim.mk
 
 .PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults clean
@@ -24,9 +25,13 @@ help:
 	@echo "  timing     placed timing at the slow corner in func mode"
 	@echo "  checks     constraints, macros and supply pins of the placed design"
 	@echo "  lef        abstract LEF of the latest floorplan or placement"
-	@echo "  abstract   LEF and slow, typical and fast Liberty of the placed design"
+	@echo "  abstract   hand-off views of the final layout: LEF, slow, typical and fast Liberty,"
+	@echo "             netlist, SPEF and the constraints of each mode"
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  ci-flow    synth, gpl, checks and equivalence"
+	@echo "  scan-sim   flush patterns through every scan chain of the level's latest netlist (SIM_STAGE=)"
+	@echo "  reset-sim  four-state reset simulation of the top's RTL and synthesized netlist"
+	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
 	@echo "  ci-layout  the floorplan and scan check of the placed level"
 	@echo "  ci-early   the early sign-off of the placed level"
 	@echo "  ci         the landing check: bench and mutants, the partition through ci-flow and its abstract,"
@@ -67,7 +72,9 @@ lef:
 	  $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
 
 abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow.lib \
-  $(ABSTRACT_DIR)/$(DESIGN_NAME)_typ.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib
+  $(ABSTRACT_DIR)/$(DESIGN_NAME)_typ.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib \
+  $(ABSTRACT_DIR)/$(DESIGN_NAME).v $(ABSTRACT_DIR)/$(DESIGN_NAME).spef \
+  $(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc
 
 ci-flow: gpl checks
 	$(MAKE) --no-print-directory equivalence
