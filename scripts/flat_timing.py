@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
+LEVELS = ("horst_fcm", "fcm_partition")
+STAGES = ("6_final", "5_route", "4_cts", "3_place")
+CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
+MODES = ("func", "shift")
+
+
+def latest_stage(level):
+    results = ROOT / "build" / level / "results" / "ihp-sg13g2" / level / "base"
+    for stage in STAGES:
+        path = results / f"{stage}.def"
+        if path.exists():
+            return path, stage
+    raise FileNotFoundError(f"no placed DEF of {level} in {results}")
+
+
+def run(command, env, log):
+    with open(log, "w") as out:
+        return subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def show(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def flow_inputs(args, env):
+    """The flow's final netlist and parasitics of each level, or else a netlist and parasitics
+    estimated from the latest placed DEF."""
+    folder = args.out / "placed"
+    folder.mkdir(parents=True, exist_ok=True)
+    chosen = {"horst_fcm": args.top_def, "fcm_partition": args.partition_def}
+    inputs, jobs, built = {}, {}, []
+    for level in LEVELS:
+        if chosen[level]:
+            path = pathlib.Path(os.path.abspath(chosen[level]))
+            stage = path.stem
+        else:
+            path, stage = latest_stage(level)
+        built.append(stage.startswith(("4_", "5_", "6_")))
+        final = (path.with_suffix(".v"), path.with_suffix(".spef"))
+        if stage == "6_final" and not chosen[level] and all(item.exists() for item in final):
+            inputs[level] = final
+            print(f"{level}: {show(final[0])} and {show(final[1])}")
+            continue
+        netlist, spef = folder / f"{level}.v", folder / f"{level}.spef"
+        netlist.unlink(missing_ok=True)
+        spef.unlink(missing_ok=True)
+        inputs[level] = (netlist, spef)
+        level_env = dict(env, FLAT_DEF=str(path), FLAT_NETLIST=str(netlist), FLAT_SPEF=str(spef))
+        if level == "horst_fcm":
+            level_env["FLAT_PARTITION_LEF"] = str(args.partition_lef)
+        print(f"{level}: {show(path)}, parasitics estimated from the placement")
+        command = ["openroad", "-no_init", "-threads", "1", "-exit", str(SCRIPT)]
+        jobs[level] = (command, level_env, folder / f"{level}.log")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        codes = dict(zip(jobs, pool.map(lambda job: run(*job), jobs.values())))
+    for level, code in codes.items():
+        if code or not all(path.exists() for path in inputs[level]):
+            raise RuntimeError(f"netlist and parasitics of {level} not written; see {folder / (level + '.log')}")
+    return inputs, all(built)
+
+
+def signoff_inputs(folder, corner):
+    inputs = {}
+    for level in LEVELS:
+        netlist = folder / level / "layout" / "final.v"
+        spef = folder / level / "parasitics" / f"{corner}.spef"
+        for path in (netlist, spef):
+            if not path.exists():
+                raise FileNotFoundError(f"{path} is missing; it is written by a whole sign-off run of {level}")
+        inputs[level] = (netlist, spef)
+    return inputs
+
+
+def read_summary(path):
+    found = {"checks": [], "boundaries": [], "skew": None, "groups": [], "srams": [], "pairs": [], "clocks": "", "period": ""}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[0] == "session":
+            found["clocks"], found["period"] = words[4], words[6]
+        elif words[0] in ("setup", "hold"):
+            found["checks"].append(words)
+        elif words[0] == "boundary":
+            found["boundaries"].append(words[1:])
+        elif words[0] == "skew":
+            found["skew"] = words
+        elif words[0] == "group":
+            found["groups"].append(words[1:])
+        elif words[0] == "sram":
+            found["srams"].append(words[1:])
+        elif words[0] == "pair":
+            found["pairs"].append(words[1:])
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing and clock skew of horst_fcm with its four partitions.")
+    parser.add_argument("--flow", action="store_true",
+                        help="time each level's latest stage in the layout flow instead of the sign-off outputs")
+    parser.add_argument("--signoff", type=pathlib.Path, default=ROOT / "build" / "signoff",
+                        help="folder of the levels' sign-off runs (default build/signoff)")
+    parser.add_argument("--top-def", help="with --flow, this DEF of the top instead of its latest stage")
+    parser.add_argument("--partition-def", help="with --flow, this DEF of the partition instead of its latest stage")
+    parser.add_argument("--partition-lef", type=pathlib.Path,
+                        default=ROOT / "build" / "fcm_partition" / "abstract" / "fcm_partition.lef")
+    parser.add_argument("--clocks", choices=("auto", "ideal", "propagated"), default="auto",
+                        help="auto: propagated once both levels have a clock tree (stage 4_cts or later); "
+                             "with ideal clocks skew is not measured and fails")
+    parser.add_argument("--period", type=float, help="period of clk in ns, in place of the constraints' own")
+    parser.add_argument("--skew-limit", type=float, default=0.7, help="skew limit in ns (default 0.7)")
+    parser.add_argument("--pairs", type=int, default=10, help="widest register pairs listed per corner")
+    parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "flat")
+    args = parser.parse_args()
+    args.out = pathlib.Path(os.path.abspath(args.out))
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    env = dict(os.environ)
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    env.setdefault("PDK_ROOT", "/opt/pdk")
+    env["FLAT_REPORTS"] = str(args.out)
+    env["FLAT_SKEW_LIMIT"] = str(args.skew_limit)
+    env["FLAT_PAIRS"] = str(args.pairs)
+    if args.period:
+        env["FLAT_CLK_PERIOD"] = str(args.period)
+
+    try:
+        if args.flow:
+            found, built = flow_inputs(args, env)
+            ideal = args.clocks == "ideal" or (args.clocks == "auto" and not built)
+            if ideal and args.clocks == "auto":
+                print("a level has no clock tree yet, so the clocks are ideal")
+            inputs = {corner: found for corner in args.corners}
+        else:
+            ideal = args.clocks == "ideal"
+            folder = pathlib.Path(os.path.abspath(args.signoff))
+            inputs = {corner: signoff_inputs(folder, corner) for corner in args.corners}
+    except (OSError, RuntimeError) as error:
+        print(f"flat timing cannot run: {error}")
+        print("flat timing: FAIL")
+        return 2
+    if ideal:
+        env["FLAT_IDEAL_CLOCKS"] = "1"
+
+    # one session for each mode and corner, one thread each
+    sessions = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            session_env = dict(env, FLAT_MODE=mode, FLAT_CORNER=corner)
+            (top_netlist, top_spef), (partition_netlist, partition_spef) = (inputs[corner][level] for level in LEVELS)
+            session_env.update(FLAT_TOP_NETLIST=str(top_netlist), FLAT_TOP_SPEF=str(top_spef),
+                               FLAT_PARTITION_NETLIST=str(partition_netlist), FLAT_PARTITION_SPEF=str(partition_spef))
+            command = ["sta", "-no_init", "-threads", "1", "-exit", str(SCRIPT)]
+            sessions[f"{mode}_{corner}"] = (command, session_env, args.out / f"{mode}_{corner}.log")
+            (args.out / f"{mode}_{corner}.txt").unlink(missing_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+        codes = dict(zip(sessions, pool.map(lambda job: run(*job), sessions.values())))
+
+    broken = []
+    results = {}
+    for name, code in codes.items():
+        summary = args.out / f"{name}.txt"
+        if code not in (0, 1) or not summary.exists() or summary.read_text().splitlines()[-1:] != ["done"]:
+            broken.append(name)
+            continue
+        results[name] = read_summary(summary)
+
+    lines = ["check  mode   corner            clocks      period   WNS ns     TNS ns  endpoints  result"]
+    failed = bool(broken)
+    for name, found in results.items():
+        mode, corner = name.split("_", 1)
+        for check, wns, tns, count, verdict in found["checks"]:
+            failed |= verdict != "pass"
+            lines.append(f"{check:6} {mode:6} {corner:17} {found['clocks']:11} {float(found['period']):6.2f} "
+                         f"{float(wns):8.3f} {float(tns):10.3f} {int(count):10d}  {verdict}")
+    for name in broken:
+        lines.append(f"{name}: the session did not finish; see {args.out / (name + '.log')}")
+
+    partitions = [boundary[0] for boundary in next(iter(results.values()))["boundaries"]] if results else []
+    lines.append("")
+    lines.append("worst slack ns through the partitions' ports")
+    lines.append("mode   corner            " + "".join(f"{partition:>16}" for partition in partitions))
+    for name, found in results.items():
+        mode, corner = name.split("_", 1)
+        for index, check in enumerate(found["checks"]):
+            slacks = [float(boundary[2 + 2 * index]) for boundary in found["boundaries"]]
+            lines.append(f"{mode:6} {corner:17} " + "".join(f"{check[0]:>7} {slack:8.3f}" for slack in slacks))
+
+    for name, found in results.items():
+        if not found["skew"]:
+            continue
+        corner = name.split("_", 1)[1]
+        skew, limit, verdict = found["skew"][1:4]
+        failed |= verdict != "pass"
+        lines.append("")
+        if skew == "none":
+            lines.append(f"skew at {corner}: not measured, the clocks are ideal, limit {float(limit):.3f} ns  FAIL")
+            continue
+        count, unclocked = found["skew"][4:6]
+        lines.append(f"skew at {corner}: {float(skew):.3f} ns over {count} clk registers, limit {float(limit):.3f} ns  {verdict}")
+        if unclocked != "0":
+            lines.append(f"  {unclocked} clk registers have no arrival and are left out")
+        top_mean = next((float(group[3]) for group in found["groups"] if group[0] == "top" and group[1] != "0"), 0.0)
+        lines.append("  level      registers   min ns  mean ns   max ns  clk pin ns  insertion ns  mean - top's mean")
+        for group in found["groups"]:
+            if group[1] == "0":
+                lines.append(f"  {group[0]:10} {0:9d}")
+                continue
+            level, registers, low, mean, high, entry = group
+            line = f"  {level:10} {int(registers):9d} {float(low):8.3f} {float(mean):8.3f} {float(high):8.3f}"
+            if entry == "-":
+                line += f" {'':11} {'':13}"
+            else:
+                line += f" {float(entry):11.3f} {float(mean) - float(entry):13.3f}"
+            lines.append(line + f" {float(mean) - top_mean:18.3f}")
+        lines.append("  SRAM clock pin                                   arrival ns")
+        for pin, time in found["srams"]:
+            lines.append(f"  {pin:48} {float(time):10.3f}")
+        lines.append("  widest pairs: difference ns, late register and arrival, early register and arrival")
+        for difference, late, late_time, early, early_time in found["pairs"]:
+            lines.append(f"  {float(difference):.3f}  {late} {float(late_time):.3f}  {early} {float(early_time):.3f}")
+
+    lines.append("")
+    lines.append(f"flat timing: {'FAIL' if failed else 'PASS'}")
+    text = "\n".join(lines) + "\n"
+    (args.out / "summary.txt").write_text(text)
+    print(text, end="")
+    return 2 if broken else int(failed)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
