@@ -207,3 +207,169 @@ Limits of the checks
 --------------------
 
 The checks read the DEF, not the GDS, so a shape that exists only in a macro's GDS is not seen. The SRAM LEFs and the partition's abstract have no TopMetal2. A polygon and a via's array of cuts count as their bounding boxes, and the spacing check does not judge notches within one piece of metal. Some placement targets of the specification are not judged: the x position of each partition, the width of the partition's SRAM gap, the order of the pin groups on the top's north edge, that each top chain passes its own segment before the partitions, and that no chain ends on the first stage of a synchronizer.
+
+Flat timing and clock skew
+--------------------------
+
+The sign-off command times the top with the partition's Liberty view. It does not see the paths inside a partition that start or end at the partition's ports, and it measures clock skew over the top's own registers only. ``scripts/flat_timing.py`` times ``horst_fcm`` flat, with the netlists and parasitics of both levels, and measures the arrival of ``clk`` at every register of the top and of the four partitions. It runs ``scripts/flat_timing.tcl`` in OpenSTA, one session for each mode and corner, four at a time with one thread each. A run takes about 50 seconds. The same script writes a netlist and estimated parasitics from a DEF in OpenROAD.
+
+.. code-block:: sh
+
+   python3 scripts/flat_timing.py
+   python3 scripts/flat_timing.py --flow
+
+Without options the check reads the sign-off outputs of both levels, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, which a whole sign-off run of each level writes. The partition's netlist is linked under the top's four instances, and its parasitics are read once for each instance. With ``--flow`` the check takes each level's latest stage in ``build/LEVEL/results`` instead. A finished level gives its ``6_final.v`` and ``6_final.spef``. An unfinished one gives a netlist written from its latest DEF and parasitics estimated from the placement, and ``--top-def`` and ``--partition-def`` name other DEFs. The flow's parasitics are of one RC corner and are read at both corners, so figures from ``--flow`` are estimates.
+
+Each session reads the standard cells and both SRAMs at its corner. At fast_1p32V_m40C the SRAMs' view is fast_1p32V_m55C, because the kit has none at -40 C. The constraints are ``constraints/horst_fcm_func.sdc`` and ``constraints/horst_fcm_shift.sdc``. ``SCAN_MODE_FREE`` is cleared first, so ``scan_en`` and ``test_mode`` are held by case analysis as in sign-off. The clocks are propagated, and the port delays count from the mean clock arrival as the constraints set it once the tree is built. While either level has no clock tree (a stage before ``4_cts``), the clocks stay ideal and skew is not measured, which fails the check. ``--clocks`` overrides the choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Modes
+     - Corners
+     - Limit
+   * - setup
+     - ``func``, ``shift``
+     - slow_1p08V_125C
+     - worst slack at least 0
+   * - hold
+     - ``func``, ``shift``
+     - slow_1p08V_125C, fast_1p32V_m40C
+     - worst slack at least 0
+   * - ``clk`` skew
+     - ``func``
+     - slow_1p08V_125C, fast_1p32V_m40C
+     - at most 0.7 ns
+
+Setup and hold cover every path group, recovery and removal and the bounded crossings included. The skew limit is the specification's (Clocks, modes and resets). A ``clk`` register is an edge-triggered register on the rising edge of ``clk`` at either level, so clock gates and SRAMs are not counted. The arrival at its clock pin is taken midway between the early and the late arrival, and the skew is the latest arrival less the earliest. The SRAMs' ``A_CLK`` pins are listed apart and not judged.
+
+The summary is printed and written to ``build/flat/summary.txt``. It gives the worst and total negative slack and the failing endpoints of each check, and the worst slack through each partition's ports (all but ``clk``). For each corner it lists the widest register pairs, the SRAM pins and the table below. Each session leaves ``MODE_CORNER.rpt`` with the worst endpoints of each path group, the worst paths through each partition's ports and the clock paths to the latest and the earliest register. The exit codes are those of the layout checks above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - mean
+     - mean arrival over the level's registers
+   * - clk pin
+     - arrival at the partition's first clock cell, its root buffer once it has a tree
+   * - insertion
+     - mean less clk pin
+   * - mean - top's mean
+     - how much later the partition's registers are clocked than the top's. The top's tree must deliver that partition's ``clk`` pin earlier by this amount.
+
+The row ``all`` takes the registers of both levels. The constraints place the port delays at the register nearest that mean in a flat session, while the specification counts them from the top's registers (Port budgets). Port paths in flat timing are therefore moved by the last column of that row.
+
+Bad inputs
+~~~~~~~~~~
+
+Each case was run with ``--flow`` on the layouts described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Options
+     - Result
+   * - ``clk`` period cut to 5 ns
+     - ``--modes shift --period 5``
+     - shift setup -23.704 ns, fails. Without ``--period`` shift passes with 21.296 ns.
+   * - skew limit of 0.1 ns
+     - ``--modes func --corners fast_1p32V_m40C --skew-limit 0.1``
+     - skew 0.467 ns, fails. With the 0.7 ns limit the same run passes.
+   * - ideal clocks
+     - ``--modes func --corners fast_1p32V_m40C --clocks ideal``
+     - skew not measured, fails
+   * - no sign-off outputs
+     - ``--signoff build/flat/none`` in place of ``--flow``
+     - cannot run, exit code 2
+
+Runs on the layouts
+~~~~~~~~~~~~~~~~~~~
+
+The check has not run on sign-off outputs yet, because no sign-off run of the top exists. Their reading was tried on a folder laid out like them that held the flow's files. The check was run with ``--flow`` on the flow's finished layouts of both levels (``6_final`` with the flow's own extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Corner
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - setup
+     - ``func``
+     - slow
+     - -2.176
+     - -185.105
+     - 112
+   * - hold
+     - ``func``
+     - slow
+     - 0.180
+     - 0
+     - 0
+   * - hold
+     - ``func``
+     - fast
+     - 0.081
+     - 0
+     - 0
+   * - setup
+     - ``shift``
+     - slow
+     - 21.296
+     - 0
+     - 0
+   * - hold
+     - ``shift``
+     - slow
+     - 0.323
+     - 0
+     - 0
+   * - hold
+     - ``shift``
+     - fast
+     - 0.083
+     - 0
+     - 0
+
+The failing setup paths are the top's own. The worst runs from ``unload_ready`` (4.3 ns outside) into ``u_unload.unload_data[30]`` through six delay cells that hold repair added. The worst setup slack through the partitions' ports is 0.081 ns (``u_part1``) and the worst hold slack 0.200 ns (``u_part1`` at fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew (ns)
+     - Top mean (ns)
+     - Insertion (ns)
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - slow
+     - 0.980, fails
+     - 2.250
+     - 0.892
+     - +0.018
+     - +0.015
+     - -0.765
+     - -0.267
+   * - fast
+     - 0.467
+     - 1.008
+     - 0.384
+     - +0.023
+     - +0.020
+     - -0.351
+     - -0.108
+
+The last four columns give each partition's mean arrival less the top's. The insertion delay is the same in all four partitions, so the spread comes from the top's tree, which delivers ``u_part2``'s ``clk`` pin 0.78 ns and ``u_part3``'s 0.28 ns before those of ``u_part0`` and ``u_part1`` at the slow corner. The widest pair runs from ``u_part0/u_history.odd_data[17]`` (2.356 ns) to ``u_part2/u_record_input.record[54]`` (1.376 ns). The top's vector SRAMs are clocked at 0.92 ns, 1.33 ns before the mean of the top's registers.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+Skew is judged in ``func`` alone. The typical corner, the skew of ``pclk`` and the clock slew are not judged here. In OpenSTA the constraints' mean arrival includes the SRAMs' clock pins, 10 of 19,006, which sign-off leaves out. Figures from ``--flow`` rest on one set of parasitics for both corners, or on estimates from the placement before routing.
