@@ -11,7 +11,7 @@ include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/sim.mk
 
 .PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early ci-bench ci-check-faults clean
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults flat flat-flow clean
 
 help:
 	@echo "make TARGET [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
@@ -32,6 +32,8 @@ help:
 	@echo "  scan-sim   flush patterns through every scan chain of the level's latest netlist (SIM_STAGE=)"
 	@echo "  reset-sim  four-state reset simulation of the top's RTL and synthesized netlist"
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
+	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
+	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
 	@echo "  ci-layout  the floorplan and scan check of the placed level"
 	@echo "  ci-early   the early sign-off of the placed level"
 	@echo "  ci         the landing check: bench and mutants, the partition through ci-flow and its abstract,"
@@ -89,6 +91,13 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 ci-bench:
 	cd $(ROOT) && signoff run signoff/horst_fcm.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/horst_fcm.bench
 	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
+
+# flat timing and clock skew through the hierarchy, on sign-off's outputs or the flow's latest stages
+flat:
+	python3 $(ROOT)/scripts/flat_timing.py --threads $(NUM_CORES)
+
+flat-flow:
+	python3 $(ROOT)/scripts/flat_timing.py --flow --threads $(NUM_CORES)
 
 # the layout checks' own bad inputs
 ci-check-faults:
