@@ -1,11 +1,8 @@
-"""Writes the directed cases of the testbench into tests/cases.
-
-python3 -m model.cases            regenerate the files
-python3 -m model.cases --check    regenerate into memory and compare
-"""
+"""Directed cases of the testbench, written by the reference model into tests/cases."""
 
 import argparse
 import pathlib
+import random
 import sys
 
 from model import fcm_model as fm
@@ -397,8 +394,101 @@ def latency_cases():
     return cases
 
 
+def random_masks(case, n, generator, density):
+    for k in range(fm.PARTITIONS):
+        value = 0
+        for bit in range(64):
+            if generator.random() < density:
+                value |= 1 << bit
+        case.masks[k][n] = value
+
+
+def pass_levels_below(case, n):
+    # every record from the case start meets the levels below n, one level per record
+    for below in range(n):
+        case.level(below, fm.CONDITION_CYCLE)
+        case.cycle(below, 0)
+
+
+def boundary_record(case, n, generator, target):
+    """A record whose masked fail count over all partitions is exactly target."""
+    masked = []
+    unmasked = []
+    for channel in range(fm.CHANNELS):
+        k, p = divmod(channel, fm.PINS)
+        bits = (case.masks[k][n] >> (2 * p)) & 3
+        (masked if bits else unmasked).append(channel)
+    if generator.random() < 0.5:
+        group = generator.randrange(16)
+        masked.sort(key=lambda channel: (channel // 8 != group, generator.random()))
+    else:
+        generator.shuffle(masked)
+    value = 0
+    for channel in masked[:target]:
+        k, p = divmod(channel, fm.PINS)
+        bits = (case.masks[k][n] >> (2 * p)) & 3
+        choice = [b for b in (1, 2) if bits & b]
+        if bits == 3 and generator.random() < 0.25:
+            choice = [3]
+        value |= generator.choice(choice) << (2 * channel)
+        if bits != 3 and generator.random() < 0.3:
+            value |= (3 ^ bits) << (2 * channel)
+    for channel in masked[target:]:
+        k, p = divmod(channel, fm.PINS)
+        bits = (case.masks[k][n] >> (2 * p)) & 3
+        if bits != 3 and generator.random() < 0.2:
+            value |= (3 ^ bits) << (2 * channel)
+    for channel in unmasked:
+        if generator.random() < 0.1:
+            value |= generator.choice((1, 2, 3)) << (2 * channel)
+    return value
+
+
+def level_cases():
+    cases = []
+    generator = random.Random(20260)
+
+    # fail count near its threshold on every record, so one miscounted pin moves the trigger
+    for n, threshold, density in ((0, 12, 0.75), (1, 45, 0.8), (2, 100, 1.0), (3, 128, 1.0)):
+        case = Case(f"count_level{n}", len(cases))
+        pass_levels_below(case, n)
+        case.level(n, fm.CONDITION_COUNT, occurrence=40, count=threshold)
+        random_masks(case, n, generator, density)
+        for relative in range(n, n + 110):
+            case.records[relative] = boundary_record(case, n, generator, threshold - generator.randrange(2))
+        case.end = n + 112
+        case.flags = 0
+        cases.append(case)
+
+    # pin condition on records with one masked fail or none
+    for n in range(fm.LEVELS):
+        case = Case(f"pin_level{n}", len(cases))
+        pass_levels_below(case, n)
+        case.level(n, fm.CONDITION_PIN, occurrence=45)
+        random_masks(case, n, generator, 0.6)
+        for relative in range(n, n + 110):
+            case.records[relative] = boundary_record(case, n, generator, generator.randrange(2))
+        case.end = n + 112
+        case.flags = 0
+        cases.append(case)
+
+    # vector and cycle conditions that hold on different records before they hold together
+    for n in range(fm.LEVELS):
+        case = Case(f"vector_cycle_level{n}", len(cases))
+        pass_levels_below(case, n)
+        case.level(n, fm.CONDITION_VECTOR | fm.CONDITION_CYCLE, vector_value=case.vector(25), vector_mask=0x1F)
+        case.cycle(n, 40)
+        case.fail(60, (n, "h"))
+        case.end = 62
+        case.flags = 0
+        cases.append(case)
+
+    return cases
+
+
 SCRIPTS = {
     "sequencer": sequencer_cases,
+    "levels": level_cases,
     "post": post_cases,
     "latency": latency_cases,
 }
@@ -412,7 +502,7 @@ def render(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing them")
     arguments = parser.parse_args()
     stale = []
     CASE_DIR.mkdir(parents=True, exist_ok=True)

@@ -1,10 +1,4 @@
-"""Reference model of HORST-FCM at the record level.
-
-One call of step() is one clk cycle at the ports. Control actions (arming,
-software freeze, cycle clear, settings) take effect on the next record
-stepped, so a caller places them on the record where the hardware is
-expected to see them.
-"""
+# one call of step() is one clk cycle at the ports, and a control action acts on the next record stepped
 
 PARTITIONS = 4
 PINS = 32
