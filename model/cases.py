@@ -483,6 +483,16 @@ def level_cases():
         case.flags = 0
         cases.append(case)
 
+    # an occurrence count above 255
+    case = Case("long_occurrence", len(cases))
+    case.level(0, fm.CONDITION_PIN, occurrence=300)
+    case.mask(0, [2], "l")
+    for relative in range(310):
+        case.fail(relative, (2, "b"))
+    case.end = 312
+    case.flags = 0
+    cases.append(case)
+
     return cases
 
 
