@@ -7,6 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 include $(DESIGN_CONFIG)
 
 RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LAYOUT_RESULTS = $(RESULTS)
 LOGS := $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -168,25 +169,43 @@ $(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/
 	  $(ROOT)/flow/common/check_placed.tcl > $@.log 2>&1 || { tail -30 $@.log; false; }
 	mv $@.log $@
 
-# abstract: one session for each corner, from the constraints without the driving cells
-ABSTRACT_STAGE ?= 3_place
+# hand-off views of the final layout, each timing view in a session of its
+# own, from the constraints without the driving cells. The timing views keep
+# the shift paths, which the top times in both modes.
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_DIR := $(BUILD)/abstract
 ABSTRACT_SDC := $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
+ABSTRACT_RESULTS = $(if $(filter 6_%,$(ABSTRACT_STAGE)),$(LAYOUT_RESULTS),$(RESULTS))
+ABSTRACT_ODB = $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).odb
+ABSTRACT_SPEF = $(wildcard $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).spef)
 
 $(ABSTRACT_SDC): $(SDC_FILE)
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb $(ROOT)/flow/common/abstract.tcl
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_ODB) $(ROOT)/flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	ODB_FILE=$< ABSTRACT_LEF=$@ $(LAYPNR) -no_init -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
-	ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TIMING_LIBS="$(STD_LIB_$(call upper,$*)) $(ADDITIONAL_$(call upper,$*)_LIBS)" \
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
+	$(SCAN_FREE) ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARASITICS=$(call stage_parasitics,$(ABSTRACT_STAGE)) SPEF_FILE="$(ABSTRACT_SPEF)" \
+	  TIMING_LIBS="$(call corner_libs,$(call upper,$*))" \
 	  $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME).v: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(ABSTRACT_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME).spef: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(ABSTRACT_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.spef $@
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc: $(ABSTRACT_DIR)/%: $(ROOT)/constraints/%
+	mkdir -p $(ABSTRACT_DIR)
+	cp $< $@
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 
