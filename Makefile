@@ -24,7 +24,7 @@ help:
 	@echo "  final      DEF and GDS for sign-off in build/LEVEL/final"
 	@echo "  timing     placed timing at the slow corner in func mode"
 	@echo "  checks     constraints, macros and supply pins of the placed design"
-	@echo "  lef        abstract LEF of the latest floorplan or placement"
+	@echo "  lef        abstract LEF of the final layout, or else of the placement or floorplan"
 	@echo "  abstract   hand-off views of the final layout: LEF, slow, typical and fast Liberty,"
 	@echo "             netlist, SPEF and the constraints of each mode"
 	@echo "  equivalence  placed netlist against the RTL"
@@ -60,9 +60,9 @@ finish: $(RESULTS)/6_final.odb
 FINAL_DIR := $(BUILD)/final
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-$(FINAL_DIR)/$(DESIGN_NAME).%: $(RESULTS)/6_final.odb
+$(FINAL_DIR)/$(DESIGN_NAME).%: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.$* $@
+	cp $(LAYOUT_RESULTS)/6_final.$* $@
 
 timing: $(BUILD)/reports/3_3_place_gp.timing.rpt
 
@@ -70,8 +70,8 @@ checks: $(BUILD)/reports/3_3_place_gp.checks.rpt
 
 # A first LEF comes from the floorplan, so that the top can start before placement.
 lef:
-	$(MAKE) --no-print-directory ABSTRACT_STAGE=$(if $(wildcard $(RESULTS)/3_place.odb),3_place,2_floorplan) \
-	  $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=$(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),6_final,$(if \
+	  $(wildcard $(RESULTS)/3_place.odb),3_place,2_floorplan)) $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
 
 abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow.lib \
   $(ABSTRACT_DIR)/$(DESIGN_NAME)_typ.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib \
