@@ -18,6 +18,11 @@ sdc = ["constraints/fcm_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/fcm_partition_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no synchronizer for test mode to bypass, so the port only keeps its interface equal to the top's"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
