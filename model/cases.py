@@ -368,7 +368,7 @@ def post_cases():
     case.fail(1200, (64, "l"), (0, "h"))
     case.fail(1201, (1, "h"))
     case.end = 1204
-    case.flags = CHECK_UNLOAD | CHECK_READY_TOGGLE
+    case.flags = CHECK_UNLOAD | CHECK_ALL_TAGS | CHECK_READY_TOGGLE
     cases.append(case)
 
     case = Case("wrap", len(cases))
