@@ -252,7 +252,7 @@ Statistics
 
 Each pin has a 20-bit fail counter, which counts the captured records in which the pin fails and stops at 1,048,575. Each pin has ``FIRST_FAIL_SLOTS`` first-fail tags (3 in this design). The first captured record in which the pin fails fills slot 0 with the low 24 bits of its cycle number, the second fills slot 1, and so on. Further fails change no tag.
 
-The cycle count is a 48-bit count of ``clk`` cycles. ``CONTROL.cycle_clear`` and ``rst_n`` set it to 0. The cycle number of a record is the cycle count that belongs to it, so a record *n* cycles after another has a cycle number greater by *n*. The tags, the cycle condition and ``CYCLE_LO`` and ``CYCLE_HI`` use the same count.
+The cycle count is a 48-bit count of ``clk`` cycles. ``CONTROL.cycle_clear`` and ``rst_n`` set it to 0. After ``rst_n``, the record in the first cycle after the second ``clk`` edge at which ``rst_n`` is high has cycle number 0. The cycle number of a record is the cycle count that belongs to it, so a record *n* cycles after another has a cycle number greater by *n*. The tags, the cycle condition and ``CYCLE_LO`` and ``CYCLE_HI`` use the same count.
 
 Trigger sequencer
 ~~~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Top registers
    * - 0x010
      - ``POST_COUNT``
      - RW
-     - 9:0; a write above 1,018 stores 1,018
+     - 9:0; a write of a value above 1,018, taken as a 32-bit number, stores 1,018
    * - 0x100 + 0x20\ *n*
      - ``LEVELn_ENABLE``
      - RW
@@ -381,9 +381,9 @@ Top registers
      - RW
      - cycle threshold bits 47:32, in bits 15:0
 
-``STATUS`` bits: ``armed`` is set by arming and cleared when the history is frozen; ``triggered`` follows ``trigger_out``; ``frozen`` is set once every partition has stopped writing after a freeze, and cleared by arming; ``unloading`` is set during an unload; ``level`` is the sequencer's current level; ``pairs`` is the count of pairs written since arming.
+``STATUS`` bits: ``armed`` is set by arming and cleared when the history is frozen; ``triggered`` follows ``trigger_out``; ``frozen`` is set once every partition has stopped writing after a freeze, and cleared by arming; ``unloading`` is set during an unload; ``level`` is the sequencer's current level, which stays at the last used level after the trigger; ``pairs`` is the count of pairs written since arming.
 
-A ``CONTROL`` write acts on the bits that are 1. It completes with ``pslverr`` and has no effect when:
+A ``CONTROL`` write acts on the bits that are 1, in ``clk`` before the access completes on the APB. It completes with ``pslverr`` and has no effect when:
 
 - more than one bit is 1;
 - ``arm`` is 1 during an unload, from the write that starts it until its last beat has moved;
@@ -475,6 +475,6 @@ A reset of one domain alone creates, repeats or loses no access:
 - An access made while the ``clk`` domain is in reset, or waiting when that reset begins, completes with ``pslverr``. A write so refused has no effect that survives the reset.
 - An access cut short by ``presetn`` takes effect once, with its own address and data, or not at all.
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
-- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles and 3 ``pclk`` cycles. An access that starts before then completes with ``pslverr``; later ones are served normally.
+- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
 
 In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers.
