@@ -175,7 +175,7 @@ def outcome(case, model):
         e = 0
     else:
         e = model.last_record - base
-    level = 0 if triggered else model.level
+    level = model.level
     return triggered, n, e, level, tuple(pins)
 
 
@@ -343,6 +343,21 @@ def sequencer_cases():
     case.fail(21, (100, "h"))
     case.end = 24
     case.software_freeze = True
+    cases.append(case)
+
+    # three tag slots fill in order and a fourth fail changes none
+    case = Case("three_tags", len(cases))
+    case.level(0, fm.CONDITION_PIN, occurrence=4)
+    case.mask(0, [31, 63])
+    case.settings[fm.ADDRESS_POST_COUNT] = 3
+    for relative in (1, 2, 4, 7, 11):
+        case.fail(relative, (31, "l"), (95, "h"))
+    case.fail(3, (63, "h"), (127, "b"))
+    case.fail(6, (63, "l"), (0, "h"))
+    case.fail(9, (127, "l"), (63, "b"))
+    case.fail(10, (0, "b"))
+    case.end = 20
+    case.flags = CHECK_UNLOAD | CHECK_ALL_TAGS
     cases.append(case)
 
     case = Case("level0_unused", len(cases))

@@ -11,7 +11,7 @@ COUNTER_MAX = (1 << 20) - 1
 POST_MAX = 1018
 CYCLE_MASK = (1 << 48) - 1
 TAG_MASK = (1 << 24) - 1
-FIRST_FAIL_SLOTS = 2
+FIRST_FAIL_SLOTS = 3
 
 CONDITION_PIN = 1
 CONDITION_COUNT = 2
@@ -302,7 +302,7 @@ class FcmModel:
             return (0 if write else self.cycle_hi_latch), False
         if offset == ADDRESS_POST_COUNT:
             if write:
-                self.post_count = min(data & 0x3FF, POST_MAX)
+                self.post_count = min(data, POST_MAX)
                 return 0, False
             return self.post_count, False
         if ADDRESS_LEVEL <= offset < ADDRESS_LEVEL + LEVELS * LEVEL_STRIDE:

@@ -29,11 +29,14 @@ def test_statistics():
     # pin 0 fails at cycles 102 and 105, pin 33 in both polarities at 103
     model = armed_model()
     model.arm()
-    run(model, {102: record((0, "h")), 103: record((33, "b")), 105: record((0, "l")), 106: record((0, "h"))}, 110)
-    expect("count pin 0", model.fail_count[0], 3)
+    run(model, {102: record((0, "h")), 103: record((33, "b")), 105: record((0, "l")), 106: record((0, "h")),
+                107: record((0, "b"))}, 110)
+    expect("count pin 0", model.fail_count[0], 4)
     expect("count pin 33", model.fail_count[33], 1)
-    expect("tags pin 0", model.tags[0], [102, 105])
+    expect("tags pin 0", model.tags[0], [102, 105, 106])
     expect("tag word slot 1", model.tag_word(0, 1), 0x80000000 | 105)
+    expect("tag word slot 2", model.tag_word(0, 2), 0x80000000 | 106)
+    expect("one tag of pin 33", [model.tag_word(33, s) for s in range(3)], [0x80000000 | 103, 0, 0])
     expect("empty tag", model.tag_word(1, 0), 0)
     expect("pairs", model.pairs, 5)
 
@@ -117,6 +120,7 @@ def test_sequencer():
     model.arm()
     run(model, {101: record((5, "l")), 104: record((5, "h"))}, 106)
     expect("triggered on 105", model.trigger_record, 105)
+    expect("level after the trigger", model.status() >> 4 & 3, 1)
 
     # fail count with threshold 3 over two partitions, and cycle at least 108
     model = armed_model()
@@ -177,6 +181,12 @@ def test_registers():
     expect("control zero", model.apb_write(0x0000, 0), False)
     model.apb_write(fm.ADDRESS_POST_COUNT, 1019)
     expect("post clamp", model.apb_read(fm.ADDRESS_POST_COUNT), (1018, False))
+    model.apb_write(fm.ADDRESS_POST_COUNT, 0x405)
+    expect("post clamp above bit 9", model.apb_read(fm.ADDRESS_POST_COUNT), (1018, False))
+    model.apb_write(fm.ADDRESS_POST_COUNT, 0x8000_0000)
+    expect("post clamp of bit 31", model.apb_read(fm.ADDRESS_POST_COUNT), (1018, False))
+    model.apb_write(fm.ADDRESS_POST_COUNT, 1018)
+    expect("post at its limit", model.apb_read(fm.ADDRESS_POST_COUNT), (1018, False))
     model.apb_write(level_address(2, 0x08), 0xFFFF)
     expect("count width", model.apb_read(level_address(2, 0x08)), (0x1FF, False))
     model.apb_write(mask_address(3, 1, True), 0x12345678)
@@ -189,8 +199,12 @@ def test_registers():
     model.arm()
     model.fail_count[31] = 7
     model.tags[31] = [0x10, 0x20]
-    expect("last tag of pin 31", model.apb_read(0x1000 + 4 * 0xBD), (0x80000020, False))
-    expect("third slot reads 0", model.apb_read(0x1000 + 4 * 0xBE), (0, False))
+    expect("second tag of pin 31", model.apb_read(0x1000 + 4 * 0xBD), (0x80000020, False))
+    expect("empty third tag", model.apb_read(0x1000 + 4 * 0xBE), (0, False))
+    model.tags[31].append(0x30)
+    expect("last tag of pin 31", model.apb_read(0x1000 + 4 * 0xBE), (0x80000030, False))
+    expect("byte offset 0x2F8", model.apb_read(0x1000 + 0x2F8), (0x80000030, False))
+    expect("word after the last tag", model.apb_read(0x1000 + 4 * 0xBF), (0, False))
     expect("fail count pin 31", model.apb_read(0x1000 + 4 * 0x3F), (7, False))
     expect("status armed", model.apb_read(0x0004), (1, False))
 
