@@ -28,3 +28,14 @@ Each run that decided something has a record in this folder. Figures come from t
      -
      - 10,427 cells (partition, 3 slots), 7,518 (top)
      - first_synthesis.rst
+   * - route-1
+     - 661a768, 6f60904
+     - fcm_partition
+     - GDS, whole sign-off
+     - 0.503 (slow)
+     - 0
+     - 0.054 (fast)
+     - 0 edges short of tracks
+     - 0
+     - 362,699 um2 of cells, 54.8 %
+     - fcm_partition_route1.rst
