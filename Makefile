@@ -103,9 +103,12 @@ flat-flow:
 ci-check-faults:
 	python3 $(ROOT)/tests/run_check_faults.py
 
-# the whole landing check: the partition placed, its abstract, then the top placed on it
+# the whole landing check: the partition placed, an abstract of the placed partition, then the top
+# placed on it
 ci: ci-bench ci-check-faults
-	$(MAKE) --no-print-directory LEVEL=fcm_partition ci-flow ci-layout ci-early abstract
+	$(MAKE) --no-print-directory LEVEL=fcm_partition ci-flow ci-layout ci-early
+	$(MAKE) --no-print-directory LEVEL=fcm_partition ABSTRACT_STAGE=3_place \
+	  $(addprefix $(ROOT)/build/fcm_partition/abstract/fcm_partition,.lef _slow.lib _typ.lib _fast.lib)
 	$(MAKE) --no-print-directory LEVEL=horst_fcm gpl checks ci-layout ci-early
 	python3 $(ROOT)/scripts/check_tm2_spacing.py $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm/base/3_3_place_gp.def
 
