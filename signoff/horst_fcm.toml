@@ -44,6 +44,43 @@ output_ns = [0.0, 4.25]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part0/scan_in*", "u_part1/scan_in*", "u_part2/scan_in*", "u_part3/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by the layout flow"
+reason = "scan flops are swapped in and chained by the layout flow, which also feeds the partitions' scan inputs that the RTL ties low"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every access is a whole word, so the byte address bits 1:0 are ignored (interface specification, Registers)"
+
+# crossings between clk and pclk, all in the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_address", "u_apb_bridge.access_wdata", "u_apb_bridge.access_write"]
+reason = "held in pclk registers that load only while the handshake is idle, and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_rdata_held", "u_apb_bridge.access_error_held"]
+reason = "held in clk registers that load only as the acknowledge rises, and read in pclk only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asserted asynchronously and released through the pclk reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset.stage2"]
+reason = "the synchronized clk reset asserts the APB side's view of the clk domain at once and is released through its own synchronizer in pclk"
