@@ -43,8 +43,8 @@ modes = ["func"]
 output_ns = [0.0, 4.25]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part0/scan_in*", "u_part1/scan_in*", "u_part2/scan_in*", "u_part3/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "fcm_partition/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow, which also feeds the partitions' scan inputs that the RTL ties low"
 
