@@ -16,37 +16,37 @@ The architecture and the interface were reviewed before design work by working c
      - With a toggled request and acknowledge, ``presetn`` alone clears the request, and the ``clk`` side takes the change as a new access with stale address and data. ``rst_n`` alone in mid-access leaves the request set, so a write reported with ``pslverr`` is performed after the reset, or a read completes with stale data.
      - serious
      - Four-phase level handshake. Each side acts only after it has seen the other idle, the ``pclk`` side's view of the ``clk`` reset resets to "in reset", and an access waiting when that reset begins completes with ``pslverr`` (interface specification, Resets).
-     - ``test=reset_clk`` and ``test=reset_apb``, which assert each reset alone in each ``clk`` cycle of a write and of a read and check that the accesses completed without ``pslverr``, and only those, took effect.
+     - ``test=reset_clk`` and ``test=reset_apb``, which assert each reset alone in each ``clk`` cycle of a write and of a read and check that the accesses completed without ``pslverr``, and only those, took effect. ``test=reset_clk`` also starts accesses in the window after ``rst_n`` rises, where each may be refused or served, and checks that a refused write left nothing behind.
    * - R2
      - After a short capture (trigger on record 100) the unload sends 4,131 beats from locations not written since arming. A write address taken from the cycle count reorders the history when the count is cleared during a capture.
      - serious
      - Write pointer cleared by arming alone, a readable count of pairs written, and unwritten pairs sent first as zero words.
-     - ``test=capture``, a short capture with the cycle count cleared midway, unloaded and compared with the model.
+     - ``test=capture``, a short capture with the cycle count cleared midway, unloaded and compared beat by beat with the records driven, including the zero pairs that come first. The same run leaves a frozen history alone for 1,124 cycles after a second freeze and finds it unchanged in a second unload.
    * - R3
      - Registering ``level_flag``, ``level_count`` and ``freeze`` on both sides of the partition boundary adds two cycles, so the freeze latency reaches 8 or 9 against the limit of 7.
      - serious
      - These ports are registered on the partition side only.
-     - ``test=latency``, whose figure ``freeze_latency_cycles`` takes the worst case over triggering records of both pair parities, with a post-trigger count of 0.
+     - ``test=latency``, whose figure ``freeze_latency_cycles`` takes the worst case over triggering records of both pair parities, with a post-trigger count of 0. It is 7 on the RTL.
    * - R4
      - A partition read takes about 5 cycles and a vector SRAM read 2, so the next pair's vector beat returns ahead of the last odd beats of the pair before it and collides with them in the FIFO, on every pair.
      - serious
      - All ten SRAM reads return after the same number of cycles, and the FIFO's free entries are counted over that latency.
-     - ``test=workload``, a full unload with ``unload_ready`` held high (``unload_cycles`` at most 4,608), and ``test=unload``, with ``unload_ready`` toggling and held low, both compared beat by beat with the model.
+     - ``test=workload``, a full unload with ``unload_ready`` held high (``unload_cycles`` is 4,608 on the RTL), and ``test=unload``, with ``unload_ready`` toggling, held low in stretches and held low before the last beats, and with unloads started as soon as the history has frozen. Every unload is compared beat by beat with the records driven.
    * - R5
      - Registered ``scan_en`` and ``test_mode`` at the partition pins are scan flops in a chain. The partitions see ``scan_en`` two edges late and then follow the pattern bits, and the SRAM enables and the reset bypass follow them.
      - serious
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the boundary.
-     - Scan shift simulation through all chains on the final netlists of both levels. Not written yet.
+     - The scan shift simulation through every chain (Simulations, Scan shift simulation), which passes on the final netlists of both levels.
    * - R6
      - With a post-trigger count of 1,019 or more, the triggering record is overwritten before the freeze.
      - minor
      - ``POST_COUNT`` is at most 1,018 (interface specification, Trigger sequencer).
-     - ``test=post``, case ``post_max``, a trigger at a post-trigger count of 1,018 with the triggering record checked in the unload.
+     - ``test=post``, case ``post_max``, a trigger at a post-trigger count of 1,018 with the triggering record checked in the unload, and ``test=registers``, which writes ``POST_COUNT`` values above 1,018 up to 0xFFFFFFFF, with small values in bits 9:0, and reads back 1,018.
    * - R7
      - The partition holds 104 register words at two tag slots (136 at three), but an 8-bit byte address reaches 64 words.
      - minor
      - ``reg_address`` is a word address (``paddr[9:2]``).
-     - ``test=registers``, which reads the tags of pin 31 in each partition. It reads word 0xBD, the last tag at two slots, and not yet word 0xBE, the last at three.
+     - ``test=registers``, which fails pin 31 of each partition four times and reads its three tags, the last at word 0xBE, and its count. Word 0xBF and slot 3 of other pins read 0.
    * - R8
      - With the vector-address and cycle conditions computed a cycle ahead for the current level only, a record that arrives as the level advances is judged by the previous level's settings.
      - minor
@@ -56,22 +56,22 @@ The architecture and the interface were reviewed before design work by working c
      - A TopMetal2 strap at y = 900 um drawn from x = 0, or a TopMetal1 strap in the west margin, crosses the fuse bank keep-out.
      - minor
      - TopMetal2 straps above y = 810 um start east of the keep-out, and TopMetal1 straps west of its edge end at y = 810 um.
-     - The keep-out item of the floorplan check (Layout checks) on the final top layout. It has been seen to fail on a TopMetal2 and a TopMetal1 strap drawn into the keep-out, but no final top layout exists yet.
+     - The keep-out item of the floorplan check (Layout checks) on the final top layout. It has been seen to fail on a TopMetal2 and a TopMetal1 strap drawn into the keep-out, but no run on the final top layout is recorded yet.
    * - R10
      - A register between the ``freeze`` pin register and A_WEN and A_MEN stops writes one cycle later, 7 in the plain case and 8 with the pair rule.
      - minor
      - The write enables come from the ``freeze`` pin register through logic alone, and the long write paths get hold buffers at the fast corner.
-     - ``test=latency`` as for R3, and fast-corner hold in sign-off, which has not been run yet.
+     - ``test=latency`` as for R3, and fast-corner hold in the partition's sign-off, which passes on its final layouts of runs route-1 and route-2 (Partition from global placement to GDS).
    * - R11
      - The SRAM read-path margin was taken as 1.3 ns. It is about 1.16 ns before clock OCV, and the Liberty model's clock-to-output of 6.42 to 6.6 ns takes it lower (specification, SRAM read path).
      - minor
      - The figure is corrected. The read register stays within about 100 um of the SRAM pins with no multiplexer ahead of it, for the 512x32 SRAMs too.
-     - Slow-corner setup on each SRAM read path in sign-off, which has not been run yet.
+     - Slow-corner setup on each SRAM read path in sign-off. It passes on the partition's final layouts of runs route-1 and route-2 (Partition from global placement to GDS). No sign-off of the top, which holds the 512x32 SRAMs, is recorded yet.
    * - S1
      - A reset of one domain alone corrupts an access that is crossing between the clocks. ``presetn`` clears the request, address and data while the ``clk`` side still samples them, and ``rst_n`` clears the read data just before the ``pclk`` edge that takes it.
      - serious
      - Address, direction and write data are held in ``pclk`` registers without reset, loaded only while the handshake is idle. Read data is held in ``clk`` registers without reset, loaded only before the acknowledge rises (interface specification, Resets).
-     - ``test=reset_clk`` and ``test=reset_apb`` as for R1, and ``test=reset_both``, with both resets together at their minimum length.
+     - ``test=reset_clk`` and ``test=reset_apb`` as for R1, and ``test=reset_both``, with both resets together at their minimum length after both domains have run from a random start state.
    * - S2
      - Records from before arming, still in the pipeline, can fire the trigger, and the history then lacks the triggering record.
      - serious
@@ -81,7 +81,7 @@ The architecture and the interface were reviewed before design work by working c
      - Arming during an unload has no defined outcome, and the history could be written while it is read.
      - minor
      - An ``arm`` write during an unload completes with ``pslverr`` and has no effect (interface specification, Registers).
-     - ``test=unload``, which writes ``arm`` during an unload and expects ``pslverr`` and no effect.
+     - ``test=unload``, which writes ``arm`` during an unload and while its last beats are held back, and expects ``pslverr`` and no effect, and then arms right after the last beat has moved.
    * - S4
      - It is not stated whether the enabled conditions of a level combine by AND or by OR.
      - minor
@@ -96,6 +96,6 @@ The architecture and the interface were reviewed before design work by working c
      - It is not stated when the per-pin counters and first-fail tags are cleared or stopped.
      - minor
      - Arming clears them, and they cover the records written to the history and no others (interface specification, Capture).
-     - ``test=stats``, two captures with the first one's tags cleared and the counters equal to the fails in the unloaded history. The testbench and the model check two tag slots of the three.
+     - ``test=stats``, two captures with the first one's three tag slots filled and then cleared by arming, and the counters equal to the fails in the unloaded history. ``test=sequencer``, case ``three_tags``, fills all three slots of three pins and fails two of them twice more.
 
-Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. The scan shift simulation does not exist yet. The keep-out check exists but has run only on hand-written layouts and a trial floorplan of the top. The sign-off runs on the final layouts have not been made, because no level has been routed.
+Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.
