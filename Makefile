@@ -11,7 +11,7 @@ include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/sim.mk
 
 .PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early ci-bench ci-check-faults flat flat-flow clean
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults flat flat-flow signoff clean
 
 help:
 	@echo "make TARGET [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
@@ -32,6 +32,7 @@ help:
 	@echo "  scan-sim   flush patterns through every scan chain of the level's latest netlist (SIM_STAGE=)"
 	@echo "  reset-sim  four-state reset simulation of the top's RTL and synthesized netlist"
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
+	@echo "  signoff    every level to GDS and hand-off views, the sign-off command on both, and the own checks"
 	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
 	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
 	@echo "  ci-layout  the floorplan and scan check of the placed level"
@@ -98,6 +99,33 @@ flat:
 
 flat-flow:
 	python3 $(ROOT)/scripts/flat_timing.py --flow --threads $(NUM_CORES)
+
+# Every level from a clean checkout to GDS and hand-off views, the sign-off command on the
+# partition and then on the top, and the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_STEPS = \
+  "$(MAKE) --no-print-directory LEVEL=fcm_partition final abstract" \
+  "signoff run signoff/fcm_partition.toml -j $(NUM_CORES)" \
+  "$(MAKE) --no-print-directory LEVEL=horst_fcm final abstract" \
+  "signoff run signoff/horst_fcm.toml -j $(NUM_CORES)" \
+  "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
+  "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
+  "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
+  "$(MAKE) --no-print-directory flat" \
+  "$(MAKE) --no-print-directory LEVEL=fcm_partition scan-sim" \
+  "$(MAKE) --no-print-directory LEVEL=horst_fcm scan-sim" \
+  "$(MAKE) --no-print-directory reset-sim" \
+  "$(MAKE) --no-print-directory sim-faults" \
+  "$(MAKE) --no-print-directory ci-check-faults"
+
+signoff:
+	@cd $(ROOT) && failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  sh -c "$$step" || { echo "== failed: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "== $$failed steps failed"; \
+	test $$failed -eq 0
 
 # the layout checks' own bad inputs
 ci-check-faults:
