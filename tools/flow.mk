@@ -118,6 +118,17 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call hooks,CTS)
 	$(ORFS) do-cts
 	$(WRITE_DEF)
 
+# A level whose clock tree reads a hardened block's clock report
+# (PARTITION_CLOCK_REPORT, build/BLOCK/reports/STAGE.clock.rpt) has the
+# block's own level make it first.
+ifneq ($(PARTITION_CLOCK_REPORT),)
+$(RESULTS)/4_cts.odb: $(PARTITION_CLOCK_REPORT)
+
+$(PARTITION_CLOCK_REPORT):
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) \
+	  LEVEL=$(notdir $(patsubst %/reports/,%,$(dir $@))) $@
+endif
+
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE)
 	$(ORFS) do-route
 	$(WRITE_DEF)
