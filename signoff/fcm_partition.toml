@@ -60,3 +60,8 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# power over the power-virus window of the workload run
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

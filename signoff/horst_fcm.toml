@@ -84,3 +84,8 @@ reason = "asserted asynchronously and released through the pclk reset synchroniz
 scheme = "reset"
 from = ["u_clk_reset.stage2"]
 reason = "the synchronized clk reset asserts the APB side's view of the clk domain at once and is released through its own synchronizer in pclk"
+
+# power over the power-virus window of the workload run
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
