@@ -373,3 +373,89 @@ Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 
 Skew is judged in ``func`` alone. The typical corner, the skew of ``pclk`` and the clock slew are not judged here. In OpenSTA the constraints' mean arrival includes the SRAMs' clock pins, 10 of 19,006, which sign-off leaves out. Figures from ``--flow`` rest on one set of parasitics for both corners, or on estimates from the placement before routing.
+
+IR drop maps
+------------
+
+The sign-off command solves the static drop of each supply net at the workload's power and writes the voltage at the supply pins of every instance to ``ir/NET.voltage.csv`` in its output folder. ``scripts/ir_map.py`` reads those files for one level, scales the drop to 1.25 times the power, holds it to the level's share of the limit in the specification (Power grid and IR budget), lists the hot spots and draws a map of each rail. It needs Python 3.11 and NumPy and takes about 6 seconds at the top.
+
+.. code-block:: sh
+
+   python3 scripts/ir_map.py fcm_partition
+   python3 scripts/ir_map.py horst_fcm
+   python3 scripts/ir_map.py fcm_partition --run build/signoff/fcm_partition.power --images doc/images
+
+The level's output folder is ``build/signoff/LEVEL`` unless ``--run`` names another. The check reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` there (``--nets``), and the die and the placed partitions from ``layout/final.def``. At the top it also reads the partition's folder, ``build/signoff/fcm_partition`` unless ``--partition-run`` names another. The maps are written as ``ir_LEVEL_NET.png`` to ``build/ir`` (``--images``). ``--label WORD`` names them ``ir_LEVEL_WORD_NET.png`` and puts the word into their titles, for voltage files from a solve other than the command's own.
+
+A net whose median voltage is below half the supply is a ground net, and its drop is its voltage. On the other nets the drop is the supply less the voltage. The supply is 1.2 V (``--supply``), that of the typical corner at which the command solves. Static drop is proportional to the current, so the drop at 1.25 times the power is 1.25 times the drop in the file (``--scale``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Limit at 1.25 times the power
+   * - NET worst drop
+     - partition
+     - 0.5% of the supply (6 mV)
+   * - NET worst drop
+     - top
+     - 1.5% (18 mV)
+   * - NET combined drop at ``u_partk``
+     - top
+     - 2% (24 mV) for the top's drop at the partition plus the partition's worst drop
+
+The shares are the locked ``ir_drop_pct`` of each level, which hold at the workload's power, times 1.25. The solver gives a hardened block a single voltage, at its centre, and that node's drop is taken as the top's drop at the partition's pins. Since the two shares add up to 2%, the combined item can only fail where a level also fails its own share.
+
+Hot spots
+~~~~~~~~~
+
+The pins are gathered into bins of 10 um, so that each bin spans two rows and holds pins of both rails, and each bin takes the worst drop in it. A peak is a bin with no higher bin within 150 um. That is about two TopMetal1 strap pitches (76.8 um in the partition, about 74 um at the top), so the ripple between neighbouring straps does not turn every gap into a peak. A peak is a hot spot when its drop is above half of the level's share, that is 3 mV in the partition and 9 mV at the top at 1.25 times the power (``--threshold`` in percent). Half the share is used because a spot that takes that much of the share by itself leaves too little for a later rise in local power, from an ECO or a busier workload, while a local strap or more vias can still be added. Peaks below it follow the grid's ordinary ripple.
+
+The check prints every hot spot, up to 20, or the five highest peaks when there is none. Each line gives the drop, the place and the instance and pin. Where that is a filler cell, which only sits on the rail, the nearest other cell is named too.
+
+The map is 960 pixels wide, north up. Each bin is coloured by its worst drop on a scale from 0 to the rail's worst, which the colour bar gives in mV. Grey bins hold no supply pin of the level: the SRAMs have one pin node each, and at the top each partition has one at its centre. The die is outlined in black, the partitions at the top in grey, and the printed hot spots or peaks are circled and numbered.
+
+The exit codes are those of the layout checks. The check cannot run (exit code 2) when a voltage file or DEF is missing, a line of a voltage file has other than six fields or a field that is not a number, the DEF has no ``DESIGN``, ``UNITS`` or ``DIEAREA`` or is of another level, the limits give no ``ir_drop_pct``, or at the top a partition has no voltage.
+
+Bad inputs
+~~~~~~~~~~
+
+Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die and, at the top, two partitions.
+
+.. code-block:: sh
+
+   python3 scripts/ir_map.py fcm_partition --run tests/cases/ir/drop_3pct --images build/ir/cases
+   python3 scripts/ir_map.py horst_fcm --run tests/cases/ir/top_partition_drop --partition-run tests/cases/ir/good --images build/ir/cases
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Result
+   * - ``good``
+     - eight pins on each rail of the partition, at most 0.3 mV below the rail
+     - passes, exit code 0
+   * - ``drop_3pct``
+     - the same with one VDD pin at 1.164 V, 3% below the supply
+     - VDD worst drop 45.000 mV (3.750%) at 1.25 times, fails with exit code 1, and that pin is the only hot spot
+   * - ``bad_line``
+     - the same with the voltage left out of one VSS line
+     - cannot run, exit code 2
+   * - ``top_partition_drop``
+     - a top with ``u_part0`` at 1.180 V on VDD, and ``good`` as its partition
+     - VDD worst drop 25.000 mV (2.083%) and combined drop at ``u_part0`` 25.375 mV (2.115%), both fail with exit code 1
+   * - (none)
+     - ``--run`` naming a folder that does not exist
+     - cannot run, exit code 2
+
+Runs on the layouts
+~~~~~~~~~~~~~~~~~~~
+
+The run record "IR drop maps at 1.25 times the power-virus power" gives the figures, the hot spots and the maps of both levels.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+The drop is static, and the check sees only the pins in the voltage files, not the nodes of the straps between them. A partition is one node at the top, so a drop that differs along its pins is not seen. Current density is not judged. The figures are those of the power that the sign-off run was given, so a run that leaves out a block's power or averages the wrong window understates the drop, and the check cannot tell.

@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN horst_fcm ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 7140000 1080000 ) ;
+COMPONENTS 2 ;
+    - u_part0 fcm_partition + FIXED ( 24960 41580 ) N ;
+    - u_part1 fcm_partition + FIXED ( 1804800 41580 ) N ;
+END COMPONENTS
+END DESIGN
