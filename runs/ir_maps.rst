@@ -1,0 +1,233 @@
+IR drop maps at 1.25 times the power-virus power
+================================================
+
+The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share, and the drop through the hierarchy is at most 0.56% of the supply against 2%, but the top's own sign-off run leaves out the partitions' current, so the top's figures that count it are an estimate from the top's grid analysis script. No peak came near the hot spot threshold, so nothing was fixed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Voltages from
+     - Sources and layout
+     - Power in the solve
+   * - ``fcm_partition``
+     - ``signoff run signoff/fcm_partition.toml --only power,ir -j 4 --out build/signoff/fcm_partition.power``
+     - commit 3d43e81, with the testbench's uncommitted changes to its bus and unload timeouts, on the partition's second route
+     - 21.32 mW, the workload from 12,948 to 30,376 ns (the power-virus window)
+   * - ``horst_fcm``
+     - the whole run ``signoff run signoff/horst_fcm.toml -j 8 --record`` (``build/signoff/horst_fcm``)
+     - commit 9818a6c, on the top's first route
+     - 8.00 mW, the whole workload run of 188.5 us, and each partition at 0 W
+   * - ``horst_fcm``, estimate
+     - ``flow/horst_fcm/ir_pins.tcl`` with ``PARTITION_W=0.02132 IR_CASE=abstract IR_VIAS=full`` (``build/ir/horst_fcm.partitions``)
+     - the same layout as the whole run
+     - 104 mW, each partition at the 21.32 mW above and the top's cells at their vectorless power
+
+The top's whole run started before commit 3d43e81 put the power-virus window into the sign-off configuration, so its activity covers the whole workload run. Its power file gives each ``fcm_partition`` instance 0 W. The command counts a hardened block with the power of that block's own run on the same GDS, and no such run existed. The partition's run on its first route (``build/signoff/fcm_partition``) is on another GDS, and the run above checks only power and drop, so it does not list the GDS among its inputs. The partition's power over the window is twice what its first route's run averaged over the whole workload (21.32 against 10.63 mW), so the top's own 8.00 mW is likely an understatement too.
+
+The estimate runs the top's grid analysis script on its final layout with the five taps of each rail, as the route record of the top describes (Supply and the partitions' pins). It solves at the typical corner in OpenROAD, as the command does, but its top cells are at OpenROAD's vectorless power (18.4 mW, against 8.00 mW in the whole run), which is taken as an upper estimate. The same script with the partitions at 0 W (``build/ir/horst_fcm.top_only``) gives an average drop of 0.678 mV on VDD and 0.666 mV on VSS, 2.1 times the whole run's 0.325 and 0.320 mV for 2.3 times the power, so the two analyses see the same grid. Its worst drops are 2.40 and 3.85 mV, at the workload's power.
+
+The maps were made as follows:
+
+.. code-block:: sh
+
+   python3 scripts/ir_map.py fcm_partition --run build/signoff/fcm_partition.power --images doc/images
+   python3 scripts/ir_map.py horst_fcm --partition-run build/signoff/fcm_partition.power --images doc/images
+   python3 scripts/ir_map.py horst_fcm --run build/ir/horst_fcm.partitions --partition-run build/signoff/fcm_partition.power \
+     --label partitions --images doc/images
+
+For the estimate, ``build/ir/horst_fcm.partitions`` holds links to the solver's ``abstract_VDD.csv`` and ``abstract_VSS.csv`` as ``ir/NET.voltage.csv`` and to ``build/horst_fcm/final/horst_fcm.def`` as ``layout/final.def``.
+
+Worst drop
+----------
+
+.. code-block:: text
+
+   pass  VDD worst drop: 0.600 mV (0.050 %) at 1.25 times, 0.480 mV at the workload's power, share 0.500 %, at (803.04, 612.36) um, FILLER_160_1670 VDD, nearest cell rebuffer4134 at 5.7 um
+   pass  VSS worst drop: 0.643 mV (0.054 %) at 1.25 times, 0.514 mV at the workload's power, share 0.500 %, at (803.04, 616.14) um, FILLER_161_1670 VSS, nearest cell rebuffer4134 at 5.7 um
+
+The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (at most 0.4), 0.48 mV at rebuffer4134 (808.77, 612.527)`` and ``drop/VSS 0.042833 % (at most 0.4), 0.514 mV``.
+
+.. list-table:: Worst drop per rail, in mV and percent of 1.2 V
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Workload's power
+     - 1.25 times
+     - Share at 1.25 times
+     - Place
+   * - partition
+     - VDD
+     - 0.480 (0.040%)
+     - 0.600 (0.050%)
+     - 0.5%
+     - ``rebuffer4134``, (808.8, 612.5) um
+   * - partition
+     - VSS
+     - 0.514 (0.043%)
+     - 0.643 (0.054%)
+     - 0.5%
+     - ``rebuffer4134``, (808.8, 615.9) um
+   * - top, sign-off run
+     - VDD
+     - 0.801 (0.067%)
+     - 1.001 (0.083%)
+     - 1.5%
+     - beside ``clkbuf_0_clk``, (3,489.6, 771.1) um
+   * - top, sign-off run
+     - VSS
+     - 0.785 (0.065%)
+     - 0.981 (0.082%)
+     - 1.5%
+     - beside ``clkbuf_0_clk``, (3,489.6, 767.3) um
+   * - top, estimate
+     - VDD
+     - 4.863 (0.405%)
+     - 6.079 (0.507%)
+     - 1.5%
+     - ``u_part0``, at its centre node (898.7, 391.2) um
+   * - top, estimate
+     - VSS
+     - 5.622 (0.469%)
+     - 7.028 (0.586%)
+     - 1.5%
+     - ``_09351_`` beside ``u_unload.fifo_count[0]``, (3,666.0, 933.4) um
+
+The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. In the top's sign-off run the worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's VDD drop is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
+
+Hot spots
+---------
+
+The threshold is half the level's share, 3 mV in the partition and 9 mV at the top at 1.25 times the power. No peak of either level comes near it, so there is no hot spot, no fix was made, and no before-and-after pair of maps exists. The highest peaks within 150 um are these, at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop (mV)
+     - Place (um)
+     - Nearest cell
+   * - partition
+     - VDD
+     - 0.600
+     - 808.8, 612.5
+     - ``rebuffer4134``
+   * - partition
+     - VDD
+     - 0.501
+     - 212.1, 317.2
+     - ``rebuffer1717``
+   * - partition
+     - VDD
+     - 0.489
+     - 1,439.0, 378.0
+     - ``u_pin_stats.g_pin[24].count[0]``
+   * - partition
+     - VSS
+     - 0.643
+     - 808.8, 615.9
+     - ``rebuffer4134``
+   * - partition
+     - VSS
+     - 0.467
+     - 288.2, 321.7
+     - ``clkbuf_3_0__f_clk``
+   * - top, sign-off run
+     - VDD
+     - 1.001
+     - 3,489.6, 771.1
+     - ``clkbuf_0_clk``
+   * - top, sign-off run
+     - VDD
+     - 0.951
+     - 3,229.9, 816.7
+     - ``clkbuf_leaf_91_clk``
+   * - top, sign-off run
+     - VSS
+     - 0.981
+     - 3,185.7, 820.0
+     - ``clkbuf_6_8__f_clk``
+   * - top, estimate
+     - VDD
+     - 6.079 to 5.672
+     - the four partitions' centres
+     - ``u_part0``, ``u_part3``, ``u_part1``, ``u_part2``
+   * - top, estimate
+     - VDD
+     - 5.469
+     - 4.3, 748.4
+     - a filler row in the west margin under the fuse bank, no logic within 700 um
+   * - top, estimate
+     - VSS
+     - 7.028
+     - 3,666.0, 933.4
+     - ``_09351_``
+
+The peak in the west margin is where the grid stops at the fuse bank, the other place where the specification expects a hot spot. It holds only filler cells.
+
+Combined drop
+-------------
+
+At the top the drop at each partition's centre node is added to the partition's worst drop on the same rail, at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top from
+     - Rail
+     - Worst partition
+     - Top at its pins (mV)
+     - Partition (mV)
+     - Sum (mV)
+     - Limit
+   * - sign-off run
+     - VDD
+     - ``u_part1``
+     - 0.236
+     - 0.600
+     - 0.836 (0.070%)
+     - 2% (24 mV)
+   * - sign-off run
+     - VSS
+     - ``u_part1``
+     - 0.232
+     - 0.643
+     - 0.875 (0.073%)
+     - 2%
+   * - estimate
+     - VDD
+     - ``u_part0``
+     - 6.079
+     - 0.600
+     - 6.679 (0.557%)
+     - 2%
+   * - estimate
+     - VSS
+     - ``u_part0``
+     - 5.971
+     - 0.643
+     - 6.614 (0.551%)
+     - 2%
+
+Partitions' pins at the top
+---------------------------
+
+The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS).
+
+Maps
+----
+
+``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the estimate. Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
+
+Not done
+--------
+
+- The top has no sign-off drop analysis over the power-virus window with the partitions' current. A run of the top's power and drop checks over the window (``--only power,ir --out build/ir/horst_fcm.power``) stopped because the workload test failed on the final netlist with the testbench as it then stood in the working tree (``BENCH FAIL [workload] cycle 8387: records 1504 to 3579 are no history``). It would still have given the partitions 0 W, because no sign-off run of the partition on its current GDS lists that GDS yet. The whole partition run now in progress will, and the top's figures should be taken again after it.
+- The estimate's top cells are at vectorless power, not the workload's.
+- The top sees each partition as one node, so the top's drop along a partition's pins is not mapped.
+- Current density was not judged, and no dynamic drop was analysed.
