@@ -370,3 +370,30 @@ Every register is a mux-D scan flop. Each partition has 8 chains on ``clk``. The
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the partition boundary. A register on ``scan_en`` or ``test_mode`` would sit in a chain and switch the mode with pattern data, and the reset may pass only stages that assert asynchronously.
 
 The SRAMs are outside the chains. Their wrappers hold A_MEN low while ``scan_en`` is high, so shifting does not read or write an array. Registers that load rarely (masks, tags, settings, FIFO entries and the per-pin counters) sit behind ``fcm_clock_gate``, whose test enable is driven by ``scan_en`` so that the gated registers shift too.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f023ff, together with both outlines and the supply taps below. From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - partition outline
+     - 1,750 x 700 um, core from (0.96, 3.78) to (1,749.60, 695.52) um
+   * - partition utilization at the final layout
+     - 54.65% (cells 360,900 um2 and SRAMs 300,205 um2 over a core of 1,209,604 um2)
+   * - top die
+     - 7,140 x 1,080 um
+   * - partition row
+     - y 41.58 to 741.58 um, channels of 29.84 um
+   * - fuse bank keep-out
+     - x 0 to 892.5 um, y 810 to 1,080 um
+   * - VDD taps on TopMetal2 (x, y in um)
+     - (1,789.88, 13.29), (3,569.72, 13.29), (5,349.56, 13.29), (2,142.00, 1,053.51), (4,998.00, 1,053.51)
+   * - VSS taps on TopMetal2 (x, y in um)
+     - (1,789.88, 28.29), (3,569.72, 28.29), (5,349.56, 28.29), (2,142.00, 1,068.51), (4,998.00, 1,068.51)
+
+The utilization is the floorplan check's figure on the partition's final layout of its second route.
