@@ -8,6 +8,10 @@ DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 .DELETE_ON_ERROR:
 
 include $(ROOT)/tools/flow.mk
+
+# A level's settings are exported to the flow, so a make of another level starts without them.
+LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(DESIGN_CONFIG))
+SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
 .PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
@@ -104,19 +108,19 @@ flat-flow:
 # partition and then on the top, and the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory LEVEL=fcm_partition final abstract" \
+  "$(SUBMAKE) LEVEL=fcm_partition final abstract" \
   "signoff run signoff/fcm_partition.toml -j $(NUM_CORES)" \
-  "$(MAKE) --no-print-directory LEVEL=horst_fcm final abstract" \
+  "$(SUBMAKE) LEVEL=horst_fcm final abstract" \
   "signoff run signoff/horst_fcm.toml -j $(NUM_CORES)" \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
-  "$(MAKE) --no-print-directory flat" \
-  "$(MAKE) --no-print-directory LEVEL=fcm_partition scan-sim" \
-  "$(MAKE) --no-print-directory LEVEL=horst_fcm scan-sim" \
-  "$(MAKE) --no-print-directory reset-sim" \
-  "$(MAKE) --no-print-directory sim-faults" \
-  "$(MAKE) --no-print-directory ci-check-faults"
+  "$(SUBMAKE) flat" \
+  "$(SUBMAKE) LEVEL=fcm_partition scan-sim" \
+  "$(SUBMAKE) LEVEL=horst_fcm scan-sim" \
+  "$(SUBMAKE) reset-sim" \
+  "$(SUBMAKE) sim-faults" \
+  "$(SUBMAKE) ci-check-faults"
 
 signoff:
 	@cd $(ROOT) && failed=0; \
@@ -134,10 +138,10 @@ ci-check-faults:
 # the whole landing check: the partition placed, an abstract of the placed partition, then the top
 # placed on it
 ci: ci-bench ci-check-faults
-	$(MAKE) --no-print-directory LEVEL=fcm_partition ci-flow ci-layout ci-early
-	$(MAKE) --no-print-directory LEVEL=fcm_partition ABSTRACT_STAGE=3_place \
+	$(SUBMAKE) LEVEL=fcm_partition ci-flow ci-layout ci-early
+	$(SUBMAKE) LEVEL=fcm_partition ABSTRACT_STAGE=3_place \
 	  $(addprefix $(ROOT)/build/fcm_partition/abstract/fcm_partition,.lef _slow.lib _typ.lib _fast.lib)
-	$(MAKE) --no-print-directory LEVEL=horst_fcm gpl checks ci-layout ci-early
+	$(SUBMAKE) LEVEL=horst_fcm gpl checks ci-layout ci-early
 	python3 $(ROOT)/scripts/check_tm2_spacing.py $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm/base/3_3_place_gp.def
 
 clean:
