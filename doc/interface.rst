@@ -475,6 +475,6 @@ A reset of one domain alone creates, repeats or loses no access:
 - An access made while the ``clk`` domain is in reset, or waiting when that reset begins, completes with ``pslverr``. A write so refused has no effect that survives the reset.
 - An access cut short by ``presetn`` takes effect once, with its own address and data, or not at all.
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
-- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
+- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time, including one that starts before the ``clk`` domain itself leaves reset, either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
 
-In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers.
+In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers. Which record has cycle number 0 after a reset in test mode is not defined.
