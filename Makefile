@@ -92,10 +92,10 @@ ci-layout: $(RESULTS)/3_3_place_gp.odb
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff/$(LEVEL).early
 
-# sources, bench and mutants of each level; the partition is tested by the top's bench
+# sources, bench, coverage and mutants of each level; the partition is tested by the top's bench
 ci-bench:
-	cd $(ROOT) && signoff run signoff/horst_fcm.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/horst_fcm.bench
-	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
+	cd $(ROOT) && signoff run signoff/horst_fcm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/horst_fcm.bench
+	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
 
 # flat timing and clock skew through the hierarchy, on sign-off's outputs or the flow's latest stages
 flat:
