@@ -175,7 +175,31 @@ Picture
 Sign-off
 --------
 
-A whole sign-off run of the first layout of this route, before the reset trunk and the evened partition clock pins, ended with SIGNOFF FAIL on items of the configuration and the bench: 2 unread byte-address inputs, 2,241 unlisted crossings, the partitions' scan inputs compared against the RTL's tied-low ones in the equivalence checks (32 of 840 macro inputs, and 35 sequencer registers left to random runs), the mutant score (25 of 30) and the levels check. The configuration items were mended in commits e515f94 and 5ba1cb5, after which structure, crossings, equiv and rtl passed in runs of their own (``--only``). The mutant score and the levels check stand in ``signoff/pending``. The whole run on the final layout of this route had not finished when this record was written.
+Two earlier whole runs were stopped. The first, on the layout built on the partition's first route, ran 75 minutes until that route was replaced. By then it had failed only on items of the configuration and the bench (2 unread byte-address inputs, 2,241 unlisted crossings, the partitions' scan inputs against the RTL's tied-low ones, the mutant score), and its LVS and six of its DRC decks had passed. The configuration items were mended in commits e515f94 and 5ba1cb5. The second, on the final layout, was stopped after 30 minutes because its LVS had run before the partition's second route had passed DRC and LVS on its own, which the top's LVS needs for the merged partition.
+
+The whole run on the final layout (``signoff run signoff/horst_fcm.toml -j 8 --record``) started at 17:04. Every check but the kit's DRC ended within 23 minutes, and all of them passed but ``mutants``, which ends open on the pending list. The DRC's main, front-end and well decks and four of its six extra decks found no marker. The other two extra decks (among them the latch-up rules) run flat on one core each, which took one hour on the partition alone, and had not ended after 2 hours 40 minutes when this record was written (20:00), so the run has no verdict yet and ``drc``, ``levels``, ``goals`` and ``record`` are not judged.
+
+.. list-table:: Sign-off figures of the final layout (``runs/horst_fcm/signoff_route1.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, slow / typical / fast
+     - 0.306 / 1.963 / 2.648 ns, TNS 0
+   * - hold slack, ``func``, slow / typical / fast
+     - 0.231 / 0.136 / 0.068 ns
+   * - setup slack, ``shift``, slow
+     - 24.443 ns
+   * - hold slack, ``shift``, slow / typical / fast
+     - 0.231 / 0.136 / 0.068 ns
+   * - router violations, antenna, LVS
+     - 0, none, passed
+   * - power at the workload, static drop
+     - 8.0 mW, 0.80 mV (0.067 %)
+
+The worst setup path ends at ``u_regs.access_rdata[12]``, which takes the partitions' register read data, and the worst hold end is a scan data pin in the unload FIFO. Sign-off's power gives each partition 0 W, because no whole run of the partition existed on the merged GDS, so its drop leaves the partitions' current out. With the partitions at their first route's 10.6 mW each the drop is 4.73 mV (see above), and the record of the IR drop maps at 1.25 times the power-virus power takes them at 21.3 mW.
+
+``mutants`` (25 of 30, at least 85 %), ``levels`` (the partition's whole run on its second route ended with SIGNOFF FAIL, on bench runs of a testbench then being changed) and ``record`` stand in ``signoff/pending``.
 
 Before and after
 ----------------
@@ -184,7 +208,7 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - At placement, or first route
+     - Before the change
      - Final
    * - ``rst_n`` port to ``u_part3/rst_n``, slow, placement estimate
      - 8.77 ns (29 buffers)
@@ -211,4 +235,4 @@ Before and after
 Not checked
 -----------
 
-The whole sign-off run on the final layout of this route had not finished, so its timing, drop, DRC and LVS figures are not recorded here; the figures above are the flow's. The top's own drop run gave each partition 0 W (``runs/ir_maps.rst``). The kit's stricter antenna deck was not run, no metal fill was added, density was not checked, and the top's own hand-off views were not written.
+Density was not checked, since the configuration does not ask for it, and no metal fill was added. Flat timing was run on the flow's extraction of both levels, not on sign-off's parasitics, because the partition's sign-off outputs were of its first route while this run was made. The kit's stricter antenna deck (``signoff help closing``, ihp-sg13g2) found no marker in the final GDS in 29 minutes. The scan shift simulation (``make scan-sim``) passes through all nine chains on the final netlists of both levels, 19,086 flops. The four-state reset simulation on the layout netlists (``make reset-sim-layout``) fails, as it did on the partition's first route: after reset ``scan_out`` shows the last register of each chain, and in six chains that register has no reset, whereas the RTL drives ``scan_out`` low. No ECO was needed, since the routed layout showed no violation. The top's hand-off views (``make abstract``) were written in 8 s but not read back anywhere. The landing check's path (the top placed on an abstract of the placed partition) was not rerun.
