@@ -96,7 +96,7 @@ The whole run on ``route-1`` ended with SIGNOFF FAIL, although every layout, tim
 - ``mutants``: the bench caught 23 of 30 mutants (76.7 %, at least 85 % needed).
 - ``record``: ``runs/signoff.csv`` had no row for the partition.
 
-On ``route-2`` every check but ``record`` passes in partial runs, with the structure, gate-level and mutant checks among them (28 of 30 mutants caught, 93.3 %). The latch-up rules of the DRC deck were still running when this was written.
+On ``route-2`` every check passes in partial runs: the layout, timing and logic checks, the mutants (28 of 30 caught, 93.3 %), DRC with the extra rules (70 minutes) and LVS, and, on the corrected testbench of commit 0bde2cb, the bench, all 24 gate-level runs, power and drop. A whole run started at 17:33 read an unfinished testbench edit, whose history-range check failed the workload, sequencer, post and latency runs on the RTL and both netlists. It left power and drop without figures, and wrote the partition's first rows of ``runs/signoff.csv``.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -124,7 +124,7 @@ On ``route-2`` every check but ``record`` passes in partial runs, with the struc
      - 15,609, 360,900 um2, 54.7 %
    * - power at the workload, static drop
      - 10.6 mW, 0.036 %
-     - 10.3 mW, 0.038 %
+     - 10.3 mW, 0.038 % (21.3 mW on the corrected testbench's window)
    * - gate-level runs passed, mutants caught
      - 16 of 24, 23 of 30
      - 24 of 24, 28 of 30
