@@ -76,12 +76,12 @@ Each run that decided something has a record in this folder. Figures come from t
      - bf765c5
      - horst_fcm
      - GDS and whole sign-off
-     - +0.468 (flat, flow's extraction)
+     - +0.306 (slow)
      - 0
-     - +0.078 (flat, fast)
+     - +0.068 (fast)
      - 0
-     - 0
-     - 13,753 cells
+     - 0 (router), 2 of 9 decks timed out
+     - 13,753 cells, 287,076 um2
      - horst_fcm_route1.rst
    * - ir-1
      - e6ce1a8

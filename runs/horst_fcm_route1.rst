@@ -175,9 +175,9 @@ Picture
 Sign-off
 --------
 
-Two earlier whole runs were stopped. The first, on the layout built on the partition's first route, ran 75 minutes until that route was replaced. By then it had failed only on items of the configuration and the bench (2 unread byte-address inputs, 2,241 unlisted crossings, the partitions' scan inputs against the RTL's tied-low ones, the mutant score), and its LVS and six of its DRC decks had passed. The configuration items were mended in commits e515f94 and 5ba1cb5. The second, on the final layout, was stopped after 30 minutes because its LVS had run before the partition's second route had passed DRC and LVS on its own, which the top's LVS needs for the merged partition.
+Three earlier whole runs were stopped. The first was stopped after ten minutes, when the clock script changed the layout. The second, on the layout built on the partition's first route, ran 75 minutes until that route was replaced. By then it had failed only on items of the configuration and the bench (2 unread byte-address inputs, 2,241 unlisted crossings, the partitions' scan inputs against the RTL's tied-low ones, the mutant score), and its LVS and six of its DRC decks had passed. The configuration items were mended in commits e515f94 and 5ba1cb5. The third, on the final layout, was stopped after 30 minutes because its LVS had run before the partition's second route had passed DRC and LVS on its own, which the top's LVS needs for the merged partition.
 
-The whole run on the final layout (``signoff run signoff/horst_fcm.toml -j 8 --record``) started at 17:04. Every check but the kit's DRC ended within 23 minutes, and all of them passed but ``mutants``, which ends open on the pending list. The DRC's main, front-end and well decks and four of its six extra decks found no marker. The other two extra decks (among them the latch-up rules) run flat on one core each, which took one hour on the partition alone, and had not ended after 2 hours 40 minutes when this record was written (20:00), so the run has no verdict yet and ``drc``, ``levels``, ``goals`` and ``record`` are not judged.
+The whole run on the final layout (``signoff run signoff/horst_fcm.toml -j 8 --record``) took 197 minutes and ended with SIGNOFF FAIL: 27 checks passed, ``drc`` failed, ``mutants`` and ``levels`` are open on the pending list, and ``record`` wrote the top's 19 figures to ``runs/signoff.csv``. Every check but DRC had ended within 23 minutes. The DRC's main, front-end and well decks and four of its six extra decks found no marker, and the GDS holds every shape and cell of the database. The other two extra decks (``extra0`` and ``extra4``, the latter with the latch-up rules) run flat on one core each and had not ended after 180 minutes, the command's time-out at its patience of 3, so ``drc`` fails as a check that could not run. They took one hour on the partition alone, and the top's core of 7.6 mm2 holds 508,104 filler cells. The partitions are not checked inside at the top, since their second route passed DRC and LVS in a run of its own.
 
 .. list-table:: Sign-off figures of the final layout (``runs/horst_fcm/signoff_route1.txt``)
    :header-rows: 1
@@ -192,14 +192,18 @@ The whole run on the final layout (``signoff run signoff/horst_fcm.toml -j 8 --r
      - 24.443 ns
    * - hold slack, ``shift``, slow / typical / fast
      - 0.231 / 0.136 / 0.068 ns
-   * - router violations, antenna, LVS
-     - 0, none, passed
+   * - router violations, antenna, LVS, DRC markers in the decks that ended
+     - 0, none, passed, 0
+   * - clock latency, skew and port skew of the top's registers, clock slew
+     - 2.23, 0.278 and 0.118 ns, 132 ps at the typical corner
+   * - placed cells, cell area, utilization
+     - 13,753, 287,076 um2, 70.0 % with the macros
    * - power at the workload, static drop
      - 8.0 mW, 0.80 mV (0.067 %)
 
 The worst setup path ends at ``u_regs.access_rdata[12]``, which takes the partitions' register read data, and the worst hold end is a scan data pin in the unload FIFO. Sign-off's power gives each partition 0 W, because no whole run of the partition existed on the merged GDS, so its drop leaves the partitions' current out. With the partitions at their first route's 10.6 mW each the drop is 4.73 mV (see above), and the record of the IR drop maps at 1.25 times the power-virus power takes them at 21.3 mW.
 
-``mutants`` (25 of 30, at least 85 %), ``levels`` (the partition's whole run on its second route ended with SIGNOFF FAIL, on bench runs of a testbench then being changed) and ``record`` stand in ``signoff/pending``.
+``mutants`` (25 of 30, at least 85 %), ``levels`` (the partition's whole run on its second route ended with SIGNOFF FAIL, on bench runs of a testbench then being changed, and the run that the check found is a partial one) and the DRC time-out stand in ``signoff/pending``. The time-out can be lifted by the configuration's patience, by leaving out the extra rules as at a release of over 10,000 cells, or by fewer filler cells, none of which this run tried.
 
 Before and after
 ----------------
