@@ -42,12 +42,12 @@ Each run that decided something has a record in this folder. Figures come from t
    * - route-2
      - 5f023ff (RTL)
      - fcm_partition
-     - GDS, sign-off in parts
+     - GDS, whole sign-off PASS
      - 0.679 (slow)
      - 0
      - 0.051 (fast)
      - 0 edges short of tracks
-     - 0 (router)
+     - 0
      - 360,900 um2 of cells, 54.7 %
      - fcm_partition_route1.rst
    * - route-1 (partition)

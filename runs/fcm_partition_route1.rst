@@ -1,7 +1,7 @@
 Partition from global placement to GDS
 ======================================
 
-Runs ``route-1`` and ``route-2`` took ``fcm_partition`` from its timing-driven global placement through the clock tree, routing, antenna repair, filler cells and the GDS, then through a whole sign-off in both modes. The layout settings are those of ``flow/fcm_partition/config.mk`` at commit 661a768 and the hand-off views those of commit 6f60904. ``route-1`` was made from the RTL before commit 5f023ff, and ``route-2`` from the RTL of that commit, which opens every clock gate while its registers are in reset. The layout flow takes about 45 s on 8 threads from placement to GDS, and a whole sign-off about 63 minutes, of which 60 go to the kit's latch-up rules on one core.
+Runs ``route-1`` and ``route-2`` took ``fcm_partition`` from its timing-driven global placement through the clock tree, routing, antenna repair, filler cells and the GDS, then through a whole sign-off in both modes. The layout settings are those of ``flow/fcm_partition/config.mk`` at commit 661a768 and the hand-off views those of commit 6f60904. ``route-1`` was made from the RTL before commit 5f023ff, and ``route-2`` from the RTL of that commit, which opens every clock gate while its registers are in reset. The layout flow takes about 45 s on 8 threads from placement to GDS, and a whole sign-off 52 to 63 minutes, most of it in the kit's latch-up rules on one core.
 
 Clock tree
 ----------
@@ -96,7 +96,7 @@ The whole run on ``route-1`` ended with SIGNOFF FAIL, although every layout, tim
 - ``mutants``: the bench caught 23 of 30 mutants (76.7 %, at least 85 % needed).
 - ``record``: ``runs/signoff.csv`` had no row for the partition.
 
-On ``route-2`` every check passes in partial runs: the layout, timing and logic checks, the mutants (28 of 30 caught, 93.3 %), DRC with the extra rules (70 minutes) and LVS, and, on the corrected testbench of commit 0bde2cb, the bench, all 24 gate-level runs, power and drop. A whole run started at 17:33 read an unfinished testbench edit, whose history-range check failed the workload, sequencer, post and latency runs on the RTL and both netlists. It left power and drop without figures, and wrote the partition's first rows of ``runs/signoff.csv``.
+On ``route-2`` every check passes in partial runs: the layout, timing and logic checks, the mutants (28 of 30 caught, 93.3 %), DRC with the extra rules (70 minutes) and LVS, and, on the corrected testbench of commit 0bde2cb, the bench, all 24 gate-level runs, power and drop. A whole run started at 17:33 read an unfinished testbench edit, whose history-range check failed the workload, sequencer, post and latency runs on the RTL and both netlists. It left power and drop without figures, and wrote the partition's first rows of ``runs/signoff.csv``. The whole run of 20:35 on the same layout and the corrected testbench ended with SIGNOFF PASS in 52 minutes (28 checks passed, the record written rather than compared).
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -124,12 +124,15 @@ On ``route-2`` every check passes in partial runs: the layout, timing and logic 
      - 15,609, 360,900 um2, 54.7 %
    * - power at the workload, static drop
      - 10.6 mW, 0.036 %
-     - 10.3 mW, 0.038 % (21.3 mW on the corrected testbench's window)
+     - 21.3 mW, 0.043 % (on the corrected testbench's workload window)
    * - gate-level runs passed, mutants caught
      - 16 of 24, 23 of 30
      - 24 of 24, 28 of 30
+   * - verdict of the whole run
+     - FAIL
+     - PASS
 
-The excerpts in ``runs/fcm_partition/`` hold the sign-off verdict lines and the flow's timing and clock reports.
+The excerpts in ``runs/fcm_partition/`` hold the sign-off verdict lines of both routes and the flow's timing and clock reports.
 
 Not checked
 -----------
