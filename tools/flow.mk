@@ -190,16 +190,21 @@ ABSTRACT_RESULTS = $(if $(filter 6_%,$(ABSTRACT_STAGE)),$(LAYOUT_RESULTS),$(RESU
 ABSTRACT_ODB = $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).odb
 ABSTRACT_SPEF = $(wildcard $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).spef)
 
+# The views follow the stage they come from, so that a placed abstract for
+# the landing check is replaced by the routed one on the next request.
+ABSTRACT_STAMP := $(ABSTRACT_DIR)/stage.txt
+$(shell mkdir -p $(ABSTRACT_DIR) && echo '$(ABSTRACT_STAGE)' | cmp -s - $(ABSTRACT_STAMP) || echo '$(ABSTRACT_STAGE)' > $(ABSTRACT_STAMP))
+
 $(ABSTRACT_SDC): $(SDC_FILE)
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_ODB) $(ROOT)/flow/common/abstract.tcl
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ROOT)/flow/common/abstract.tcl
 	mkdir -p $(ABSTRACT_DIR)
 	ODB_FILE=$< ABSTRACT_LEF=$@ $(LAYPNR) -no_init -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
 	$(SCAN_FREE) ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARASITICS=$(call stage_parasitics,$(ABSTRACT_STAGE)) SPEF_FILE="$(ABSTRACT_SPEF)" \
 	  TIMING_LIBS="$(call corner_libs,$(call upper,$*))" \
