@@ -50,28 +50,6 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0
      - 360,900 um2 of cells, 54.7 %
      - fcm_partition_route1.rst
-   * - route-1 (partition)
-     - 661a768
-     - fcm_partition
-     - GDS and whole sign-off
-     - +0.503
-     - 0
-     - +0.054 (fast)
-     - 0
-     - 0
-     - 15,791 cells, 54.8%
-     - fcm_partition_route1.rst
-   * - route-2 (partition)
-     - 281e089
-     - fcm_partition
-     - GDS and whole sign-off
-     - +0.679
-     - 0
-     - +0.051 (fast)
-     - 0
-     - 0
-     - 15,609 cells, 54.7%
-     - fcm_partition_route1.rst
    * - route-1 (top)
      - bf765c5
      - horst_fcm
