@@ -242,7 +242,16 @@ Each session reads the standard cells and both SRAMs at its corner. At fast_1p32
      - slow_1p08V_125C, fast_1p32V_m40C
      - at most 0.7 ns
 
-Setup and hold cover every path group, recovery and removal and the bounded crossings included. The skew limit is the specification's (Clocks, modes and resets). A ``clk`` register is an edge-triggered register on the rising edge of ``clk`` at either level, so clock gates and SRAMs are not counted. The arrival at its clock pin is taken midway between the early and the late arrival, and the skew is the latest arrival less the earliest. The SRAMs' ``A_CLK`` pins are listed apart and not judged.
+   * - SRAM read path, setup from each SRAM's data outputs
+     - ``func``
+     - slow_1p08V_125C
+     - worst slack at least 0, and at least one timed path
+   * - hold into each SRAM's inputs but ``A_CLK``
+     - ``func``
+     - slow_1p08V_125C, fast_1p32V_m40C
+     - worst slack at least 0, and at least one timed path
+
+Setup and hold cover every path group, recovery and removal and the bounded crossings included. The SRAM items judge each of the ten SRAMs on its own, the eight in the partitions under each instance, so that the read-path margin and the hold into each memory are recorded (design review R10 and R11). Shift mode holds the memories idle by case analysis, so it has no SRAM paths and these items are not taken there. The skew limit is the specification's (Clocks, modes and resets). A ``clk`` register is an edge-triggered register on the rising edge of ``clk`` at either level, so clock gates and SRAMs are not counted. The arrival at its clock pin is taken midway between the early and the late arrival, and the skew is the latest arrival less the earliest. The SRAMs' ``A_CLK`` pins are listed apart and not judged.
 
 The summary is printed and written to ``build/flat/summary.txt``. It gives the worst and total negative slack and the failing endpoints of each check, and the worst slack through each partition's ports (all but ``clk``). For each corner it lists the widest register pairs, the SRAM pins and the table below. Each session leaves ``MODE_CORNER.rpt`` with the worst endpoints of each path group, the worst paths through each partition's ports and the clock paths to the latest and the earliest register. The exit codes are those of the layout checks above.
 
@@ -265,7 +274,7 @@ The row ``all`` takes the registers of both levels. The constraints place the po
 Bad inputs
 ~~~~~~~~~~
 
-Each case was run with ``--flow`` on the layouts described below.
+The first four cases were run with ``--flow`` on early layouts of both levels, the last on the sign-off outputs.
 
 .. list-table::
    :header-rows: 1
@@ -285,89 +294,14 @@ Each case was run with ``--flow`` on the layouts described below.
    * - no sign-off outputs
      - ``--signoff build/flat/none`` in place of ``--flow``
      - cannot run, exit code 2
+   * - SRAM items taken in shift mode, where the memories are idle
+     - the first version of the SRAM items, without the mode test, on the sign-off outputs
+     - every SRAM's hold item ``none``, fails. The items are now taken in ``func`` only.
 
 Runs on the layouts
 ~~~~~~~~~~~~~~~~~~~
 
-The check has not run on sign-off outputs yet, because no sign-off run of the top exists. Their reading was tried on a folder laid out like them that held the flow's files. The check was run with ``--flow`` on the flow's finished layouts of both levels (``6_final`` with the flow's own extracted parasitics).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Mode
-     - Corner
-     - WNS (ns)
-     - TNS (ns)
-     - Failing endpoints
-   * - setup
-     - ``func``
-     - slow
-     - -2.176
-     - -185.105
-     - 112
-   * - hold
-     - ``func``
-     - slow
-     - 0.180
-     - 0
-     - 0
-   * - hold
-     - ``func``
-     - fast
-     - 0.081
-     - 0
-     - 0
-   * - setup
-     - ``shift``
-     - slow
-     - 21.296
-     - 0
-     - 0
-   * - hold
-     - ``shift``
-     - slow
-     - 0.323
-     - 0
-     - 0
-   * - hold
-     - ``shift``
-     - fast
-     - 0.083
-     - 0
-     - 0
-
-The failing setup paths are the top's own. The worst runs from ``unload_ready`` (4.3 ns outside) into ``u_unload.unload_data[30]`` through six delay cells that hold repair added. The worst setup slack through the partitions' ports is 0.081 ns (``u_part1``) and the worst hold slack 0.200 ns (``u_part1`` at fast).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Skew (ns)
-     - Top mean (ns)
-     - Insertion (ns)
-     - ``u_part0``
-     - ``u_part1``
-     - ``u_part2``
-     - ``u_part3``
-   * - slow
-     - 0.980, fails
-     - 2.250
-     - 0.892
-     - +0.018
-     - +0.015
-     - -0.765
-     - -0.267
-   * - fast
-     - 0.467
-     - 1.008
-     - 0.384
-     - +0.023
-     - +0.020
-     - -0.351
-     - -0.108
-
-The last four columns give each partition's mean arrival less the top's. The insertion delay is the same in all four partitions, so the spread comes from the top's tree, which delivers ``u_part2``'s ``clk`` pin 0.78 ns and ``u_part3``'s 0.28 ns before those of ``u_part0`` and ``u_part1`` at the slow corner. The widest pair runs from ``u_part0/u_history.odd_data[17]`` (2.356 ns) to ``u_part2/u_record_input.record[54]`` (1.376 ns). The top's vector SRAMs are clocked at 0.92 ns, 1.33 ns before the mean of the top's registers.
+The runs that decided something are kept in ``runs/horst_fcm``: ``flat_route1.txt`` with ``--flow`` on the flow's final layouts, and ``flat_signoff_route1.txt`` on the sign-off outputs of the top's first route and the partition's second route. The README gives the figures of the latter. Runs on earlier layouts of the top failed setup and skew (0.980 ns at the slow corner, with ``u_part2``'s registers clocked 0.77 ns before the top's); the top's clock tree script now evens out the partitions' ``clk`` pins (``runs/horst_fcm_route1.rst``).
 
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ def signoff_inputs(folder, corner):
 
 
 def read_summary(path):
-    found = {"checks": [], "boundaries": [], "skew": None, "groups": [], "srams": [], "pairs": [], "clocks": "", "period": ""}
+    found = {"checks": [], "boundaries": [], "skew": None, "groups": [], "srams": [], "pairs": [], "sram_paths": [], "clocks": "", "period": ""}
     for line in path.read_text().splitlines():
         words = line.split()
         if words[0] == "session":
@@ -99,6 +99,10 @@ def read_summary(path):
             found["srams"].append(words[1:])
         elif words[0] == "pair":
             found["pairs"].append(words[1:])
+        elif words[0] == "sram_path":
+            found["sram_paths"].append(words[1:])
+        elif words != ["done"]:
+            raise ValueError(f"{path}: unread line: {line}")
     return found
 
 
@@ -174,7 +178,11 @@ def main():
         if code not in (0, 1) or not summary.exists() or summary.read_text().splitlines()[-1:] != ["done"]:
             broken.append(name)
             continue
-        results[name] = read_summary(summary)
+        try:
+            results[name] = read_summary(summary)
+        except ValueError as error:
+            print(error)
+            broken.append(name)
 
     lines = ["check  mode   corner            clocks      period   WNS ns     TNS ns  endpoints  result"]
     failed = bool(broken)
@@ -196,6 +204,19 @@ def main():
         for index, check in enumerate(found["checks"]):
             slacks = [float(boundary[2 + 2 * index]) for boundary in found["boundaries"]]
             lines.append(f"{mode:6} {corner:17} " + "".join(f"{check[0]:>7} {slack:8.3f}" for slack in slacks))
+
+    lines.append("")
+    lines.append("worst slack ns of each SRAM: setup from its data outputs, hold into its inputs")
+    for name, found in results.items():
+        mode, corner = name.split("_", 1)
+        for entry in found["sram_paths"]:
+            sram, figures = entry[0], entry[1:]
+            text = []
+            for check, slack in zip(figures[0::2], figures[1::2]):
+                bad = slack == "none" or float(slack) < 0
+                failed |= bad
+                text.append(f"{check} {slack:>7}{' FAIL' if bad else ''}")
+            lines.append(f"{mode:6} {corner:17} {sram:48} " + "  ".join(text))
 
     for name, found in results.items():
         if not found["skew"]:

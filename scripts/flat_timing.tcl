@@ -123,6 +123,31 @@ foreach partition $partitions {
   puts $out $line
 }
 
+# Each SRAM on its own, in the main mode: setup of its read path (from its data outputs) at the slow
+# corner, and hold into its inputs but the clock at every corner. An SRAM with no timed path fails.
+# Shift mode holds the memories' enables off by case analysis, so it has no SRAM paths to judge.
+set sram_cells [expr {$mode eq "func" ? [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] : {}}]
+foreach sram [lsort [lmap cell $sram_cells { get_full_name $cell }]] {
+  set outputs [get_pins $sram/* -filter "direction == output"]
+  set inputs [get_pins $sram/* -filter "direction == input && name != A_CLK"]
+  set line "sram_path $sram"
+  foreach {check side} $checks {
+    if {$check eq "setup"} {
+      set ends [find_timing_paths -through $outputs -path_delay max -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $inputs -path_delay min -group_path_count 1]
+    }
+    if {![llength $ends]} {
+      append line " $check none"
+      set failed 1
+      continue
+    }
+    set slack [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+    append line [format " %s %.3f" $check $slack]
+  }
+  puts $out $line
+}
+
 # Skew is judged in the main mode alone. An ideal clock has no arrival to measure, so the check
 # cannot run and fails.
 if {$mode ne "func"} {
