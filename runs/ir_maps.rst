@@ -1,7 +1,7 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share, and the drop through the hierarchy is at most 0.56% of the supply against 2%, but the top's own sign-off run leaves out the partitions' current, so the top's figures that count it are an estimate from the top's grid analysis script. No peak came near the hot spot threshold, so nothing was fixed.
+The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share. The top's run of the power and drop checks over the power-virus window counts each partition with its own sign-off run's 21.32 mW: 95.61 mW in all, a worst drop of 6.235 mV (0.520%) at the workload's power and 7.794 mV (0.649%) at 1.25 times, against the top's share of 1.5%. With the partition's own worst drop added, the drop through the hierarchy is at most 0.699% of the supply against 2%. An earlier estimate from the top's grid analysis script, made while no partition run on the current GDS existed, is kept below for comparison. No peak came near the hot spot threshold, so nothing was fixed.
 
 Runs
 ----
@@ -21,6 +21,10 @@ Runs
      - the whole run ``signoff run signoff/horst_fcm.toml -j 8 --record`` (``build/signoff/horst_fcm``)
      - commit 9818a6c, on the top's first route
      - 8.00 mW, the whole workload run of 188.5 us, and each partition at 0 W
+   * - ``horst_fcm``, with the partitions
+     - ``signoff run signoff/horst_fcm.toml --only power,ir --out build/signoff/horst_fcm.ir2``, 2026-12-25 22:05
+     - commit 90fe274, on the top's first route, after the partition's whole run on its second route said SIGNOFF PASS
+     - 95.61 mW over the power-virus window: 89.11 mW in macros (each ``fcm_partition`` at the 21.32 mW of its own run, and the two vector SRAMs), 6.50 mW in the top's cells
    * - ``horst_fcm``, estimate
      - ``flow/horst_fcm/ir_pins.tcl`` with ``PARTITION_W=0.02132 IR_CASE=abstract IR_VIAS=full`` (``build/ir/horst_fcm.partitions``)
      - the same layout as the whole run
@@ -36,8 +40,7 @@ The maps were made as follows:
 
    python3 scripts/ir_map.py fcm_partition --run build/signoff/fcm_partition.power --images doc/images
    python3 scripts/ir_map.py horst_fcm --partition-run build/signoff/fcm_partition.power --images doc/images
-   python3 scripts/ir_map.py horst_fcm --run build/ir/horst_fcm.partitions --partition-run build/signoff/fcm_partition.power \
-     --label partitions --images doc/images
+   python3 scripts/ir_map.py horst_fcm --run build/signoff/horst_fcm.ir2 --label partitions --images doc/images
 
 For the estimate, ``build/ir/horst_fcm.partitions`` holds links to the solver's ``abstract_VDD.csv`` and ``abstract_VSS.csv`` as ``ir/NET.voltage.csv`` and to ``build/horst_fcm/final/horst_fcm.def`` as ``layout/final.def``.
 
@@ -84,6 +87,18 @@ The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (
      - 0.981 (0.082%)
      - 1.5%
      - beside ``clkbuf_0_clk``, (3,489.6, 767.3) um
+   * - top, with the partitions
+     - VDD
+     - 6.235 (0.520%)
+     - 7.794 (0.649%)
+     - 1.5%
+     - ``u_part0``, at its centre node (898.7, 391.2) um
+   * - top, with the partitions
+     - VSS
+     - 6.187 (0.516%)
+     - 7.734 (0.644%)
+     - 1.5%
+     - ``u_part0``, at its centre node (890.7, 391.0) um
    * - top, estimate
      - VDD
      - 4.863 (0.405%)
@@ -97,7 +112,7 @@ The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (
      - 1.5%
      - ``_09351_`` beside ``u_unload.fifo_count[0]``, (3,666.0, 933.4) um
 
-The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. In the top's sign-off run the worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's VDD drop is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
+The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. In the top's sign-off run the worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's drop on both rails is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
 
 Hot spots
 ---------
@@ -152,6 +167,26 @@ The threshold is half the level's share, 3 mV in the partition and 9 mV at the t
      - 0.981
      - 3,185.7, 820.0
      - ``clkbuf_6_8__f_clk``
+   * - top, with the partitions
+     - VDD
+     - 7.794 to 7.371
+     - the four partitions' centres
+     - ``u_part0``, ``u_part3``, ``u_part1``, ``u_part2``
+   * - top, with the partitions
+     - VDD
+     - 6.817
+     - 4.3, 37.8
+     - a filler row at the south-west corner, 47 um from the nearest logic cell
+   * - top, with the partitions
+     - VSS
+     - 7.734 to 7.272
+     - the four partitions' centres
+     - ``u_part0``, ``u_part3``, ``u_part1``, ``u_part2``
+   * - top, with the partitions
+     - VSS
+     - 6.989
+     - 4.3, 744.7
+     - a filler row in the west margin under the fuse bank
    * - top, estimate
      - VDD
      - 6.079 to 5.672
@@ -199,6 +234,20 @@ At the top the drop at each partition's centre node is added to the partition's 
      - 0.643
      - 0.875 (0.073%)
      - 2%
+   * - with the partitions
+     - VDD
+     - ``u_part0``
+     - 7.794
+     - 0.600
+     - 8.394 (0.699%)
+     - 2%
+   * - with the partitions
+     - VSS
+     - ``u_part0``
+     - 7.734
+     - 0.643
+     - 8.376 (0.698%)
+     - 2%
    * - estimate
      - VDD
      - ``u_part0``
@@ -217,17 +266,17 @@ At the top the drop at each partition's centre node is added to the partition's 
 Partitions' pins at the top
 ---------------------------
 
-The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS).
+The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS). In the run with the partitions the largest current in any TopMetal1 piece of the top is 13.5 mA (VDD) and 13.7 mA (VSS).
 
 Maps
 ----
 
-``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the estimate. Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
+``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the top's run with the partitions (``build/signoff/horst_fcm.ir2``). Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
 
 Not done
 --------
 
-- The top has no sign-off drop analysis over the power-virus window with the partitions' current. A run of the top's power and drop checks over the window (``--only power,ir --out build/ir/horst_fcm.power``) stopped because the workload test failed on the final netlist with the testbench as it then stood in the working tree (``BENCH FAIL [workload] cycle 8387: records 1504 to 3579 are no history``). It would still have given the partitions 0 W, because no sign-off run of the partition on its current GDS lists that GDS yet. The whole partition run now in progress will, and the top's figures should be taken again after it.
+- The top's whole sign-off run of 17:00 still gives the partitions 0 W, since it ran before the partition's run on the current GDS existed. The next whole run of the top counts them, as the run with the partitions above does.
 - The estimate's top cells are at vectorless power, not the workload's.
 - The top sees each partition as one node, so the top's drop along a partition's pins is not mapped.
 - Current density was not judged, and no dynamic drop was analysed.
