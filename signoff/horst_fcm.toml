@@ -1,5 +1,8 @@
 include = ["signoff/horst_fcm.limits.toml", "flow/horst_fcm/power_sources.toml"]
 design = "designs/horst_fcm.json"
+# The two extra rule decks with the latch-up rules run flat on one core each and take over three
+# hours on the whole die; every other check ends well within the plain time-outs.
+patience = 6
 
 [files]
 synth = "build/horst_fcm/synth/horst_fcm.v"
