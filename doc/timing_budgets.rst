@@ -72,6 +72,8 @@ Reset
 
 ``rst_n`` is the top's synchronized ``clk`` reset. It is released by the second stage of the top's reset synchronizer near the ``clk`` pin at the north centre, crosses the die like the other control inputs and then reaches every register of the partition through the partition's own reset tree, where it must meet recovery and removal. The tree spans the whole partition and drives about 4,000 registers, so the partition needs a larger part than for a single pin register, and the top's part is the register and the wire alone. The input delay is 4.5 ns, which leaves the partition 8.51 - 4.5 - 0.25 = 3.76 ns for its tree and the recovery time.
 
+Since the RTL of commit 5f023ff, ``rst_n`` also opens every clock gate while it is low, so it is a data input of the gates' enable latches as well and meets setup there within the same 3.76 ns. That path from ``rst_n`` to the enables of the first-fail tag gates is the partition's worst setup path on its second route, at +0.679 ns in sign-off (Partition from global placement to GDS, in the run records).
+
 Scan and test ports
 -------------------
 
