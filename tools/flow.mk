@@ -124,8 +124,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call hooks,CTS)
 ifneq ($(PARTITION_CLOCK_REPORT),)
 $(RESULTS)/4_cts.odb: $(PARTITION_CLOCK_REPORT)
 
+# The block's make starts without this level's exported settings, or it would
+# take this rule for its own and call itself without end.
 $(PARTITION_CLOCK_REPORT):
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) \
+	$(SUBMAKE) -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) \
 	  LEVEL=$(notdir $(patsubst %/reports/,%,$(dir $@))) $@
 endif
 
