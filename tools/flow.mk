@@ -24,8 +24,11 @@ SCAN_FREE = SCAN_MODE_FREE=1
 
 # The netlist follows the synthesis settings alone, not every line of the
 # level's settings, so they are kept in a file that changes only with them.
+# The macros' and the partition's views count by their content, so that a
+# top synthesized against an earlier view of the partition is made again.
 SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
-SYNTH_SETTING_TEXT := $(DESIGN_NAME) $(SYNTH_PARAMETERS) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) $(RTL_FILES)
+SYNTH_VIEW_SUMS := $(shell md5sum $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) 2>&1 | cut -d' ' -f1)
+SYNTH_SETTING_TEXT := $(DESIGN_NAME) $(SYNTH_PARAMETERS) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) $(RTL_FILES) $(SYNTH_VIEW_SUMS)
 $(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTING_TEXT)' | cmp -s - $(SYNTH_SETTINGS) || echo '$(SYNTH_SETTING_TEXT)' > $(SYNTH_SETTINGS))
 
 # synthesis
