@@ -61,6 +61,17 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 (router), 2 of 9 decks timed out
      - 13,753 cells, 287,076 um2
      - horst_fcm_route1.rst
+   * - route-2 (top)
+     - f33e1c8
+     - horst_fcm
+     - GDS from a clean checkout, sign-off of every check but DRC, DRC with the extra decks on its own
+     - +0.587 (slow)
+     - 0
+     - +0.071 (fast); flat +0.014
+     - 0
+     - 0 (router); decks: see ``signoff/pending``
+     - 13,311 cells, 283,148 um2
+     - horst_fcm_route2.rst
    * - ir-1
      - e6ce1a8
      - both
@@ -70,5 +81,5 @@ Each run that decided something has a record in this folder. Figures come from t
      -
      -
      -
-     - 0.054% partition, 0.586% top (estimate)
+     - 0.054% partition, 0.586% top (estimate); on route-2 of the top with the partitions' power, 0.649% top, 0.699% combined
      - ir_maps.rst

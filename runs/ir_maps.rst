@@ -1,7 +1,7 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share. The top's run of the power and drop checks over the power-virus window counts each partition with its own sign-off run's 21.32 mW: 95.61 mW in all, a worst drop of 6.235 mV (0.520%) at the workload's power and 7.794 mV (0.649%) at 1.25 times, against the top's share of 1.5%. With the partition's own worst drop added, the drop through the hierarchy is at most 0.699% of the supply against 2%. An earlier estimate from the top's grid analysis script, made while no partition run on the current GDS existed, is kept below for comparison. No peak came near the hot spot threshold, so nothing was fixed.
+The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share. The top's sign-off of its second route (every check but DRC, the layout that a clean checkout builds) counts each partition with its own sign-off run's 21.32 mW: 95.65 mW in all over the power-virus window, a worst drop of 6.233 mV (0.519%) at the workload's power and 7.791 mV (0.649%) at 1.25 times, against the top's share of 1.5%. With the partition's own worst drop added, the drop through the hierarchy is at most 0.699% of the supply against 2%. A run of the power and drop checks alone on the top's first route gave the same to within 0.01 mV. An earlier estimate from the top's grid analysis script, made while no partition run on the current GDS existed, is kept below for comparison. No peak came near the hot spot threshold, so nothing was fixed.
 
 Runs
 ----
@@ -21,7 +21,11 @@ Runs
      - the whole run ``signoff run signoff/horst_fcm.toml -j 8 --record`` (``build/signoff/horst_fcm``)
      - commit 9818a6c, on the top's first route
      - 8.00 mW, the whole workload run of 188.5 us, and each partition at 0 W
-   * - ``horst_fcm``, with the partitions
+   * - ``horst_fcm``, route-2, with the partitions
+     - ``signoff run signoff/horst_fcm.toml -j 8 --record`` with every check but ``drc`` (``build/signoff/horst_fcm``), 2026-12-25 22:37
+     - commit f33e1c8, on the top's second route
+     - 95.65 mW over the power-virus window: 89.11 mW in macros (each ``fcm_partition`` at the 21.32 mW of its own run, and the two vector SRAMs), 6.55 mW in the top's cells
+   * - ``horst_fcm``, route-1, with the partitions
      - ``signoff run signoff/horst_fcm.toml --only power,ir --out build/signoff/horst_fcm.ir2``, 2026-12-25 22:05
      - commit 90fe274, on the top's first route, after the partition's whole run on its second route said SIGNOFF PASS
      - 95.61 mW over the power-virus window: 89.11 mW in macros (each ``fcm_partition`` at the 21.32 mW of its own run, and the two vector SRAMs), 6.50 mW in the top's cells
@@ -40,7 +44,7 @@ The maps were made as follows:
 
    python3 scripts/ir_map.py fcm_partition --run build/signoff/fcm_partition.power --images doc/images
    python3 scripts/ir_map.py horst_fcm --partition-run build/signoff/fcm_partition.power --images doc/images
-   python3 scripts/ir_map.py horst_fcm --run build/signoff/horst_fcm.ir2 --label partitions --images doc/images
+   python3 scripts/ir_map.py horst_fcm --label partitions --images doc/images
 
 For the estimate, ``build/ir/horst_fcm.partitions`` holds links to the solver's ``abstract_VDD.csv`` and ``abstract_VSS.csv`` as ``ir/NET.voltage.csv`` and to ``build/horst_fcm/final/horst_fcm.def`` as ``layout/final.def``.
 
@@ -75,28 +79,28 @@ The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (
      - 0.643 (0.054%)
      - 0.5%
      - ``rebuffer4134``, (808.8, 615.9) um
-   * - top, sign-off run
+   * - top route-1, partitions at 0 W
      - VDD
      - 0.801 (0.067%)
      - 1.001 (0.083%)
      - 1.5%
      - beside ``clkbuf_0_clk``, (3,489.6, 771.1) um
-   * - top, sign-off run
+   * - top route-1, partitions at 0 W
      - VSS
      - 0.785 (0.065%)
      - 0.981 (0.082%)
      - 1.5%
      - beside ``clkbuf_0_clk``, (3,489.6, 767.3) um
-   * - top, with the partitions
+   * - top route-2, with the partitions
      - VDD
-     - 6.235 (0.520%)
-     - 7.794 (0.649%)
+     - 6.233 (0.519%)
+     - 7.791 (0.649%)
      - 1.5%
      - ``u_part0``, at its centre node (898.7, 391.2) um
-   * - top, with the partitions
+   * - top route-2, with the partitions
      - VSS
-     - 6.187 (0.516%)
-     - 7.734 (0.644%)
+     - 6.185 (0.515%)
+     - 7.731 (0.644%)
      - 1.5%
      - ``u_part0``, at its centre node (890.7, 391.0) um
    * - top, estimate
@@ -112,7 +116,7 @@ The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (
      - 1.5%
      - ``_09351_`` beside ``u_unload.fifo_count[0]``, (3,666.0, 933.4) um
 
-The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. In the top's sign-off run the worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's drop on both rails is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
+The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. With the partitions at 0 W (route-1) the top's worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's drop on both rails is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
 
 Hot spots
 ---------
@@ -152,39 +156,39 @@ The threshold is half the level's share, 3 mV in the partition and 9 mV at the t
      - 0.467
      - 288.2, 321.7
      - ``clkbuf_3_0__f_clk``
-   * - top, sign-off run
+   * - top route-1, partitions at 0 W
      - VDD
      - 1.001
      - 3,489.6, 771.1
      - ``clkbuf_0_clk``
-   * - top, sign-off run
+   * - top route-1, partitions at 0 W
      - VDD
      - 0.951
      - 3,229.9, 816.7
      - ``clkbuf_leaf_91_clk``
-   * - top, sign-off run
+   * - top route-1, partitions at 0 W
      - VSS
      - 0.981
      - 3,185.7, 820.0
      - ``clkbuf_6_8__f_clk``
-   * - top, with the partitions
+   * - top route-2, with the partitions
      - VDD
-     - 7.794 to 7.371
+     - 7.791 to 7.375
      - the four partitions' centres
      - ``u_part0``, ``u_part3``, ``u_part1``, ``u_part2``
-   * - top, with the partitions
+   * - top route-2, with the partitions
      - VDD
-     - 6.817
+     - 6.810
      - 4.3, 37.8
-     - a filler row at the south-west corner, 47 um from the nearest logic cell
-   * - top, with the partitions
+     - a filler row at the south-west corner, 49 um from the nearest cell
+   * - top route-2, with the partitions
      - VSS
-     - 7.734 to 7.272
+     - 7.731 to 7.276
      - the four partitions' centres
      - ``u_part0``, ``u_part3``, ``u_part1``, ``u_part2``
-   * - top, with the partitions
+   * - top route-2, with the partitions
      - VSS
-     - 6.989
+     - 6.982
      - 4.3, 744.7
      - a filler row in the west margin under the fuse bank
    * - top, estimate
@@ -220,33 +224,33 @@ At the top the drop at each partition's centre node is added to the partition's 
      - Partition (mV)
      - Sum (mV)
      - Limit
-   * - sign-off run
+   * - route-1, partitions at 0 W
      - VDD
      - ``u_part1``
      - 0.236
      - 0.600
      - 0.836 (0.070%)
      - 2% (24 mV)
-   * - sign-off run
+   * - route-1, partitions at 0 W
      - VSS
      - ``u_part1``
      - 0.232
      - 0.643
      - 0.875 (0.073%)
      - 2%
-   * - with the partitions
+   * - route-2, with the partitions
      - VDD
      - ``u_part0``
-     - 7.794
+     - 7.791
      - 0.600
-     - 8.394 (0.699%)
+     - 8.391 (0.699%)
      - 2%
-   * - with the partitions
+   * - route-2, with the partitions
      - VSS
      - ``u_part0``
-     - 7.734
+     - 7.731
      - 0.643
-     - 8.376 (0.698%)
+     - 8.374 (0.698%)
      - 2%
    * - estimate
      - VDD
@@ -266,17 +270,17 @@ At the top the drop at each partition's centre node is added to the partition's 
 Partitions' pins at the top
 ---------------------------
 
-The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS). In the run with the partitions the largest current in any TopMetal1 piece of the top is 13.5 mA (VDD) and 13.7 mA (VSS).
+The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's route-1 sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS). In the run of the power and drop checks on route-1 with the partitions, the largest current in any TopMetal1 piece of the top is 13.5 mA (VDD) and 13.7 mA (VSS).
 
 Maps
 ----
 
-``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the top's run with the partitions (``build/signoff/horst_fcm.ir2``). Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
+``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the top's route-2 sign-off with the partitions (``build/signoff/horst_fcm``). Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
 
 Not done
 --------
 
-- The top's whole sign-off run of 17:00 still gives the partitions 0 W, since it ran before the partition's run on the current GDS existed. The next whole run of the top counts them, as the run with the partitions above does.
+- The top's first whole sign-off run (route-1, 17:00) gave the partitions 0 W, since it ran before the partition's run on the current GDS existed; the sign-off of route-2 counts them.
 - The estimate's top cells are at vectorless power, not the workload's.
 - The top sees each partition as one node, so the top's drop along a partition's pins is not mapped.
 - Current density was not judged, and no dynamic drop was analysed.
