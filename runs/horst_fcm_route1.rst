@@ -1,6 +1,8 @@
 Top from placement to GDS
 =========================
 
+This run is superseded by ``route-2`` (``horst_fcm_route2.rst``): its netlist was synthesized against an earlier timing view of the partition, so a clean checkout does not build it.
+
 Run ``route-1`` took ``horst_fcm`` from its placement through the clock tree, routing, antenna repair, filler cells and the GDS with the routed partition merged in, then through a whole sign-off in both modes. The RTL is that of commit 5f023ff, which opens the clock gates in reset, and the partition is the routed ``fcm_partition`` of its own second route, used through its hand-off views (LEF, Liberty at each corner) and its final GDS. The settings are those of ``flow/horst_fcm/config.mk`` at commit 4dbf359. The flow took about 85 s on 8 threads from synthesis to the GDS, most of it the global route and the GDS merge.
 
 Reset tree
