@@ -31,8 +31,14 @@ SYNTH_VIEW_SUMS := $(shell md5sum $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) 2>&
 SYNTH_SETTING_TEXT := $(DESIGN_NAME) $(SYNTH_PARAMETERS) $(SYNTH_BLACKBOXES) $(SYNTH_DONT_USE) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_LEFS) $(RTL_FILES) $(SYNTH_VIEW_SUMS)
 $(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTING_TEXT)' | cmp -s - $(SYNTH_SETTINGS) || echo '$(SYNTH_SETTING_TEXT)' > $(SYNTH_SETTINGS))
 
-# synthesis
-$(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(SYNTH_SETTINGS)
+# synthesis. A netlist equal to the one before keeps its date, so that the
+# layout stages after it are not made again for an unchanged netlist.
+SYNTH_DONE := $(SYNTH_DIR)/synth.done
+$(NETLIST): $(SYNTH_DONE)
+	@test -f $@ || { rm -f $(SYNTH_DONE); $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
+	  LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) $(SYNTH_DONE); }
+
+$(SYNTH_DONE): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(SYNTH_SETTINGS)
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_DIR)/stages
 	cd $(SYNTH_DIR) && env $(SCAN_FREE) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_NAME) \
@@ -43,7 +49,8 @@ $(NETLIST): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.t
 	  SYNTH_STAGES=stages SYNTH_REPORTS=reports SYNTH_NETLIST=$(NETLIST).tmp \
 	  $(GATESYN) $(ROOT)/tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; false; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
-	mv $(NETLIST).tmp $@
+	cmp -s $(NETLIST).tmp $(NETLIST) && rm $(NETLIST).tmp || mv $(NETLIST).tmp $(NETLIST)
+	touch $@
 
 # Cell counts at each size of FIRST_FAIL_SLOTS, each in a folder of its own.
 COUNT_SLOTS ?= 1 2 3
