@@ -211,7 +211,7 @@ The checks read the DEF, not the GDS, so a shape that exists only in a macro's G
 Flat timing and clock skew
 --------------------------
 
-The sign-off command times the top with the partition's Liberty view. It does not see the paths inside a partition that start or end at the partition's ports, and it measures clock skew over the top's own registers only. ``scripts/flat_timing.py`` times ``horst_fcm`` flat, with the netlists and parasitics of both levels, and measures the arrival of ``clk`` at every register of the top and of the four partitions. It runs ``scripts/flat_timing.tcl`` in OpenSTA, one session for each mode and corner, four at a time with one thread each. A run takes about 50 seconds. The same script writes a netlist and estimated parasitics from a DEF in OpenROAD.
+The sign-off command times the top with the partition's Liberty view. It does not see the paths inside a partition that start or end at the partition's ports, and it measures clock skew over the top's own registers only. ``scripts/flat_timing.py`` times ``horst_fcm`` flat, with the netlists and parasitics of both levels, and measures the arrival of ``clk`` at every register of the top and of the four partitions. It runs ``scripts/flat_timing.tcl`` in OpenSTA, one session for each mode and corner, four at a time with one thread each. A run takes about two minutes on the sign-off outputs. The same script writes a netlist and estimated parasitics from a DEF in OpenROAD.
 
 .. code-block:: sh
 
