@@ -46,7 +46,7 @@ Layout
      - 0.184
      - 0.103
 
-TNS is 0 from placement on. Global routing ends as in ``route-1``, with 8 gcell edges one track over their adjusted capacity, which detailed routing absorbs with no violation. The antenna check finds nothing. ``scripts/check_floorplan.py`` passes on the final DEF (partitions, channels, keep-out, pins, 9 scan chains with all 3,034 scan flops), and ``scripts/check_tm2_spacing.py`` finds the nearest wide TopMetal2 pair 5.000 um apart. The final layout has 13,311 placed cells without fill cells and macros (13,753 in ``route-1``), 509,216 fill cells, and 75,747 placed cells with the four partitions.
+TNS is 0 from placement on. Global routing ends as in ``route-1``, with 8 gcell edges one track over their adjusted capacity, which detailed routing absorbs with no violation. The antenna check finds nothing, and the kit's antenna deck made stricter as the sign-off command's notes for this kit describe (a driver joined only by a higher metal no longer counts as protection) found no marker in the final GDS in 20 minutes (KLayout, one core, 02:00). ``scripts/check_floorplan.py`` passes on the final DEF (partitions, channels, keep-out, pins, 9 scan chains with all 3,034 scan flops), and ``scripts/check_tm2_spacing.py`` finds the nearest wide TopMetal2 pair 5.000 um apart. The final layout has 13,311 placed cells without fill cells and macros (13,753 in ``route-1``), 509,216 fill cells, and 75,747 placed cells with the four partitions.
 
 The clock report of the final layout (``runs/horst_fcm/clock_route2.txt``) gives a mean latency of 2.020 ns at the slow corner over the top's 3,034 registers. The partitions' ``clk`` pins are reached between 1.004 and 1.034 ns (early, slow), and the vector SRAMs' clock pins at 1.867 and 1.893 ns.
 
