@@ -114,8 +114,8 @@ Flat timing
 
 The top's own registers are clocked later than in ``route-1`` (mean 2.345 against 2.232 ns at the slow corner), while the partitions' pins are reached at about the same time, so the partitions' registers now run 0.06 to 0.20 ns ahead of the top's. The widest pair is a register of the unload FIFO against ``u_part1``'s record input register. The worst flat hold, +0.014 ns at the fast corner, is a port path: ``compare_record[131]`` into ``u_part2/u_record_input.record[3]``, whose input delay the flat session counts from the mean arrival over both levels (see the checks, Flat timing and clock skew). Both figures pass, but the hold margin is thin. The top's clock script balanced the pins at the clock tree stage on placement parasitics: there each pin arrived within 0.046 ns of its target of 1.191 ns, one delay buffer each (``4_1_cts.log``). On the sign-off extraction the top's registers arrive 0.13 ns later than that estimate, and the pins spread by 0.14 ns (1.154 to 1.296 ns). Balancing the pins again after global routing, or by an ECO on the routed top, is the fix that a next layout of the top would take.
 
-Not checked
------------
+Not checked, and own simulations
+--------------------------------
 
 - The top's DRC with the extra rule decks is not yet recorded here (see above).
-- The scan outputs of seven top chains are still unknown after reset in functional mode, as in ``route-1``: the chains end on SRAM read-data registers inside the partitions.
+- The scan shift simulation (``make LEVEL=horst_fcm scan-sim``) passes through all nine chains on the final netlists of both levels, 19,086 flops. The four-state reset simulation on the layout netlists (``make reset-sim-layout``) fails on ``scan_out`` alone, as in ``route-1``: 6,545 of its 6,934 samples have an unknown bit of ``scan_out``, the last at 39,188.55 ns with four bits still unknown, because those chains end on SRAM read-data registers without reset inside the partitions. No other output is unknown after reset.
