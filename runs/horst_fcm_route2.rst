@@ -17,7 +17,7 @@ So ``route-1`` of the top is not what the committed files build, and ``route-2``
 The one command from a clean checkout
 -------------------------------------
 
-``make signoff NUM_CORES=8`` was started at 23:03 in a clean clone of commit 4ce64ff, with an empty build folder and an empty HOME. Its partition steps built ``fcm_partition`` from synthesis to GDS and views and ran the partition's whole sign-off, which ended at 23:50 with SIGNOFF PASS: 28 checks passed, DRC with the extra rules in 48 minutes, and ``record`` found every figure within 2% of ``runs/signoff.csv`` (setup +0.679 ns, hold +0.051 ns, 21.323 mW, as in the working build). The excerpt is ``runs/fcm_partition/signoff_clean.txt``. The top's steps followed; their outcome is in the README.
+``make signoff NUM_CORES=8`` was started at 23:03 in a clean clone of commit 4ce64ff, with an empty build folder and an empty HOME. Its partition steps built ``fcm_partition`` from synthesis to GDS and views and ran the partition's whole sign-off, which ended at 23:50 with SIGNOFF PASS: 28 checks passed, DRC with the extra rules in 48 minutes, and ``record`` found every figure within 2% of ``runs/signoff.csv`` (setup +0.679 ns, hold +0.051 ns, 21.323 mW, as in the working build). The excerpt is ``runs/fcm_partition/signoff_clean.txt``. The top's steps followed: its layout came out identical to the working build's, and its sign-off passed every check that ended (28, with ``mutants`` open as above) while its DRC was still in the two extra decks when work stopped, so the one command has not yet run to its end.
 
 Layout
 ------
@@ -117,5 +117,5 @@ The top's own registers are clocked later than in ``route-1`` (mean 2.345 agains
 Not checked, and own simulations
 --------------------------------
 
-- The top's DRC with the extra rule decks is not yet recorded here (see above).
+- The top's DRC run (``--only drc``, decks from 22:46) found no marker in the main, front-end, well and back-end decks and in four of the six extra decks (``extra1``, ``extra2``, ``extra3``, ``extra5``; 10 to 27 minutes each). ``extra0`` and ``extra4`` had not ended after 4 h 50 min, at patience 6, when work stopped, and neither had the same two decks in ``make signoff`` from the clean clone after 3 h 30 min. The check therefore has no verdict, and ``horst_fcm:drc:run`` stays in ``signoff/pending``.
 - The scan shift simulation (``make LEVEL=horst_fcm scan-sim``) passes through all nine chains on the final netlists of both levels, 19,086 flops. The four-state reset simulation on the layout netlists (``make reset-sim-layout``) fails on ``scan_out`` alone, as in ``route-1``: 6,545 of its 6,934 samples have an unknown bit of ``scan_out``, the last at 39,188.55 ns with four bits still unknown, because those chains end on SRAM read-data registers without reset inside the partitions. No other output is unknown after reset.
