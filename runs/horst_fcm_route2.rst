@@ -17,7 +17,7 @@ So ``route-1`` of the top is not what the committed files build, and ``route-2``
 The one command from a clean checkout
 -------------------------------------
 
-``make signoff NUM_CORES=8`` was started at 23:03 in a clean clone of commit 4ce64ff, with an empty build folder and an empty HOME. Its partition steps built ``fcm_partition`` from synthesis to GDS and views and ran the partition's whole sign-off, which ended at 23:50 with SIGNOFF PASS: 28 checks passed, DRC with the extra rules in 48 minutes, and ``record`` found every figure within 2% of ``runs/signoff.csv`` (setup +0.679 ns, hold +0.051 ns, 21.323 mW, as in the working build). The excerpt is ``runs/fcm_partition/signoff_clean.txt``. The top's steps followed: its layout came out identical to the working build's, and its sign-off passed every check that ended (28, with ``mutants`` open as above) while its DRC was still in the two extra decks when work stopped, so the one command has not yet run to its end.
+``make signoff NUM_CORES=8`` was started at 23:03 in a clean clone of commit 4ce64ff, with an empty build folder and an empty HOME. Its partition steps built ``fcm_partition`` from synthesis to GDS and views and ran the partition's whole sign-off, which ended at 23:50 with SIGNOFF PASS: 28 checks passed, DRC with the extra rules in 48 minutes, and ``record`` found every figure within 2% of ``runs/signoff.csv`` (setup +0.679 ns, hold +0.051 ns, 21.323 mW, as in the working build). The excerpt is ``runs/fcm_partition/signoff_clean.txt``. The top's steps followed: its layout came out identical to the working build's, and its sign-off passed every check that ended (25, with ``mutants`` open as above, and ``levels``, ``goals`` and ``record`` waiting for DRC) while its DRC was still in the two extra decks when work stopped, so the one command has not yet run to its end.
 
 Layout
 ------
