@@ -83,3 +83,69 @@ Each run that decided something has a record in this folder. Figures come from t
      -
      - 0.054% partition, 0.586% top (estimate); on route-2 of the top with the partitions' power, 0.649% top, 0.699% combined
      - ir_maps.rst
+   * - rebuild-1 (failed)
+     - 6e5251a
+     - both
+     - clean clone, make final abstract of each level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition identical; the top's make called itself without end, and the top's netlist differed from route-1's, which led to route-2
+     - horst_fcm_route2.rst
+   * - flat-2
+     - be24aef
+     - both
+     - flat timing on the sign-off outputs of top route-1; the first try of the SRAM items failed in shift mode
+     - +0.306 (slow)
+     - 0
+     - +0.051 (fast)
+     - -
+     - -
+     - SRAM read paths +0.808 ns, hold into SRAMs +0.051 ns
+     - horst_fcm/flat_signoff_route1.txt
+   * - ir-2
+     - 90fe274
+     - horst_fcm
+     - power and drop of top route-1 with the partitions' power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 95.61 mW, 0.520% (0.649% at 1.25 times)
+     - ir_maps.rst
+   * - drc-2 (stopped)
+     - 63278ed
+     - horst_fcm
+     - DRC of top route-1 at patience 6, stopped after about 25 minutes once route-1 was found not to be what a clean checkout builds
+     - -
+     - -
+     - -
+     - -
+     - no verdict
+     - -
+     - horst_fcm_route2.rst
+   * - drc-3 (no verdict)
+     - f33e1c8
+     - horst_fcm
+     - DRC of top route-2 at patience 6, stopped at 4 h 50 min
+     - -
+     - -
+     - -
+     - -
+     - 0 markers in 7 of 9 decks; extra0 and extra4 not ended
+     - -
+     - horst_fcm/drc_route2.txt
+   * - clean-1 (not ended)
+     - 4ce64ff
+     - both
+     - make signoff in a clean clone, stopped in the top's DRC
+     - +0.679 partition
+     - 0
+     - +0.051 partition
+     - -
+     - partition 0; top not ended
+     - partition SIGNOFF PASS; top layout identical to route-2, 25 checks passed, mutants open
+     - fcm_partition/signoff_clean.txt, horst_fcm_route2.rst

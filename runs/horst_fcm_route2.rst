@@ -12,7 +12,7 @@ The landing check and ``make signoff`` must rebuild every result from committed 
 - The top's make called itself without end, when it asked for the partition's clock report. The rule that makes the report passed the top's exported settings on to the partition's make, which then took the rule for its own. It now starts that make without them (commit 7d7c62f). It had not shown before because the report already existed in the working build.
 - The top's synthesized netlist differed from that of ``route-1``. ``route-1`` was synthesized at 15:12 against the partition's timing view as it stood then, before the views of the partition's second route were written at 15:33. The synthesis settings listed the views' names but not their content, so the netlist was not made again. They now hold a checksum of each macro and partition view (commit f33e1c8). With that, the working build synthesized the top again and reached the same DEF, netlist and GDS records as the clean clone.
 
-So ``route-1`` of the top is not what the committed files build, and ``route-2`` replaces it. The flow took 68 s on 8 threads from synthesis to the GDS and views.
+So ``route-1`` of the top is not what the committed files build, and ``route-2`` replaces it. A DRC run of ``route-1`` at patience 6, started at 22:10, was stopped after about 25 minutes for that reason, before any deck had ended. The flow took 68 s on 8 threads from synthesis to the GDS and views.
 
 The one command from a clean checkout
 -------------------------------------
@@ -117,5 +117,5 @@ The top's own registers are clocked later than in ``route-1`` (mean 2.345 agains
 Not checked, and own simulations
 --------------------------------
 
-- The top's DRC run (``--only drc``, decks from 22:46) found no marker in the main, front-end, well and back-end decks and in four of the six extra decks (``extra1``, ``extra2``, ``extra3``, ``extra5``; 10 to 27 minutes each). ``extra0`` and ``extra4`` had not ended after 4 h 50 min, at patience 6, when work stopped, and neither had the same two decks in ``make signoff`` from the clean clone after 3 h 30 min. The check therefore has no verdict, and ``horst_fcm:drc:run`` stays in ``signoff/pending``.
+- The top's DRC run (``--only drc``, decks from 22:46) found no marker in the main, front-end, well and back-end decks and in four of the six extra decks (``extra1``, ``extra2``, ``extra3``, ``extra5``; 5 to 27 minutes each, ``runs/horst_fcm/drc_route2.txt``). ``extra0`` and ``extra4`` had not ended after 4 h 50 min, at patience 6, when work stopped, and neither had the same two decks in ``make signoff`` from the clean clone after 3 h 30 min. The check therefore has no verdict, and ``horst_fcm:drc:run`` stays in ``signoff/pending``.
 - The scan shift simulation (``make LEVEL=horst_fcm scan-sim``) passes through all nine chains on the final netlists of both levels, 19,086 flops. The four-state reset simulation on the layout netlists (``make reset-sim-layout``) fails on ``scan_out`` alone, as in ``route-1``: 6,545 of its 6,934 samples have an unknown bit of ``scan_out``, the last at 39,188.55 ns with four bits still unknown, because those chains end on SRAM read-data registers without reset inside the partitions. No other output is unknown after reset.
