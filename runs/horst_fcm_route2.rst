@@ -12,7 +12,7 @@ The landing check and ``make signoff`` must rebuild every result from committed 
 - The top's make called itself without end, when it asked for the partition's clock report. The rule that makes the report passed the top's exported settings on to the partition's make, which then took the rule for its own. It now starts that make without them (commit 7d7c62f). It had not shown before because the report already existed in the working build.
 - The top's synthesized netlist differed from that of ``route-1``. ``route-1`` was synthesized at 15:12 against the partition's timing view as it stood then, before the views of the partition's second route were written at 15:33. The synthesis settings listed the views' names but not their content, so the netlist was not made again. They now hold a checksum of each macro and partition view (commit f33e1c8). With that, the working build synthesized the top again and reached the same DEF, netlist and GDS records as the clean clone.
 
-So ``route-1`` of the top is not what the committed files build, and ``route-2`` replaces it. A DRC run of ``route-1`` at patience 6, started at 22:10, was stopped after about 25 minutes for that reason, before any deck had ended. The flow took 68 s on 8 threads from synthesis to the GDS and views.
+So ``route-1`` of the top is not what the committed files build, and ``route-2`` replaces it. A DRC run of ``route-1`` at patience 6, started at 22:10, was stopped after about 25 minutes for that reason, and its output was not kept. The flow took 68 s on 8 threads from synthesis to the GDS and views.
 
 The one command from a clean checkout
 -------------------------------------
