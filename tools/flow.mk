@@ -33,10 +33,10 @@ $(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTING_TEXT)' | cmp -s - $(SYNTH
 
 # synthesis. A netlist equal to the one before keeps its date, so that the
 # layout stages after it are not made again for an unchanged netlist.
+# A stamp without its netlist counts as missing.
 SYNTH_DONE := $(SYNTH_DIR)/synth.done
-$(NETLIST): $(SYNTH_DONE)
-	@test -f $@ || { rm -f $(SYNTH_DONE); $(MAKE) --no-print-directory -f $(ROOT)/Makefile \
-	  LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) $(SYNTH_DONE); }
+$(if $(wildcard $(NETLIST)),,$(shell rm -f $(SYNTH_DONE)))
+$(NETLIST): $(SYNTH_DONE) ;
 
 $(SYNTH_DONE): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(SYNTH_SETTINGS)
 	mkdir -p $(SYNTH_DIR)/reports
@@ -49,7 +49,7 @@ $(SYNTH_DONE): $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(ROOT)/tools/synt
 	  SYNTH_STAGES=stages SYNTH_REPORTS=reports SYNTH_NETLIST=$(NETLIST).tmp \
 	  $(GATESYN) $(ROOT)/tools/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; false; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
-	cmp -s $(NETLIST).tmp $(NETLIST) && rm $(NETLIST).tmp || mv $(NETLIST).tmp $(NETLIST)
+	if cmp -s $(NETLIST).tmp $(NETLIST); then rm $(NETLIST).tmp; else mv $(NETLIST).tmp $(NETLIST); fi
 	touch $@
 
 # Cell counts at each size of FIRST_FAIL_SLOTS, each in a folder of its own.
