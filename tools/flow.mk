@@ -73,6 +73,8 @@ $(BUILD)/counts/summary.txt: $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(RO
 ORFS = $(SCAN_FREE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+# A stage depends on its hooks and on the scripts that they source
+# (STAGE_SOURCES in the level's settings).
 hooks = $(PRE_$(1)_TCL) $(POST_$(1)_TCL)
 WRITE_DEF = ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 RUN_STAGE = $(ORFS) do-$(notdir $(basename $@)) && $(WRITE_DEF)
@@ -113,7 +115,7 @@ $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(call hooks,I
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call hooks,GLOBAL_PLACE)
 	$(RUN_STAGE)
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call hooks,RESIZE)
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call hooks,RESIZE) $(RESIZE_SOURCES)
 	$(RUN_STAGE)
 
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb $(call hooks,DETAIL_PLACE)
