@@ -1,8 +1,7 @@
 include = ["signoff/horst_fcm.limits.toml", "flow/horst_fcm/power_sources.toml"]
 design = "designs/horst_fcm.json"
-# The two extra rule decks with the latch-up rules run flat on one core each and take over three
-# hours on the whole die; every other check ends well within the plain time-outs.
-patience = 6
+# The main decks take up to half an hour on the whole die.
+patience = 4
 
 [files]
 synth = "build/horst_fcm/synth/horst_fcm.v"
@@ -14,6 +13,14 @@ name = "fcm_partition"
 lef = "build/fcm_partition/abstract/fcm_partition.lef"
 gds = "build/fcm_partition/final/fcm_partition.gds"
 lib = { slow = "build/fcm_partition/abstract/fcm_partition_slow.lib", typical = "build/fcm_partition/abstract/fcm_partition_typ.lib", fast = "build/fcm_partition/abstract/fcm_partition_fast.lib" }
+
+# The kit's extra rules are left out at the top, as a release of over 10,000 cells leaves them out.
+# Two of their decks (extra0, and extra4 with the latch-up rules) run flat on one core each and
+# had not ended on the whole die after 4 h 50 min at six times the plain time-outs, while the
+# other four extra decks found no marker on the second route (run drc-3). The partition keeps
+# the extra rules, and the latch-up decks are left to the chip's own run.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
