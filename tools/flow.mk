@@ -151,6 +151,32 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	$(WRITE_DEF)
 
+# An ECO on the routed database (ECO_TCL in the level's settings) runs as a
+# flow variant of its own, whose final report and GDS are then the level's
+# layout. The variant starts from copies of the routed stage, and the flow's
+# run target does not pass on the script's status, so the database that the
+# script writes is the proof that it ended.
+ifneq ($(ECO_TCL),)
+ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+LAYOUT_RESULTS = $(ECO_RESULTS)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_SPEF=$(RESULTS)/6_final.spef $(ECO_ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
+	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+	$(WRITE_DEF)
+endif
+
 # timing, clock, constraint and placement checks on a stage's database
 TIMING_LIBS = $(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
 corner_libs = $(STD_LIB_$(1)) $(ADDITIONAL_$(1)_LIBS)

@@ -30,7 +30,10 @@ endef
 
 # netlists of the layout stages, from the router's databases
 PARTITION_RESULTS := $(ROOT)/build/fcm_partition/results/ihp-sg13g2/fcm_partition/base
-TOP_RESULTS := $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm/base
+TOP_FLOW_RESULTS := $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm
+# the top's final layout is the ECO variant's, where there is one
+TOP_RESULTS := $(TOP_FLOW_RESULTS)/$(if $(filter-out 6_final,$(SIM_STAGE) $(SIM_TOP_STAGE)),base,$(if \
+  $(wildcard $(TOP_FLOW_RESULTS)/eco/6_final.odb),eco,base))
 SIM_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
 latest_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 SIM_PARTITION_STAGE ?= $(or $(SIM_STAGE),$(call latest_stage,$(PARTITION_RESULTS)))
