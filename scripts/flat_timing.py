@@ -15,12 +15,16 @@ MODES = ("func", "shift")
 
 
 def latest_stage(level):
-    results = ROOT / "build" / level / "results" / "ihp-sg13g2" / level / "base"
+    """The ECO variant's final layout where there is one, or else the latest stage of the flow."""
+    results = ROOT / "build" / level / "results" / "ihp-sg13g2" / level
+    eco = results / "eco" / "6_final.def"
+    if eco.exists():
+        return eco, "6_final"
     for stage in STAGES:
-        path = results / f"{stage}.def"
+        path = results / "base" / f"{stage}.def"
         if path.exists():
             return path, stage
-    raise FileNotFoundError(f"no placed DEF of {level} in {results}")
+    raise FileNotFoundError(f"no placed DEF of {level} in {results / 'base'}")
 
 
 def run(command, env, log):
