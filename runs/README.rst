@@ -171,3 +171,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - 11 of 11 cases as expected, no port differs for any survivor
      - horst_fcm_mutants.rst
+   * - views-1
+     - d032800
+     - both
+     - make from an empty build folder to GDS and every hand-off view, sign-off's timing check of each level, the views check and flat timing
+     - +0.656 (slow, top)
+     - 0
+     - +0.010 (fast, top); flat +0.010
+     - -
+     - -
+     - partition identical to route-2; top rebuilt on the partition's views at each corner's RC; every view agrees with its GDS and with sign-off's timing
+     - views_1.rst
