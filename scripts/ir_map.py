@@ -14,6 +14,7 @@ import numpy
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("fcm_partition", "horst_fcm")
 PARTITION = "fcm_partition"
+CLOCK_PORT = "clk"
 FILLER = "FILLER_"
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
@@ -24,6 +25,8 @@ TOTAL_PCT = 2.0
 
 # hot spots
 RADIUS_UM = 150.0
+# the grid's top layer, whose routing blockage marks the fuse bank keep-out
+KEEPOUT_LAYER = "TopMetal2"
 PEAKS_SHOWN = 5
 HOT_SHOWN = 20
 
@@ -61,38 +64,72 @@ def level_share_pct(level):
         cannot_run(f"{path} gives no ir_drop_pct ({error})")
 
 
-# header, outline and, where asked for, the placed instances of one master
+class Layout:
+    def __init__(self):
+        self.design, self.units, self.die = None, None, None
+        self.placed = {}
+        self.blockages = {}
+        self.clock_net = None
+        self.clock_root = []
+
+
+# header, outline, routing blockages, the instances on the clock port's net
+# and, where asked for, the placed instances of one master
 def read_def(path, master=None):
     if not path.is_file():
         cannot_run(f"{path} is missing")
-    design, units, die, placed = None, None, None, {}
+    layout, section, reading, connections = Layout(), None, False, ""
     placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+    port_net = re.compile(rf"^\s*-\s+{CLOCK_PORT}\s+\+\s*NET\s+(\S+)")
+    blockage = re.compile(r"^\s*-\s+LAYER\s+(\S+).*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(path, errors="replace") as stream:
         for line in stream:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "DESIGN" and len(words) > 1:
-                design = words[1]
-            elif words[0] == "UNITS" and len(words) > 3:
-                units = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", line)]
-                if len(numbers) >= 4:
-                    die = numbers[:4]
-            elif master is None and die is not None and units is not None:
-                break
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-                break
-            elif master is not None and master in line:
+            if section is None:
+                if words[0] == "DESIGN" and len(words) > 1:
+                    layout.design = words[1]
+                elif words[0] == "UNITS" and len(words) > 3:
+                    layout.units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                    if len(numbers) >= 4:
+                        layout.die = numbers[:4]
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and master is not None and master in line:
                 match = placement.match(line)
                 if match and match.group(2) == master:
-                    placed[match.group(1)] = (int(match.group(3)), int(match.group(4)), match.group(5))
-    if design is None or units is None or die is None:
+                    layout.placed[match.group(1)] = (int(match.group(3)), int(match.group(4)), match.group(5))
+            elif section == "PINS" and port_net.match(line):
+                layout.clock_net = port_net.match(line).group(1)
+            elif section == "BLOCKAGES":
+                match = blockage.match(line)
+                if match:
+                    box = tuple(int(match.group(k)) for k in range(2, 6))
+                    layout.blockages.setdefault(match.group(1), []).append(box)
+            elif section == "NETS" and not layout.clock_root:
+                if not reading and words[0] == "-" and len(words) > 1 and words[1] == layout.clock_net:
+                    reading = True
+                if reading:
+                    connections += line
+                if reading and ("+" in line or ";" in line):
+                    head = re.split(r"[+;]", connections)[0]
+                    layout.clock_root = [inst for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                                         if inst != "PIN"]
+                    reading = False
+    if layout.design is None or layout.units is None or layout.die is None:
         cannot_run(f"{path} has no DESIGN, UNITS or DIEAREA")
-    die = [value / units for value in die]
-    placed = {name: (x / units, y / units, orient) for name, (x, y, orient) in placed.items()}
-    return design, die, placed
+    units = layout.units
+    layout.die = [value / units for value in layout.die]
+    layout.placed = {name: (x / units, y / units, orient) for name, (x, y, orient) in layout.placed.items()}
+    layout.blockages = {layer: [tuple(v / units for v in box) for box in boxes]
+                        for layer, boxes in layout.blockages.items()}
+    return layout
 
 
 def read_voltages(path):
@@ -314,11 +351,120 @@ def draw_map(path, title, rail, grid, die, peaks, outlines):
 
 
 def partition_outlines(placed, size):
-    boxes = []
-    for x, y, orient in placed.values():
+    boxes = {}
+    for name, (x, y, orient) in placed.items():
         width, height = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
-        boxes.append((x, y, x + width, y + height))
+        boxes[name] = (x, y, x + width, y + height)
     return boxes
+
+
+# supply taps of the level's sign-off configuration and the files it includes
+def feed_sources(level):
+    sources, pending = {}, [ROOT / "signoff" / f"{level}.toml"]
+    while pending:
+        path = pending.pop()
+        try:
+            config = tomllib.loads(path.read_text())
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            cannot_run(f"{path} cannot be read ({error})")
+        include = config.get("include", [])
+        pending += [ROOT / name for name in ([include] if isinstance(include, str) else include)]
+        for net, points in config.get("power", {}).get("sources", {}).items():
+            sources.setdefault(net, []).extend((float(point[1]), float(point[2])) for point in points)
+    return sources
+
+
+def segment_distance(x, y, start, end):
+    dx, dy = end[0] - start[0], end[1] - start[1]
+    t = numpy.clip(((x - start[0]) * dx + (y - start[1]) * dy) / max(dx * dx + dy * dy, 1e-12), 0.0, 1.0)
+    return numpy.hypot(x - start[0] - t * dx, y - start[1] - t * dy)
+
+
+# The keep-out's edges that face into the die, each as a segment with its name.
+def keepout_edges(box, die):
+    x1, y1, x2, y2 = box
+    edges = {"west": ((x1, y1), (x1, y2)), "east": ((x2, y1), (x2, y2)),
+             "south": ((x1, y1), (x2, y1)), "north": ((x1, y2), (x2, y2))}
+    inside = {"west": x1 > die[0], "east": x2 < die[2], "south": y1 > die[1], "north": y2 < die[3]}
+    return {side: segment for side, segment in edges.items() if inside[side]}
+
+
+def pins_of(rail, instance):
+    rows = numpy.flatnonzero(numpy.array([name == instance for name in rail.names]))
+    if not rows.size:
+        cannot_run(f"no voltage at {instance}'s pins")
+    return rows
+
+
+def worst_of(rail, rows):
+    return int(rows[numpy.argmax(rail.drop[rows])])
+
+
+class Places:
+    def __init__(self, supply_pct, threshold, scale):
+        self.supply_pct, self.threshold, self.scale = supply_pct, threshold, scale
+
+    def show(self, net, place, rail, index, extra=""):
+        drop = rail.drop[index]
+        verdict = "hot spot" if drop > self.threshold * self.supply_pct else "below the threshold"
+        print(f"  {net} {place}: {mv(drop)} ({drop / self.supply_pct:.3f} %), {verdict}, "
+              f"at {rail.place(index)}{extra}")
+
+
+# the fuse bank keep-out and the supply taps, found before any item is judged
+def locate_places(level, layout, nets):
+    if not layout.clock_root:
+        cannot_run(f"no instance on the net of port {CLOCK_PORT}")
+    if level == PARTITION:
+        return None, {}, {}
+    boxes = layout.blockages.get(KEEPOUT_LAYER, [])
+    if not boxes:
+        cannot_run(f"no {KEEPOUT_LAYER} blockage, so no keep-out")
+    box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    edges = keepout_edges(box, layout.die)
+    if not edges:
+        cannot_run(f"the keep-out ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um "
+                   f"has no edge inside the die")
+    sources = feed_sources(level)
+    for net in nets:
+        if not sources.get(net):
+            cannot_run(f"signoff/{level}.toml gives no power sources for {net}")
+    return box, edges, sources
+
+
+def report_places(level, layout, located, rails, places, radius, partitions):
+    box, edges, sources = located
+    print(f"places that the specification names, at {places.scale:.2f} times, "
+          f"hot spot above {places.threshold:.3f} %:")
+
+    for net, rail in rails.items():
+        # clock root
+        for root in layout.clock_root:
+            own = worst_of(rail, pins_of(rail, root))
+            near = numpy.flatnonzero(numpy.hypot(rail.x - rail.x[own], rail.y - rail.y[own]) <= radius)
+            places.show(net, f"clock root {root}", rail, own)
+            places.show(net, f"within {radius:.0f} um of {root}", rail, worst_of(rail, near))
+        if level == PARTITION:
+            continue
+
+        # where the grid stops at the fuse bank
+        outside = ~((rail.x >= box[0]) & (rail.x <= box[2]) & (rail.y >= box[1]) & (rail.y <= box[3]))
+        for side, (start, end) in edges.items():
+            near = numpy.flatnonzero(outside & (segment_distance(rail.x, rail.y, start, end) <= radius))
+            if not near.size:
+                cannot_run(f"{net}: no supply pin within {radius:.0f} um of the keep-out's {side} edge")
+            logic = len({rail.names[index] for index in near if rail.cells[index]})
+            where = f"x {start[0]:.1f}" if start[0] == end[0] else f"y {start[1]:.1f}"
+            places.show(net, f"keep-out {side} edge at {where} um", rail, worst_of(rail, near),
+                        f"; cells within {radius:.0f} um of the edge: {logic}")
+
+        # partitions and the side their taps are on
+        for name in sorted(partitions, key=lambda name: partitions[name][0]):
+            left, right = partitions[name][0], partitions[name][2]
+            west = any(x < left for x, _ in sources[net])
+            east = any(x > right for x, _ in sources[net])
+            feed = "both sides" if west and east else "the west only" if west else "the east only" if east else "no side"
+            places.show(net, f"{name}, taps on {feed}", rail, worst_of(rail, pins_of(rail, name)))
 
 
 def main():
@@ -343,28 +489,30 @@ def main():
     supply_pct = args.supply / 100
     print(f"{args.level}: {run}, supply {args.supply:.3f} V, drop times {args.scale:.2f}")
 
-    partition_placed, outlines = {}, []
+    partitions = {}
     if args.level == PARTITION:
-        design, die, _ = read_def(run / "layout/final.def")
+        layout = read_def(run / "layout/final.def")
     else:
-        _, partition_die, _ = read_def(args.partition_run / "layout/final.def")
-        design, die, partition_placed = read_def(run / "layout/final.def", PARTITION)
-        outlines = partition_outlines(partition_placed, (partition_die[2] - partition_die[0],
-                                                         partition_die[3] - partition_die[1]))
-    if design != args.level:
-        cannot_run(f"{run / 'layout/final.def'} is of {design}, not {args.level}")
+        partition_die = read_def(args.partition_run / "layout/final.def").die
+        layout = read_def(run / "layout/final.def", PARTITION)
+        partitions = partition_outlines(layout.placed, (partition_die[2] - partition_die[0],
+                                                        partition_die[3] - partition_die[1]))
+    if layout.design != args.level:
+        cannot_run(f"{run / 'layout/final.def'} is of {layout.design}, not {args.level}")
+    die = layout.die
+    located = locate_places(args.level, layout, args.nets)
     bin_um = max((die[2] - die[0]) / MAP_WIDTH_PX, MIN_BIN_UM)
 
     rails = {net: Rail(run / "ir" / f"{net}.voltage.csv", args.supply, args.scale) for net in args.nets}
     inner = {}
     if args.level != PARTITION:
-        if not partition_placed:
+        if not partitions:
             cannot_run(f"{run / 'layout/final.def'} places no {PARTITION}")
         inner = {net: Rail(args.partition_run / "ir" / f"{net}.voltage.csv", args.supply, args.scale)
                  for net in args.nets}
     at_partition = {}
     for net, rail in rails.items():
-        for name in sorted(partition_placed):
+        for name in sorted(partitions):
             rows = [index for index, owner in enumerate(rail.names) if owner == name]
             if not rows:
                 cannot_run(f"{net}: no voltage at {name}'s pins")
@@ -394,8 +542,10 @@ def main():
         name = " ".join([args.level] + ([args.label] if args.label else [])).upper()
         image = args.images / f"{stem}.png"
         title = f"{name}  {net}  {args.scale:.2f} x  WORST {rail.drop[rail.worst] * 1000:.3f} mV"
-        draw_map(image, title, rail, grid, die, shown, outlines)
+        draw_map(image, title, rail, grid, die, shown, partitions.values())
         print(f"{net} map: {image}")
+
+    report_places(args.level, layout, located, rails, Places(supply_pct, threshold, args.scale), args.radius, partitions)
 
     # top's drop at each partition plus the partition's worst
     if inner:
@@ -405,6 +555,12 @@ def main():
             judge(total <= TOTAL_PCT * supply_pct, f"{net} combined drop at {name}",
                   f"{mv(outer)} + {mv(inner_worst)} = {mv(total)} ({total / supply_pct:.3f} %) at "
                   f"{args.scale:.2f} times, limit {TOTAL_PCT:.3f} %")
+        for net in rails:
+            name = max(sorted(partitions), key=lambda name: at_partition[net, name])
+            outer, inner_worst = at_partition[net, name], inner[net].drop[inner[net].worst]
+            total = outer + inner_worst
+            print(f"{net} drop through both levels: {mv(outer)} at {name} + {mv(inner_worst)} in the partition = "
+                  f"{mv(total)} ({total / supply_pct:.3f} %), limit {TOTAL_PCT:.3f} %")
     else:
         print("combined drop: judged at the top")
 

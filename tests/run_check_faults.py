@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import fnmatch
+import shutil
 import subprocess
 import sys
 import tomllib
@@ -8,6 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/layout"
 VIEW_CASES = ROOT / "tests/cases/views"
+IR_CASES = ROOT / "tests/cases/ir"
 OUT = ROOT / "build/checks/cases"
 SCRIPTS = {"floorplan": "scripts/check_floorplan.py", "tm2": "scripts/check_tm2_spacing.py",
            "views": "scripts/check_views.py"}
@@ -68,10 +70,44 @@ def run_views(case):
             "--reports", str(reports), "--corners", "slow", "--modes", "func"] + case.get("args", [])
 
 
+# a copy of a sign-off output folder, with the case's edits to its DEF and
+# voltage files; a voltage edit goes to the file that holds its old text
+def ir_folder(source, case, name):
+    folder = OUT / name / source
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "layout").mkdir(parents=True)
+    (folder / "ir").mkdir()
+    edit = source == case["run"]
+    definition = IR_CASES / source / "layout/final.def"
+    (folder / "layout/final.def").write_text(edited(definition, case.get("edit", []), name) if edit
+                                             else definition.read_text())
+    voltages = {net: (IR_CASES / source / f"ir/{net}.voltage.csv").read_text() for net in ("VDD", "VSS")}
+    for old, new in case.get("voltage_edit", []) if edit else []:
+        holders = [net for net, text in voltages.items() if old in text]
+        if not holders:
+            sys.exit(f"case {name}: '{old}' is in no voltage file")
+        for net in holders:
+            voltages[net] = voltages[net].replace(old, new)
+    for net, text in voltages.items():
+        (folder / f"ir/{net}.voltage.csv").write_text(text)
+    return folder
+
+
+def run_ir(case):
+    name = case["name"]
+    run = OUT / name / "missing" if case.get("missing") else ir_folder(case["run"], case, name)
+    command = [sys.executable, "scripts/ir_map.py", case["level"], "--run", str(run), "--images", str(OUT / name)]
+    if "partition_run" in case:
+        command += ["--partition-run", str(ir_folder(case["partition_run"], case, name))]
+    return command
+
+
 def run(case):
     name = case["name"]
     if case["check"] == "views":
         return judge(case, run_views(case))
+    if case["check"] == "ir":
+        return judge(case, run_ir(case))
     def_file = OUT / f"{name}.def"
     def_file.write_text(edited(CASES / case["def"], case.get("edit", []), name))
     command = [sys.executable, SCRIPTS[case["check"]], str(def_file)] + case.get("args", [])
@@ -93,19 +129,23 @@ def judge(case, command):
     expected_exit = case.get("exit", 1 if case["fail"] else 0)
     unexpected = [item for item in failed if not any(fnmatch.fnmatchcase(item, p) for p in case["fail"])]
     unmatched = [p for p in case["fail"] if not any(fnmatch.fnmatchcase(item, p) for item in failed)]
-    ok = result.returncode == expected_exit and not unexpected and not unmatched
+    unsaid = [text for text in case.get("says", []) if text not in result.stdout]
+    ok = result.returncode == expected_exit and not unexpected and not unmatched and not unsaid
     seen = ", ".join(failed) if failed else "no failing item"
     print(f"{'ok   ' if ok else 'WRONG'} {name}: exit {result.returncode} (want {expected_exit}), {seen}")
     for item in unexpected:
         print(f"      not expected: {item}")
     for pattern in unmatched:
         print(f"      expected but not seen: {pattern}")
+    for text in unsaid:
+        print(f"      not said: {text}")
     return ok
 
 
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
-    cases = [case for folder in (CASES, VIEW_CASES) for case in tomllib.loads((folder / "cases.toml").read_text())["case"]]
+    cases = [case for folder in (CASES, VIEW_CASES, IR_CASES)
+             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]]
     chosen = [case for case in cases if not sys.argv[1:] or case["name"] in sys.argv[1:]]
     results = [run(case) for case in chosen]
     print(f"check faults: {results.count(True)} passed, {results.count(False)} failed")
