@@ -159,6 +159,8 @@ SIGNOFF_STEPS = \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
+  "python3 scripts/ir_map.py fcm_partition" \
+  "python3 scripts/ir_map.py horst_fcm" \
   "$(SUBMAKE) LEVEL=fcm_partition check-views" \
   "$(SUBMAKE) LEVEL=horst_fcm check-views" \
   "$(SUBMAKE) flat" \
