@@ -452,19 +452,43 @@ The pins are gathered into bins of 10 um, so that each bin spans two rows and ho
 
 The check prints every hot spot, up to 20, or the five highest peaks when there is none. Each line gives the drop, the place and the instance and pin. Where that is a filler cell, which only sits on the rail, the nearest other cell is named too.
 
+Expected hot spots
+~~~~~~~~~~~~~~~~~~
+
+The specification (Power grid and IR budget, Clock tree) expects hot spots at three kinds of place, and the check prints the drop at each of them on every rail, with its place, its instance and whether it is above the threshold. Each place is found in the layout rather than given as coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Level
+     - How it is found
+     - Drop printed
+   * - clock root
+     - both
+     - the instances on the net of port ``clk`` in the DEF
+     - at the root's own pin, and the worst within 150 um of it
+   * - keep-out edge
+     - top
+     - the routing blockages on TopMetal2, the grid's top layer, in the DEF, and each of their edges that lies inside the die
+     - the worst within 150 um of the edge and outside the keep-out, with the number of cells other than fillers in that band
+   * - partition
+     - top
+     - every ``fcm_partition`` instance, west to east, and the side of it on which the level's supply taps stand (``power.sources`` in the level's sign-off configuration and the files that it includes)
+     - at the partition's node
+
+A partition whose taps all stand on one side is fed from that side alone, as ``u_part0`` (taps east only) and ``u_part3`` (taps west only) are. The line ``NET drop through both levels`` gives, for each rail, the partition with the largest drop at the top, that drop, the partition's own worst drop and their sum.
+
 The map is 960 pixels wide, north up. Each bin is coloured by its worst drop on a scale from 0 to the rail's worst, which the colour bar gives in mV. Grey bins hold no supply pin of the level: the SRAMs have one pin node each, and at the top each partition has one at its centre. The die is outlined in black, the partitions at the top in grey, and the printed hot spots or peaks are circled and numbered.
 
-The exit codes are those of the layout checks. The check cannot run (exit code 2) when a voltage file or DEF is missing, a line of a voltage file has other than six fields or a field that is not a number, the DEF has no ``DESIGN``, ``UNITS`` or ``DIEAREA`` or is of another level, the limits give no ``ir_drop_pct``, or at the top a partition has no voltage.
+The exit codes are those of the layout checks. The check cannot run (exit code 2) when a voltage file or DEF is missing, a line of a voltage file has other than six fields or a field that is not a number, the DEF has no ``DESIGN``, ``UNITS`` or ``DIEAREA`` or is of another level, the limits give no ``ir_drop_pct``, no instance is on the net of port ``clk``, or the clock root has no voltage. At the top it also cannot run when a partition has no voltage, the DEF has no TopMetal2 blockage or one with no edge inside the die, no supply pin lies within 150 um of a keep-out edge, or the configuration gives a rail no supply taps.
+
+``make signoff`` runs the check on both levels after the sign-off command, on ``build/signoff/fcm_partition`` and ``build/signoff/horst_fcm``, and a missing folder fails that step.
 
 Bad inputs
 ~~~~~~~~~~
 
-Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die and, at the top, two partitions.
-
-.. code-block:: sh
-
-   python3 scripts/ir_map.py fcm_partition --run tests/cases/ir/drop_3pct --images build/ir/cases
-   python3 scripts/ir_map.py horst_fcm --run tests/cases/ir/top_partition_drop --partition-run tests/cases/ir/good --images build/ir/cases
+Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die, the ``clk`` port and its root and, at the top, two partitions and the keep-out's TopMetal2 blockage. ``tests/cases/ir/cases.toml`` lists the cases, each with its folders, its edits to their files, the exit code, the failing items and the lines that the output must hold. ``tests/run_check_faults.py`` (``make ci-check-faults``) runs them with the layout checks' cases, on copies in ``build/checks/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -472,20 +496,29 @@ Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, wit
    * - Case
      - Input
      - Result
-   * - ``good``
-     - eight pins on each rail of the partition, at most 0.3 mV below the rail
+   * - ``ir_good``
+     - ``good``: nine pins on each rail of the partition, at most 0.3 mV below the rail
      - passes, exit code 0
-   * - ``drop_3pct``
-     - the same with one VDD pin at 1.164 V, 3% below the supply
+   * - ``ir_drop_3pct``
+     - ``drop_3pct``: the same with one VDD pin at 1.164 V, 3% below the supply
      - VDD worst drop 45.000 mV (3.750%) at 1.25 times, fails with exit code 1, and that pin is the only hot spot
-   * - ``bad_line``
-     - the same with the voltage left out of one VSS line
+   * - ``ir_bad_line``
+     - ``bad_line``: the same with the voltage left out of one VSS line
      - cannot run, exit code 2
-   * - ``top_partition_drop``
-     - a top with ``u_part0`` at 1.180 V on VDD, and ``good`` as its partition
-     - VDD worst drop 25.000 mV (2.083%) and combined drop at ``u_part0`` 25.375 mV (2.115%), both fail with exit code 1
-   * - (none)
+   * - ``ir_no_run``
      - ``--run`` naming a folder that does not exist
+     - cannot run, exit code 2
+   * - ``ir_partition_no_clock_root``
+     - ``good`` with nothing but the port on net ``clk``
+     - cannot run, exit code 2
+   * - ``ir_top_good``
+     - ``top_partition_drop`` with ``u_part0`` at 1.1998 V on VDD, and ``good`` as its partition
+     - passes, and prints ``u_part0`` with taps on the east only, both inner edges of the keep-out and the clock root
+   * - ``ir_top_partition_drop``
+     - ``top_partition_drop``: a top with ``u_part0`` at 1.180 V on VDD
+     - VDD worst drop 25.000 mV (2.083%) and combined drop at ``u_part0`` 25.375 mV (2.115%), both fail with exit code 1, and ``u_part0`` is printed as a hot spot
+   * - ``ir_top_no_keepout``
+     - ``top_partition_drop`` with the keep-out's blockage on TopMetal1
      - cannot run, exit code 2
 
 Runs on the layouts
