@@ -471,7 +471,7 @@ The specification (Power grid and IR budget, Clock tree) expects hot spots at th
    * - keep-out edge
      - top
      - the routing blockages on TopMetal2, the grid's top layer, in the DEF, and each of their edges that lies inside the die
-     - the worst within 150 um of the edge and outside the keep-out, with the number of cells other than fillers in that band
+     - the worst in a band 150 um wide beside the edge and outside the keep-out, with the number of cells other than fillers in that band. A pin beyond the edge's ends, as near the keep-out's corner, counts with neither edge.
    * - partition
      - top
      - every ``fcm_partition`` instance, west to east, and the side of it on which the level's supply taps stand (``power.sources`` in the level's sign-off configuration and the files that it includes)

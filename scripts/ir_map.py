@@ -374,10 +374,13 @@ def feed_sources(level):
     return sources
 
 
-def segment_distance(x, y, start, end):
+# Distance from a straight edge, for the points beside it. Points beyond its
+# ends are left out, so that a corner is counted with neither edge.
+def beside_edge(x, y, start, end):
     dx, dy = end[0] - start[0], end[1] - start[1]
-    t = numpy.clip(((x - start[0]) * dx + (y - start[1]) * dy) / max(dx * dx + dy * dy, 1e-12), 0.0, 1.0)
-    return numpy.hypot(x - start[0] - t * dx, y - start[1] - t * dy)
+    along = ((x - start[0]) * dx + (y - start[1]) * dy) / max(dx * dx + dy * dy, 1e-12)
+    distance = numpy.hypot(x - start[0] - along * dx, y - start[1] - along * dy)
+    return numpy.where((along >= 0.0) & (along <= 1.0), distance, numpy.inf)
 
 
 # The keep-out's edges that face into the die, each as a segment with its name.
@@ -450,7 +453,7 @@ def report_places(level, layout, located, rails, places, radius, partitions):
         # where the grid stops at the fuse bank
         outside = ~((rail.x >= box[0]) & (rail.x <= box[2]) & (rail.y >= box[1]) & (rail.y <= box[3]))
         for side, (start, end) in edges.items():
-            near = numpy.flatnonzero(outside & (segment_distance(rail.x, rail.y, start, end) <= radius))
+            near = numpy.flatnonzero(outside & (beside_edge(rail.x, rail.y, start, end) <= radius))
             if not near.size:
                 cannot_run(f"{net}: no supply pin within {radius:.0f} um of the keep-out's {side} edge")
             logic = len({rail.names[index] for index in near if rail.cells[index]})
