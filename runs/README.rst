@@ -182,3 +182,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - partition identical to route-2; top rebuilt on the partition's views at each corner's RC; every view agrees with its GDS and with sign-off's timing
      - views_1.rst
+   * - ir-3
+     - 0887734
+     - both
+     - both levels from an empty build folder, the partition's whole sign-off, power and drop of each level
+     - +0.679 partition
+     - 0
+     - +0.051 partition
+     - -
+     - partition 0
+     - partition SIGNOFF PASS; top 95.65 mW, drop 0.649% at the top and 0.699% through both levels at 1.25 times, no hot spot
+     - ir_maps.rst

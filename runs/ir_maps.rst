@@ -1,10 +1,203 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels was mapped with ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Every rail of both levels is within its share. The top's sign-off of its second route (every check but DRC, the layout that a clean checkout builds) counts each partition with its own sign-off run's 21.32 mW: 95.65 mW in all over the power-virus window, a worst drop of 6.233 mV (0.519%) at the workload's power and 7.791 mV (0.649%) at 1.25 times, against the top's share of 1.5%. With the partition's own worst drop added, the drop through the hierarchy is at most 0.699% of the supply against 2%. A run of the power and drop checks alone on the top's first route gave the same to within 0.01 mV. An earlier estimate from the top's grid analysis script, made while no partition run on the current GDS existed, is kept below for comparison. No peak came near the hot spot threshold, so nothing was fixed.
+The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Run ``ir-3`` built both levels from an empty build folder at commit 0887734 and gives the current figures. Every rail of both levels is within its share, and the drop through both levels is 0.699% of the supply on VDD and 0.698% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. The figures equal those of the top's route-2 sign-off to the last digit, and the earlier runs are kept below.
 
-Runs
-----
+Run ir-3
+--------
+
+``make final abstract LEVEL=fcm_partition NUM_CORES=3`` and then ``LEVEL=horst_fcm`` built both levels in 67 s and 91 s. The sign-off command then ran on each level as follows, on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command and output folder
+     - Result
+     - Power in the solve
+   * - ``fcm_partition``
+     - ``signoff run signoff/fcm_partition.toml --only power,ir -j 3 --out build/signoff/fcm_partition.ir``
+     - PARTIAL, power and ir pass, 3 min 39 s
+     - 21.323 mW over the power-virus window (12,948 to 30,376 ns)
+   * - ``fcm_partition``
+     - ``signoff run signoff/fcm_partition.toml -j 3`` (``build/signoff/fcm_partition``)
+     - SIGNOFF PASS, 29 checks passed, setup +0.679 ns, hold +0.051 ns, ``record`` within 2%, 74 min (``lock`` not applicable, since the work tree had no lock files beside it)
+     - 21.323 mW
+   * - ``horst_fcm``
+     - ``signoff run signoff/horst_fcm.toml --only power,ir -j 3 --out build/signoff/horst_fcm.ir``, after the partition's whole run
+     - PARTIAL, power and ir pass, 6 min
+     - 95.65 mW, each ``fcm_partition`` at the 21.32 mW of its own run
+   * - ``horst_fcm``, partitions at their timing views' power
+     - the same, before the partition's whole run existed (``build/signoff/horst_fcm.liberty``)
+     - PARTIAL, power and ir pass, with the note that the partitions' power is only what Liberty states
+     - 10.36 mW
+
+The top counts a partition with the power of that partition's whole run in ``build/signoff/fcm_partition``. A run of the power and drop checks alone does not serve, so the first run of the top counted each partition at what its timing view states. Its worst drop, 1.333 mV on VDD at 1.25 times, lies in the top logic just south of the even vector SRAM, and its drop at the clock root is 1.150 mV.
+
+.. list-table:: Worst drop per rail at 1.25 times the power, in mV and percent of 1.2 V
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Worst
+     - Share
+     - Place (um)
+     - Nearest instance
+   * - partition
+     - VDD
+     - 0.600 (0.050%)
+     - 0.5%
+     - 808.8, 612.5
+     - ``rebuffer4134``
+   * - partition
+     - VSS
+     - 0.643 (0.054%)
+     - 0.5%
+     - 808.8, 615.9
+     - ``rebuffer4134``
+   * - top
+     - VDD
+     - 7.791 (0.649%)
+     - 1.5%
+     - 898.7, 391.2
+     - ``u_part0`` (its centre node)
+   * - top
+     - VSS
+     - 7.731 (0.644%)
+     - 1.5%
+     - 890.7, 391.0
+     - ``u_part0`` (its centre node)
+
+.. list-table:: Drop through both levels at 1.25 times the power
+   :header-rows: 1
+
+   * - Rail
+     - Top at the worst partition (mV)
+     - Partition's worst (mV)
+     - Sum
+     - Limit
+   * - VDD
+     - 7.791 at ``u_part0``
+     - 0.600
+     - 8.391 mV (0.699%)
+     - 2% (24 mV)
+   * - VSS
+     - 7.731 at ``u_part0``
+     - 0.643
+     - 8.374 mV (0.698%)
+     - 2% (24 mV)
+
+Hot spots
+~~~~~~~~~
+
+The threshold is half the level's share at 1.25 times the power, 3 mV (0.25%) in the partition and 9 mV (0.75%) at the top. No peak within 150 um of either level is above it, on either rail. The highest are the top's partition nodes, ``u_part0`` at 7.791 mV on VDD and 7.731 mV on VSS, 1.2 mV below the threshold. The table gives the highest peak of each level and rail and the drop at each place where the specification expects a hot spot, as the check prints them.
+
+.. list-table:: Peaks and expected hot spots of run ir-3, at 1.25 times the power
+   :header-rows: 1
+
+   * - Place
+     - Level
+     - VDD (mV)
+     - VSS (mV)
+     - Where (um), VDD
+     - Nearest instance
+   * - highest peak
+     - partition
+     - 0.600
+     - 0.643
+     - 808.8, 612.5, in the SRAM gap
+     - ``rebuffer4134``
+   * - clock root
+     - partition
+     - 0.266 at its pin, 0.270 within 150 um
+     - 0.241 at its pin, 0.310 within 150 um
+     - 879.8, 333.1
+     - ``clkbuf_0_clk``
+   * - highest peak
+     - top
+     - 7.791
+     - 7.731
+     - 898.7, 391.2
+     - ``u_part0``
+   * - partition fed from the east only
+     - top
+     - 7.791
+     - 7.731
+     - 898.7, 391.2
+     - ``u_part0``
+   * - partition fed from the west only
+     - top
+     - 7.588
+     - 7.453
+     - 6,238.2, 391.2
+     - ``u_part3``
+   * - partitions fed from both sides
+     - top
+     - 7.431 and 7.375
+     - 7.354 and 7.276
+     - 2,678.6 and 4,458.4, 391.2
+     - ``u_part1``, ``u_part2``
+   * - keep-out, south edge (grid stops at y = 810 um)
+     - top
+     - 6.735
+     - 6.982
+     - 0.5, 748.4, the west margin
+     - filler only, ``u_part0``'s diodes 720 um away
+   * - keep-out, east edge (grid stops at x = 892.5 um)
+     - top
+     - 3.428
+     - 3.527
+     - 893.3, 816.5
+     - filler only, ``u_part0``'s pin cells 60 um away
+   * - clock root
+     - top
+     - 3.885 at its pin, 3.986 within 150 um
+     - 3.859 at its pin, 4.001 within 150 um
+     - 3,569.7, 1,073.1
+     - ``clkbuf_0_clk``, ``clkbuf_leaf_118_clk``
+
+The partitions fed from one side are the two highest, as the specification expects, and ``u_part0`` is 0.36 mV above ``u_part1``. The keep-out does not stand beside dense top logic in this floorplan. The band of 150 um beside its east edge holds 27 cells, the buffers of the north ports, and that beside its south edge 52, all of them cells on ``u_part0``'s north pins, while the top logic sits at the centre of the north band. On VSS the south edge is still the top's highest place outside the partitions, at the die's west edge, 1.9 mm from the nearest tap. On VDD the south-west corner of the die is higher (6.810 mV). The clock root lies midway between the two north taps, about 1,430 um from each, and its drop is about half the partitions'. No place reaches the threshold, so no local strap, via or clock buffer was added, and there is no before-and-after pair of figures or maps.
+
+The check's lines for the top, VDD:
+
+.. code-block:: text
+
+   VDD clock root clkbuf_0_clk: 3.885 mV (0.324 %), below the threshold, at (3569.74, 1073.07) um, clkbuf_0_clk VDD
+   VDD keep-out east edge at x 892.5 um: 3.428 mV (0.286 %), below the threshold, at (893.28, 816.48) um, FILLER_214_1860 VDD, nearest cell u_part0_capture_enable_diode at 60.5 um; cells within 150 um of the edge: 27
+   VDD keep-out south edge at y 810.0 um: 6.735 mV (0.561 %), below the threshold, at (0.48, 748.44) um, FILLER_196_0 VDD, nearest cell u_part0_compare_record_0__diode at 720.1 um; cells within 150 um of the edge: 52
+   VDD u_part0, taps on the east only: 7.791 mV (0.649 %), below the threshold, at (898.72, 391.24) um, u_part0 VDD
+   VDD u_part3, taps on the west only: 7.588 mV (0.632 %), below the threshold, at (6238.24, 391.24) um, u_part3 VDD
+   VDD drop through both levels: 7.791 mV at u_part0 + 0.600 mV in the partition = 8.391 mV (0.699 %), limit 2.000 %
+
+Maps and pictures
+~~~~~~~~~~~~~~~~~
+
+``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` show the partition, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top with the partitions' power, each at 1.25 times the power with the five highest peaks numbered as in the check's output. ``doc/images/fcm_partition_routed.png`` is the picture of the routed partition in the specification (Floorplan, Partition). All five come from the layouts of run ``ir-3`` and are made again on a later build as follows, after the sign-off runs above.
+
+.. code-block:: sh
+
+   python3 scripts/ir_map.py fcm_partition --images doc/images
+   python3 scripts/ir_map.py horst_fcm --run build/signoff/horst_fcm.ir --images doc/images
+   P=$FLOW_HOME/platforms/ihp-sg13g2
+   TECH_LEF=$P/lef/sg13g2_tech.lef SC_LEF=$P/lef/sg13g2_stdcell.lef \
+   ADDITIONAL_LEFS=$P/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+   IMAGE_DEF=build/fcm_partition/final/fcm_partition.def IMAGE_PNG=doc/images/fcm_partition_routed.png \
+   QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/fcm_partition/image.tcl
+
+The partition's maps of run ``ir-3`` are identical in every byte to those of its route-2 run. The picture is 1,200 pixels wide (``IMAGE_WIDTH``), with the supply nets and filler cells hidden and a cyan triangle at every signal pin.
+
+Not done
+~~~~~~~~
+
+- The top's sign-off of run ``ir-3`` ran power and drop alone. Its layout was not signed off again.
+- The top sees each partition as one node, so the top's drop along a partition's pins is not mapped.
+- Current density was not judged, and no dynamic drop was analysed.
+
+Earlier runs
+------------
+
+Runs before ir-3
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,18 +231,10 @@ The top's whole run started before commit 3d43e81 put the power-virus window int
 
 The estimate runs the top's grid analysis script on its final layout with the five taps of each rail, as the route record of the top describes (Supply and the partitions' pins). It solves at the typical corner in OpenROAD, as the command does, but its top cells are at OpenROAD's vectorless power (18.4 mW, against 8.00 mW in the whole run), which is taken as an upper estimate. The same script with the partitions at 0 W (``build/ir/horst_fcm.top_only``) gives an average drop of 0.678 mV on VDD and 0.666 mV on VSS, 2.1 times the whole run's 0.325 and 0.320 mV for 2.3 times the power, so the two analyses see the same grid. Its worst drops are 2.40 and 3.85 mV, at the workload's power.
 
-The maps were made as follows:
-
-.. code-block:: sh
-
-   python3 scripts/ir_map.py fcm_partition --run build/signoff/fcm_partition.power --images doc/images
-   python3 scripts/ir_map.py horst_fcm --partition-run build/signoff/fcm_partition.power --images doc/images
-   python3 scripts/ir_map.py horst_fcm --label partitions --images doc/images
-
-For the estimate, ``build/ir/horst_fcm.partitions`` holds links to the solver's ``abstract_VDD.csv`` and ``abstract_VSS.csv`` as ``ir/NET.voltage.csv`` and to ``build/horst_fcm/final/horst_fcm.def`` as ``layout/final.def``.
+The maps of these runs were drawn by ``scripts/ir_map.py`` with ``--run build/signoff/fcm_partition.power`` for the partition, and with ``--label partitions`` for the top's route-2 sign-off. Those of run ``ir-3`` replace them. For the estimate, ``build/ir/horst_fcm.partitions`` holds links to the solver's ``abstract_VDD.csv`` and ``abstract_VSS.csv`` as ``ir/NET.voltage.csv`` and to ``build/horst_fcm/final/horst_fcm.def`` as ``layout/final.def``.
 
 Worst drop
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -119,7 +304,7 @@ The sign-off command's own items of the partition run agree: ``drop/VDD 0.04 % (
 The partition's worst lies in the 150 um gap between its SRAMs, about 9 um east of the even SRAM. The first TopMetal1 pair in the gap is centred at x = 866 and 874 um, and the pair west of it stands over the SRAM, so the rows in the western 64 um of the gap are fed from their east side. With the partitions at 0 W (route-1) the top's worst lies under the clock root at the north centre, where the specification expects a hot spot. With the partitions' current, the top's drop on both rails is largest at the partitions themselves, and most at ``u_part0`` and ``u_part3``, which have taps on one side only. The VSS worst of the estimate is a short stretch of rail between the two vector SRAMs, near the unload FIFO.
 
 Hot spots
----------
+~~~~~~~~~
 
 The threshold is half the level's share, 3 mV in the partition and 9 mV at the top at 1.25 times the power. No peak of either level comes near it, so there is no hot spot, no fix was made, and no before-and-after pair of maps exists. The highest peaks within 150 um are these, at 1.25 times the power.
 
@@ -210,7 +395,7 @@ The threshold is half the level's share, 3 mV in the partition and 9 mV at the t
 The peak in the west margin is where the grid stops at the fuse bank, the other place where the specification expects a hot spot. It holds only filler cells.
 
 Combined drop
--------------
+~~~~~~~~~~~~~
 
 At the top the drop at each partition's centre node is added to the partition's worst drop on the same rail, at 1.25 times the power.
 
@@ -268,19 +453,12 @@ At the top the drop at each partition's centre node is added to the partition's 
      - 2%
 
 Partitions' pins at the top
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's drop analysis conducts through the partitions' TopMetal1 pins, as the route record of the top found (Supply and the partitions' pins). The current file of the top's route-1 sign-off run holds 2,208 TopMetal1 pieces on each rail inside the partitions, where the top has no TopMetal1 of its own, carrying up to 52 uA with the partitions at 0 W. In the estimate they carry up to 1.64 mA (VDD) and 1.99 mA (VSS). In the run of the power and drop checks on route-1 with the partitions, the largest current in any TopMetal1 piece of the top is 13.5 mA (VDD) and 13.7 mA (VSS).
 
-Maps
-----
-
-``doc/images/ir_fcm_partition_VDD.png`` and ``ir_fcm_partition_VSS.png`` are the partition's run, ``ir_horst_fcm_VDD.png`` and ``ir_horst_fcm_VSS.png`` the top's sign-off run, and ``ir_horst_fcm_partitions_VDD.png`` and ``ir_horst_fcm_partitions_VSS.png`` the top's route-2 sign-off with the partitions (``build/signoff/horst_fcm``). Each shows the drop at 1.25 times the power, with the five highest peaks numbered as in the check's output.
-
-Not done
---------
+Not done in the earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's first whole sign-off run (route-1, 17:00) gave the partitions 0 W, since it ran before the partition's run on the current GDS existed; the sign-off of route-2 counts them.
 - The estimate's top cells are at vectorless power, not the workload's.
-- The top sees each partition as one node, so the top's drop along a partition's pins is not mapped.
-- Current density was not judged, and no dynamic drop was analysed.
