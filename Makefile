@@ -14,7 +14,7 @@ LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(DESIGN_CO
 SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
-.PHONY: all views help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
+.PHONY: all views help synth counts floorplan gpl place cts route finish final image timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views flat flat-flow signoff clean
 
 # every hand-off view of both levels, the partition's first, since the top is built on it
@@ -32,6 +32,7 @@ help:
 	@echo "  place      resized and legal placement"
 	@echo "  cts route finish"
 	@echo "  final      DEF and GDS for sign-off in build/LEVEL/final"
+	@echo "  image      picture of the final layout in build/images/LEVEL_routed.png (IMAGE_PNG=)"
 	@echo "  timing     placed timing at the slow corner in func mode"
 	@echo "  checks     constraints, macros and supply pins of the placed design"
 	@echo "  lef        abstract LEF of the final layout, or else of the placement or floorplan"
@@ -78,6 +79,15 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FINAL_DIR)/$(DESIGN_NAME).%: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.$* $@
+
+# a picture of the final layout, drawn by OpenROAD without a display
+IMAGE_PNG ?= $(ROOT)/build/images/$(LEVEL)_routed.png
+image:
+	mkdir -p $(dir $(IMAGE_PNG))
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(STD_LEF) IMAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE_PNG=$(IMAGE_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ROOT)/flow/$(LEVEL)/image.tcl > $(IMAGE_PNG).log 2>&1 \
+	  || { tail -5 $(IMAGE_PNG).log; false; }
+	test -s $(IMAGE_PNG)
 
 timing: $(BUILD)/reports/3_3_place_gp.timing.rpt
 

@@ -178,13 +178,9 @@ Maps and pictures
 
    python3 scripts/ir_map.py fcm_partition --images doc/images
    python3 scripts/ir_map.py horst_fcm --run build/signoff/horst_fcm.ir --images doc/images
-   P=$FLOW_HOME/platforms/ihp-sg13g2
-   TECH_LEF=$P/lef/sg13g2_tech.lef SC_LEF=$P/lef/sg13g2_stdcell.lef \
-   ADDITIONAL_LEFS=$P/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-   IMAGE_DEF=build/fcm_partition/final/fcm_partition.def IMAGE_PNG=doc/images/fcm_partition_routed.png \
-   QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/fcm_partition/image.tcl
+   make image LEVEL=fcm_partition IMAGE_PNG=$PWD/doc/images/fcm_partition_routed.png
 
-The partition's maps of run ``ir-3`` are identical in every byte to those of its route-2 run. The picture is 1,200 pixels wide (``IMAGE_WIDTH``), with the supply nets and filler cells hidden and a cyan triangle at every signal pin.
+``make image`` runs ``flow/LEVEL/image.tcl`` in OpenROAD on the level's final DEF, with the level's macro LEFs. The partition's maps of run ``ir-3`` are identical in every byte to those of its route-2 run. The picture is 1,200 pixels wide (``IMAGE_WIDTH``), with the supply nets and filler cells hidden and a cyan triangle at every signal pin.
 
 Not done
 ~~~~~~~~
