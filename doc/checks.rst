@@ -415,7 +415,7 @@ Cut layers are not compared, because every cut lies inside the metals above and 
 IR drop maps
 ------------
 
-The sign-off command solves the static drop of each supply net at the workload's power and writes the voltage at the supply pins of every instance to ``ir/NET.voltage.csv`` in its output folder. ``scripts/ir_map.py`` reads those files for one level, scales the drop to 1.25 times the power, holds it to the level's share of the limit in the specification (Power grid and IR budget), lists the hot spots and draws a map of each rail. It needs Python 3.11 and NumPy and takes about 6 seconds at the top.
+The sign-off command solves the static drop of each supply net at the workload's power and writes the voltage at the supply pins of every instance to ``ir/NET.voltage.csv`` in its output folder. ``scripts/ir_map.py`` reads those files for one level, scales the drop to 1.25 times the power, holds it to the level's share of the limit in the specification (Power grid and IR budget), lists the hot spots and draws a map of each rail. It needs Python 3.11 and NumPy and takes about 8 seconds at the top.
 
 .. code-block:: sh
 

@@ -21,7 +21,7 @@ Run ir-3
      - 21.323 mW over the power-virus window (12,948 to 30,376 ns)
    * - ``fcm_partition``
      - ``signoff run signoff/fcm_partition.toml -j 3`` (``build/signoff/fcm_partition``)
-     - SIGNOFF PASS, 29 checks passed, setup +0.679 ns, hold +0.051 ns, ``record`` within 2%, 74 min (``lock`` not applicable, since the work tree had no lock files beside it)
+     - SIGNOFF PASS, 29 checks passed, setup +0.679 ns, hold +0.051 ns, ``record`` within 2%, 74 min (``lock`` not applicable, as the command found no lock files to compare)
      - 21.323 mW
    * - ``horst_fcm``
      - ``signoff run signoff/horst_fcm.toml --only power,ir -j 3 --out build/signoff/horst_fcm.ir``, after the partition's whole run
