@@ -488,7 +488,7 @@ The exit codes are those of the layout checks. The check cannot run (exit code 2
 Bad inputs
 ~~~~~~~~~~
 
-Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die, the ``clk`` port and its root and, at the top, two partitions and the keep-out's TopMetal2 blockage. ``tests/cases/ir/cases.toml`` lists the cases, each with its folders, its edits to their files, the exit code, the failing items and the lines that the output must hold. ``tests/run_check_faults.py`` (``make ci-check-faults``) runs them with the layout checks' cases, on copies in ``build/checks/cases``. All eight give the expected result, and the runner's last line counts them with the 45 layout cases, 53 in all.
+Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die, the ``clk`` port and its root and, at the top, two partitions and the keep-out's TopMetal2 blockage. ``tests/cases/ir/cases.toml`` lists the cases, each with its folders, its edits to their files, the exit code, the failing items and the lines that the output must hold. ``tests/run_check_faults.py`` (``make ci-check-faults``) runs them with the layout checks' cases, on copies in ``build/checks/cases``. All eight give the expected result, and the runner's last line counts them with the 45 cases of the layout checks and the 17 of the views check, 70 in all.
 
 .. list-table::
    :header-rows: 1
