@@ -28,7 +28,7 @@ Run ir-3
      - PARTIAL, power and ir pass, 6 min
      - 95.65 mW, each ``fcm_partition`` at the 21.32 mW of its own run
    * - ``horst_fcm``, partitions at their timing views' power
-     - the same, before the partition's whole run existed (``build/signoff/horst_fcm.liberty``)
+     - the same command before the partition's whole run existed, its folder then renamed ``build/signoff/horst_fcm.liberty``
      - PARTIAL, power and ir pass, with the note that the partitions' power is only what Liberty states
      - 10.36 mW
 
