@@ -5,18 +5,18 @@ fcm_partition,bench_power_start_ns,12948
 fcm_partition,bench_record_rate_pct,100
 fcm_partition,bench_unload_beats,4608
 fcm_partition,bench_unload_cycles,4608
-fcm_partition,cell_area_um2,360900
+fcm_partition,cell_area_um2,362080
 fcm_partition,core_area_um2,1.2096e+06
 fcm_partition,die_area_um2,1.225e+06
 fcm_partition,excepted_endpoints,0
 fcm_partition,exceptions,2
-fcm_partition,hold_slack_ns,0.051031
+fcm_partition,hold_slack_ns,0.042316
 fcm_partition,period_ns,8.51
-fcm_partition,power_mw,21.3229
-fcm_partition,setup_slack_ns,0.678857
+fcm_partition,power_mw,21.3151
+fcm_partition,setup_slack_ns,0.542411
 fcm_partition,synth_cells,11271
 fcm_partition,timed_endpoints,24518
-fcm_partition,wire_length_um,1.02073e+06
+fcm_partition,wire_length_um,1.02861e+06
 horst_fcm,bench_freeze_latency_cycles,7
 horst_fcm,bench_power_end_ns,30376
 horst_fcm,bench_power_start_ns,12948
