@@ -145,8 +145,10 @@ ifneq ($(PARTITION_CLOCK_REPORT),)
 $(RESULTS)/4_cts.odb: $(PARTITION_CLOCK_REPORT)
 
 # The block's make starts without this level's exported settings, or it would
-# take this rule for its own and call itself without end.
-$(PARTITION_CLOCK_REPORT):
+# take this rule for its own and call itself without end. It is asked every
+# time, so that a report older than the block's layout or views is made again.
+.PHONY: partition-clock-report
+$(PARTITION_CLOCK_REPORT): partition-clock-report
 	$(SUBMAKE) -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) \
 	  LEVEL=$(notdir $(patsubst %/reports/,%,$(dir $@))) $@
 endif
@@ -205,21 +207,40 @@ $(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/co
 	$(call timing_report,FAST)
 
 # clock latency, skew and slew at the slow, typical and fast corners
+# The final layout's report reads the parasitics of each corner and the
+# constraints without the driving cells, as the timing views do, since the
+# top balances its tree against it.
+clock_sdc = $(if $(filter 6_final,$(1)),$(ABSTRACT_SDC),$(SDC_FILE))
+clock_parasitics = $(if $(filter 6_final,$(2)),spef,$(call stage_parasitics,$(2)))
+clock_spef = $(if $(filter 6_final,$(2)),$(BUILD)/abstract/$(DESIGN_NAME)_$(CORNER_NAME_$(1)).spef)
+CORNER_NAME_SLOW := slow
+CORNER_NAME_TYP := typ
+CORNER_NAME_FAST := fast
+
 define clock_report
 echo "corner $(1)" >> $@.tmp
-ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) \
-  CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
-  $(ROOT)/flow/common/report_clock.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+ODB_FILE=$< TIMING_SDC=$(call clock_sdc,$(2)) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call clock_parasitics,$(1),$(2)) \
+  SPEF_FILE="$(call clock_spef,$(1),$(2))" CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_clock.tcl > $@.log 2>&1 \
+  || { tail -20 $@.log; false; }
 cat $@.corner >> $@.tmp
 
 endef
 
+define clock_reports
+mkdir -p $(BUILD)/reports
+rm -f $@.tmp
+$(foreach corner,SLOW TYP FAST,$(call clock_report,$(corner),$(1)))
+rm $@.corner
+mv $@.tmp $@
+endef
+
 $(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl
-	mkdir -p $(BUILD)/reports
-	rm -f $@.tmp
-	$(foreach corner,SLOW TYP FAST,$(call clock_report,$(corner)))
-	rm $@.corner
-	mv $@.tmp $@
+	$(call clock_reports,$*)
+
+$(BUILD)/reports/6_final.clock.rpt: $(LAYOUT_RESULTS)/6_final.odb $(BUILD)/abstract/$(DESIGN_NAME)_abstract.sdc \
+  $(ROOT)/flow/common/report_clock.tcl $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN_NAME)_$(corner).spef)
+	$(call clock_reports,6_final)
 
 $(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/check_placed.tcl
 	mkdir -p $(BUILD)/reports
