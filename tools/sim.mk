@@ -108,3 +108,14 @@ sim-faults: sim-stages $(PARTITION_NETLIST)
 	patch -s -d $(FAULT_DIR)/rtl -p1 < $(ROOT)/tests/faults/trigger_out_reset.patch
 	$(call expect_fail,$(FAULT_DIR)/reset_rtl.log,$(SIM_MODELS) $(subst $(ROOT)/rtl/,$(FAULT_DIR)/rtl/rtl/,$(TOP_RTL)) \
 	  $(ROOT)/tb/reset_x_tb.sv --top reset_x_tb --seed 1 +seed=1,RESET FAIL)
+
+# the top's mutant survivors beside the design in every bench run, and the bench checks' bad inputs
+MUTANT_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 1 --cache $(SIM_DIR)/mutants/cache \
+  $(SIM_MODELS) -f {files} --top {top} {args}
+
+.PHONY: mutant-shadow
+
+mutant-shadow:
+	mkdir -p $(SIM_DIR)/mutants
+	python3 $(ROOT)/scripts/mutant_shadow.py --jobs $(NUM_CORES) --simulator '$(MUTANT_SIM)' $(MUTANT_CASES) \
+	  > $(SIM_DIR)/mutants/summary.txt; status=$$?; cat $(SIM_DIR)/mutants/summary.txt; exit $$status
