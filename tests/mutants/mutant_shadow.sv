@@ -23,6 +23,9 @@ module mutant_shadow (
   input logic [8:0]   scan_out
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [63:0] mutant_unload_data;
   logic        mutant_unload_valid;
   logic        mutant_trigger_out;
@@ -64,7 +67,7 @@ module mutant_shadow (
     if (original !== mutant) begin
       differences++;
       if (differences <= 5)
-        $display("SHADOW %s at %0t: design %h, mutant %h", port, $realtime, original, mutant);
+        $display("SHADOW %s at %0.3f ns: design %h, mutant %h", port, $realtime, original, mutant);
     end
   endtask
 
