@@ -36,6 +36,8 @@ help:
 	@echo "  scan-sim   flush patterns through every scan chain of the level's latest netlist (SIM_STAGE=)"
 	@echo "  reset-sim  four-state reset simulation of the top's RTL and synthesized netlist"
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
+	@echo "  mutant-shadow  the top's mutant survivors beside the design in every bench run, every port"
+	@echo "             compared, and the bench checks' bad inputs (MUTANT_CASES=)"
 	@echo "  signoff    every level to GDS and hand-off views, the sign-off command on both, and the own checks"
 	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
 	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
@@ -120,6 +122,7 @@ SIGNOFF_STEPS = \
   "$(SUBMAKE) LEVEL=horst_fcm scan-sim" \
   "$(SUBMAKE) reset-sim" \
   "$(SUBMAKE) sim-faults" \
+  "$(SUBMAKE) mutant-shadow" \
   "$(SUBMAKE) ci-check-faults"
 
 signoff:

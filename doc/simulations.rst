@@ -1,7 +1,7 @@
 Simulations
 ===========
 
-Two simulations of the project's own cover what the sign-off command's gate-level runs leave out. The sign-off runs the top-level testbench on the netlists in two states with the scan inputs held at 0, so no chain is ever shifted and no unknown value can show. The scan shift simulation flushes patterns through every chain of a layout netlist, and the reset simulation runs the top in four states from unknown registers and memories through both resets. Both use the kit's cell models with the SRAMs' functional view and no timing, and each run takes a few seconds. The simulator's commands are kept in ``tools/sim.mk``.
+Three simulations of the project's own cover what the sign-off command leaves out. The sign-off runs the top-level testbench on the netlists in two states with the scan inputs held at 0, so no chain is ever shifted and no unknown value can show. The scan shift simulation flushes patterns through every chain of a layout netlist, and the reset simulation runs the top in four states from unknown registers and memories through both resets. Both use the kit's cell models with the SRAMs' functional view and no timing, and each run takes a few seconds. The mutant shadow simulation stands in for the sign-off's analysis of mutant survivors where that analysis ends without an answer. The simulator's commands are kept in ``tools/sim.mk``.
 
 Running
 -------
@@ -13,6 +13,8 @@ Running
    make reset-sim
    make reset-sim RESET_NETLISTS="rtl synth layout"
    make sim-faults
+   make mutant-shadow
+   make mutant-shadow MUTANT_CASES="odd_read_select stopped_arm"
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +37,9 @@ Running
    * - ``RESET_SEEDS``
      - 1 2 3
      - one reset run for each seed
+   * - ``MUTANT_CASES``
+     - every case
+     - names of the mutant shadow cases to run
 
 A layout netlist is written from the router's database of the stage into ``build/sims/netlists``, and the top's netlist is simulated with the partition's netlist of its own stage in all four instances. The synthesized netlists are remade first when the RTL or the synthesis settings have changed. Logs are kept in ``build/sims/scan``, ``build/sims/reset`` and ``build/sims/faults``. A run passes when the testbench prints ``SCAN PASS`` or ``RESET PASS`` and the simulator exits with 0.
 
@@ -122,6 +127,77 @@ From the release on, every output of the top (``unload_data``, ``unload_valid``,
 
 On the layout netlists ``scan_out`` is unknown in 6,545 of the 6,934 samples, up to 39,189 ns, near the end of the unload. Each ``scan_out`` shows the last register of its chain in functional operation too, and chains 0 to 2 and 4 to 7 end on the partitions' SRAM read-data registers, which have no reset. The interface specification gives ``scan_out`` no value in functional operation, so this run is not part of the default. A chain that ends on a register with a reset, or a ``scan_out`` gated by ``scan_en``, would make it pass.
 
+Mutant shadow simulation
+------------------------
+
+The sign-off's mutant check sets a survivor aside, without proof, when all it changes is an SRAM's pins while the SRAM is idle or reads whose data no output uses. On the top, its analysis of three survivors of that kind ran out of time without an answer, so they count against the score (``runs/horst_fcm_mutants.rst``). This simulation stands in for that analysis, and it runs the other survivors of the top's draw as well.
+
+``scripts/mutant_shadow.py`` takes each case of ``tests/mutants/cases.toml``, which names a patch and the instance that the patch applies to. It applies the patch to a copy of the RTL and gives the patched module, and every module on the path down to the instance, a variant of its own, so that all other instances keep the original. Every module of the copy is renamed with the prefix ``mutant_``. ``tests/mutants/mutant_shadow.sv`` holds the renamed top and is bound into ``horst_fcm_tb`` beside ``dut``, with the same inputs. The testbench drives and judges the original design alone, so every run sees the same inputs as without the copy.
+
+Each case runs all twelve testbench runs of the top's design description, with the clock period added as in sign-off. Every output of the top (``unload_data``, ``unload_valid``, ``trigger_out``, ``prdata``, ``pready``, ``pslverr`` and ``scan_out``) is compared between the design and the copy at every falling edge of ``clk`` and of ``pclk``, unknown bits included, and the first five differences are printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Expected
+     - Passes when
+   * - ``same``
+     - every run ends with ``BENCH PASS`` and ``SHADOW SAME``
+   * - ``differ``
+     - every run ends with ``BENCH PASS``, and at least one prints ``SHADOW DIFFER``
+
+A run that ends without ``BENCH PASS`` or without the summary line, or that takes over 300 s, fails its case. Logs are kept in ``build/sims/mutants/CASE``. The whole set took 83 s on 4 threads in run shadow-1.
+
+The results below are from run shadow-1 (commit b40f226), in which each run compared 26,860 to 188,955 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Survivor
+     - Change
+     - Instance
+     - Expected
+     - Result
+   * - ``sram_read_enable``
+     - 10
+     - ``A_REN`` held at 1, so each write also reads
+     - ``u_part2.u_history.u_even``
+     - same
+     - same in all 12 runs
+   * - ``request_sync_reset``
+     - 14
+     - first synchronizer stage without reset
+     - ``u_apb_bridge.u_request_sync``
+     - same
+     - same in all 12 runs
+   * - ``vector_read_zero_pairs``
+     - 16
+     - vector SRAMs read for pairs never written
+     - ``u_unload``
+     - same
+     - same in all 12 runs
+   * - ``odd_read_select``
+     - 18
+     - odd SRAM read with the even word instead of the odd one
+     - ``u_part3.u_history``
+     - same
+     - same in all 12 runs
+   * - ``stopped_arm``
+     - 26
+     - ``stopped`` kept by arming and cleared otherwise
+     - ``u_part0.u_history``
+     - same
+     - same in all 12 runs
+   * - ``sram_read_enable_write``
+     -
+     - ``A_REN`` following ``A_WEN``, so no read takes place
+     - ``u_part2.u_history.u_even``
+     - differ
+     - differs in 9 of 12 runs, in ``unload_data``
+
+The simulator starts every register and SRAM word unknown, so ``test=reset_both`` starts from unknown values here rather than from the random state that sign-off gives it. Unknown values are compared like any other, so a mutant that leaves a port unknown where the design drives it is seen. A case that stays the same shows that none of the twelve runs reaches a port with the change. It is no proof for other inputs. Why no allowed input reaches a port is given for each survivor in the run record.
+
 Bad inputs
 ----------
 
@@ -141,7 +217,37 @@ Bad inputs
 
 A third case, not kept as a bad input, moved one register of chain 8 from ``pclk`` to ``clk`` in the top's netlist. Chain 8 came out one cycle early, as the ``pclk`` delay above intends.
 
+The mutant shadow simulation has its bad input among its cases, ``sram_read_enable_write`` above. ``make mutant-shadow`` also runs five checks of the top-level testbench on bad inputs: the three that it makes in every cycle, the arming writes through an unload and the ``STATUS`` read after ``rst_n``. Each is a patch of ``tests/faults`` applied to a copy of the RTL, with no shadow, and passes only when the named run ends with ``BENCH FAIL`` and prints the check's message. The results are from run shadow-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Check that must fail
+     - Outcome
+   * - the unload engine does not stop issuing after pair 511
+     - ``test=workload``
+     - ``unload_valid`` high outside an unload
+     - ``unload_valid`` high from the cycle after the last beat on, ``BENCH FAIL``
+   * - ``trigger_out`` cleared when the post-trigger count expires
+     - ``test=post``
+     - ``trigger_out`` falls only at an arming write or ``rst_n``
+     - ``trigger_out`` falls in cycle 4,843, ``BENCH FAIL``
+   * - ``pslverr`` without its reset
+     - ``test=workload``
+     - ``pready``, ``pslverr`` and ``prdata`` known in every ``pclk`` cycle after ``presetn``
+     - ``pslverr`` unknown from cycle 12, ``BENCH FAIL``
+   * - ``arm`` not refused during an unload
+     - ``test=unload``
+     - arming writes back to back through an unload all refused
+     - all 217 arming writes complete without ``pslverr``, ``BENCH FAIL``
+   * - ``STATUS.armed`` without its reset
+     - ``test=reset_clk``
+     - ``STATUS`` read first after ``rst_n`` during a capture is 0
+     - ``STATUS`` reads 0x00000001 in the served reads, ``BENCH FAIL``
+
 What is not covered
 -------------------
 
-Both simulations run without delays, so they show neither setup nor hold in shift. Capture cycles with ``scan_en`` low, ATPG patterns and the SRAMs, which are outside the chains, are not simulated. The reset bypass of ``test_mode`` is held inactive in shift, since the resets stay high. The reset simulation asserts both resets once, from the unknown start. Each reset alone, in mid-traffic and from a random start, is left to the top-level testbench.
+The scan and reset simulations run without delays, so they show neither setup nor hold in shift. Capture cycles with ``scan_en`` low, ATPG patterns and the SRAMs, which are outside the chains, are not simulated. The reset bypass of ``test_mode`` is held inactive in shift, since the resets stay high. The reset simulation asserts both resets once, from the unknown start. Each reset alone, in mid-traffic and from a random start, is left to the top-level testbench.
