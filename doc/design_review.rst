@@ -16,7 +16,7 @@ The architecture and the interface were reviewed before design work by working c
      - With a toggled request and acknowledge, ``presetn`` alone clears the request, and the ``clk`` side takes the change as a new access with stale address and data. ``rst_n`` alone in mid-access leaves the request set, so a write reported with ``pslverr`` is performed after the reset, or a read completes with stale data.
      - serious
      - Four-phase level handshake. Each side acts only after it has seen the other idle, the ``pclk`` side's view of the ``clk`` reset resets to "in reset", and an access waiting when that reset begins completes with ``pslverr`` (interface specification, Resets).
-     - ``test=reset_clk`` and ``test=reset_apb``, which assert each reset alone in each ``clk`` cycle of a write and of a read and check that the accesses completed without ``pslverr``, and only those, took effect. ``test=reset_clk`` also starts accesses in the window after ``rst_n`` rises, where each may be refused or served, and checks that a refused write left nothing behind.
+     - ``test=reset_clk`` and ``test=reset_apb``, which assert each reset alone in each ``clk`` cycle of a write and of a read and check that the accesses completed without ``pslverr``, and only those, took effect. ``test=reset_clk`` also starts accesses in the window after ``rst_n`` rises, where each may be refused or served, and checks that a refused write left nothing behind. It then resets a running capture eight times and reads ``STATUS`` as the first access after each release, at the same eight offsets from ``pclk``, which must read 0 whether served or refused.
    * - R2
      - After a short capture (trigger on record 100) the unload sends 4,131 beats from locations not written since arming. A write address taken from the cycle count reorders the history when the count is cleared during a capture.
      - serious
@@ -81,7 +81,7 @@ The architecture and the interface were reviewed before design work by working c
      - Arming during an unload has no defined outcome, and the history could be written while it is read.
      - minor
      - An ``arm`` write during an unload completes with ``pslverr`` and has no effect (interface specification, Registers).
-     - ``test=unload``, which writes ``arm`` during an unload and while its last beats are held back, and expects ``pslverr`` and no effect, and then arms right after the last beat has moved.
+     - ``test=unload``, which writes ``arm`` back to back from the start of an unload until its last beats are held back (220 writes in the sign-off run of seed 7, run mutants-1, each meeting the unload in another cycle), once more during an unload and once while its last beats are held back. Each must complete with ``pslverr``, and the unload must match the records driven. It then arms right after the last beat has moved.
    * - S4
      - It is not stated whether the enabled conditions of a level combine by AND or by OR.
      - minor
@@ -98,4 +98,4 @@ The architecture and the interface were reviewed before design work by working c
      - Arming clears them, and they cover the records written to the history and no others (interface specification, Capture).
      - ``test=stats``, two captures with the first one's three tag slots filled and then cleared by arming, and the counters equal to the fails in the unloaded history. ``test=sequencer``, case ``three_tags``, fills all three slots of three pins and fails two of them twice more.
 
-Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.
+Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. Every run also checks, in every cycle, that ``unload_valid`` is high only during an unload and ``unload_data`` holds while a beat waits, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.

@@ -149,3 +149,25 @@ Each run that decided something has a record in this folder. Figures come from t
      - partition 0; top not ended
      - partition SIGNOFF PASS; top layout identical to route-2, 25 checks passed, mutants open
      - fcm_partition/signoff_clean.txt, horst_fcm_route2.rst
+   * - mutants-1
+     - b846b65
+     - both
+     - sign-off's lock, design, bench, coverage and mutants on the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top 25 of 30 mutants (open), partition 28 of 30; coverage top 99.43 % lines, partition 100 %
+     - horst_fcm_mutants.rst
+   * - shadow-1
+     - b40f226
+     - horst_fcm
+     - mutant shadow simulation of the top's five survivors and the bench's bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 11 cases as expected, no port differs for any survivor
+     - horst_fcm_mutants.rst
