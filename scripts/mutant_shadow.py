@@ -146,7 +146,7 @@ def bench_result(text):
     return lines[-1] if lines else ""
 
 
-# one case: every run of the bench with the mutant beside the design, or the bench on the mutant itself
+# one case, every bench run with the mutant beside the design or the bench on the mutant alone
 def check(case, kind, design, command, jobs, timeout):
     work = ROOT / "build/sims/mutants" / case["name"]
     shutil.rmtree(work, ignore_errors=True)
