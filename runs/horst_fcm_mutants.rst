@@ -149,7 +149,19 @@ The 220 writes meet one cycle in about 21 of the unload, each a different one, b
      - 28 of 30, control 19 of 20 (clean-1)
      - 28 of 30, control 19 of 20; lines and branches 100 %
 
-Run mutants-1 is ``signoff run signoff/horst_fcm.toml --only lock,design,bench,coverage,mutants -j 4`` and the same for the partition, at commit b846b65.
+Run mutants-1 is ``signoff run signoff/horst_fcm.toml --only lock,design,bench,coverage,mutants -j 4`` and the same for the partition, at commit b846b65. Its lines::
+
+   horst_fcm
+   PASS  bench        16 of 16 items passed, 150 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   OPEN  mutants      1 of 2 items passed, 641 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   fcm_partition
+   PASS  bench        15 of 15 items passed, 171 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 459 s
+
+The top's run was made again at commit 5074179, after the pending row had been replaced. It gave the same survivors and bench results (24.7 s of bench wall time on a busier machine) and ended ``mutants`` as open with the new reason. The twelve runs also pass on the synthesized netlists of both levels in the simulator, in four states from unknown registers, which is not sign-off's gate-level check (that was not run).
 
 Pending
 -------
