@@ -117,7 +117,7 @@ The bad input makes the same SRAM's read enable follow its write enable, so that
 Testbench
 ---------
 
-Every run now checks in every cycle that ``unload_valid`` is high only during an unload, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The interface gives ``unload_data`` no value while ``unload_valid`` is low, and ``prdata`` and ``pslverr`` a value only at the end of an access, so their values are not judged in other cycles. ``test=unload`` writes ``arm`` back to back from the start of an unload until its last beats are held back, and ``test=reset_clk`` resets a running capture eight times and reads ``STATUS`` as the first access after each release. The sign-off bench run of mutants-1 printed::
+Every run now checks in every cycle that ``unload_valid`` is high only during an unload, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The interface gives ``unload_data`` no value while ``unload_valid`` is low, ``prdata`` and ``pslverr`` a value only at the end of an access, and ``scan_out`` none in functional operation, so these are not judged in other cycles. ``test=unload`` writes ``arm`` back to back from the start of an unload until its last beats are held back, and ``test=reset_clk`` resets a running capture eight times and reads ``STATUS`` as the first access after each release. The sign-off bench run of mutants-1 printed::
 
    [unload] cycle 13483: unload with 220 arming writes refused: 4608 beats match, records 135 to 1656, 0 zero pairs
    [reset_clk] cycle 11223: STATUS reads right after rst_n: 5 refused, 3 served
@@ -161,7 +161,7 @@ Run mutants-1 is ``signoff run signoff/horst_fcm.toml --only lock,design,bench,c
    PASS  coverage     3 of 3 items passed, 171 s
    PASS  mutants      2 of 2 items passed, 459 s
 
-The top's run was made again at commit 5074179, after the pending row had been replaced. It gave the same survivors and bench results (24.7 s of bench wall time on a busier machine) and ended ``mutants`` as open with the new reason. The twelve runs also pass on the synthesized netlists of both levels in the simulator, in four states from unknown registers, which is not sign-off's gate-level check (that was not run).
+The top's run was made again at commit 5074179, after the pending row had been replaced. It gave the same survivors and bench results (24.7 s of bench wall time on a busier machine) and ended ``mutants`` as open with the new reason. The twelve runs at commit 4e52a68 also pass on the synthesized netlists of both levels in the simulator, in four states from unknown registers. That is not sign-off's gate-level check, which was not run.
 
 Pending
 -------
