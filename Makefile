@@ -4,7 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build/$(LEVEL)
 DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 include $(ROOT)/tools/flow.mk
@@ -14,11 +14,17 @@ LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(DESIGN_CO
 SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
-.PHONY: help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
+.PHONY: all views help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults flat flat-flow signoff clean
 
+# every hand-off view of both levels, the partition's first, since the top is built on it
+all:
+	$(SUBMAKE) LEVEL=fcm_partition views
+	$(SUBMAKE) LEVEL=horst_fcm views
+
 help:
-	@echo "make TARGET [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
+	@echo "make [TARGET] [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
+	@echo "  all        (the default) views of the partition and then of the top"
 	@echo "  synth      netlist in build/LEVEL/synth"
 	@echo "  counts     partition cell counts at each FIRST_FAIL_SLOTS"
 	@echo "  floorplan  outline, pins, macros and power grid"
@@ -30,7 +36,8 @@ help:
 	@echo "  checks     constraints, macros and supply pins of the placed design"
 	@echo "  lef        abstract LEF of the final layout, or else of the placement or floorplan"
 	@echo "  abstract   hand-off views of the final layout: LEF, slow, typical and fast Liberty,"
-	@echo "             netlist, SPEF and the constraints of each mode"
+	@echo "             netlist, SPEF at three corners and the constraints of each mode"
+	@echo "  views      GDS and every view of abstract, gathered in build/LEVEL/views"
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  ci-flow    synth, gpl, checks and equivalence"
 	@echo "  scan-sim   flush patterns through every scan chain of the level's latest netlist (SIM_STAGE=)"
@@ -80,8 +87,43 @@ lef:
 
 abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow.lib \
   $(ABSTRACT_DIR)/$(DESIGN_NAME)_typ.lib $(ABSTRACT_DIR)/$(DESIGN_NAME)_fast.lib \
-  $(ABSTRACT_DIR)/$(DESIGN_NAME).v $(ABSTRACT_DIR)/$(DESIGN_NAME).spef \
+  $(ABSTRACT_DIR)/$(DESIGN_NAME).v $(CORNER_SPEFS) \
   $(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc
+
+# Parasitics of the final layout at each corner. Sign-off extracts once with the kit's nominal
+# rules and takes 1.12 times the capacitance at the slow corner and 0.88 times at the fast one.
+# The same is done here, in OpenROAD as sign-off does, so that the views time as sign-off does.
+PDK_ROOT ?= /opt/pdk
+RCX_RULES_FILE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+NOMINAL_SPEF := $(ABSTRACT_DIR)/$(DESIGN_NAME)_nominal.spef
+CAPACITANCE_SCALE_slow := 1.12
+CAPACITANCE_SCALE_typ := 1
+CAPACITANCE_SCALE_fast := 0.88
+CORNER_SPEFS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+$(NOMINAL_SPEF): $(LAYOUT_RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
+	mkdir -p $(ABSTRACT_DIR)
+	EXTRACT_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$(LAYOUT_RESULTS)/6_final.def \
+	  RCX_RULES=$(RCX_RULES_FILE) SPEF_FILE=$@.tmp openroad -no_init -threads $(NUM_CORES) -exit \
+	  $(ROOT)/flow/common/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.tmp $@
+
+$(CORNER_SPEFS): $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.spef: $(NOMINAL_SPEF)
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $< > $@
+
+# the hand-off views of the level, gathered in one folder
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := $(FINAL_DIR)/$(DESIGN_NAME).gds $(ABSTRACT_DIR)/$(DESIGN_NAME).lef \
+  $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+  $(ABSTRACT_DIR)/$(DESIGN_NAME).v $(CORNER_SPEFS) \
+  $(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc
+
+views: $(VIEW_FILES)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp -p $(VIEW_FILES) $(VIEWS_DIR)
+	@ls -l $(VIEWS_DIR)
 
 ci-flow: gpl checks
 	$(MAKE) --no-print-directory equivalence
