@@ -200,7 +200,6 @@ ABSTRACT_DIR := $(BUILD)/abstract
 ABSTRACT_SDC := $(ABSTRACT_DIR)/$(DESIGN_NAME)_abstract.sdc
 ABSTRACT_RESULTS = $(if $(filter 6_%,$(ABSTRACT_STAGE)),$(LAYOUT_RESULTS),$(RESULTS))
 ABSTRACT_ODB = $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).odb
-ABSTRACT_SPEF = $(wildcard $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).spef)
 
 # The views follow the stage they come from, so that a placed abstract for
 # the landing check is replaced by the routed one on the next request.
@@ -216,9 +215,14 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ROOT)/fl
 	ODB_FILE=$< ABSTRACT_LEF=$@ $(LAYPNR) -no_init -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl
+# The final layout's views read the parasitics of their own corner (Makefile, CORNER_SPEFS).
+ABSTRACT_FINAL = $(filter 6_%,$(ABSTRACT_STAGE))
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ABSTRACT_SDC) $(ROOT)/flow/common/abstract.tcl \
+  $(if $(ABSTRACT_FINAL),$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.spef)
 	$(SCAN_FREE) ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PARASITICS=$(call stage_parasitics,$(ABSTRACT_STAGE)) SPEF_FILE="$(ABSTRACT_SPEF)" \
+	  PARASITICS=$(call stage_parasitics,$(ABSTRACT_STAGE)) \
+	  SPEF_FILE="$(if $(ABSTRACT_FINAL),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$*.spef)" \
 	  TIMING_LIBS="$(call corner_libs,$(call upper,$*))" \
 	  $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
@@ -226,10 +230,6 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ABSTRA
 $(ABSTRACT_DIR)/$(DESIGN_NAME).v: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(ABSTRACT_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.v $@
-
-$(ABSTRACT_DIR)/$(DESIGN_NAME).spef: $(LAYOUT_RESULTS)/6_final.odb
-	mkdir -p $(ABSTRACT_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.spef $@
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc: $(ABSTRACT_DIR)/%: $(ROOT)/constraints/%
 	mkdir -p $(ABSTRACT_DIR)
