@@ -119,7 +119,7 @@ VIEW_FILES := $(FINAL_DIR)/$(DESIGN_NAME).gds $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
   $(ABSTRACT_DIR)/$(DESIGN_NAME).v $(CORNER_SPEFS) \
   $(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc
 
-views: $(VIEW_FILES)
+views: final $(VIEW_FILES)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp -p $(VIEW_FILES) $(VIEWS_DIR)
