@@ -15,7 +15,7 @@ SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
 .PHONY: all views help synth counts floorplan gpl place cts route finish final timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early ci-bench ci-check-faults flat flat-flow signoff clean
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views flat flat-flow signoff clean
 
 # every hand-off view of both levels, the partition's first, since the top is built on it
 all:
@@ -44,6 +44,7 @@ help:
 	@echo "  reset-sim  four-state reset simulation of the top's RTL and synthesized netlist"
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
 	@echo "  signoff    every level to GDS and hand-off views, the sign-off command on both, and the own checks"
+	@echo "  check-views  views against their GDS and sign-off's timing (VIEWS_SIGNOFF=build/signoff/LEVEL)"
 	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
 	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
 	@echo "  ci-layout  the floorplan and scan check of the placed level"
@@ -150,13 +151,15 @@ flat-flow:
 # partition and then on the top, and the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_STEPS = \
-  "$(SUBMAKE) LEVEL=fcm_partition final abstract" \
+  "$(SUBMAKE) LEVEL=fcm_partition views" \
   "signoff run signoff/fcm_partition.toml -j $(NUM_CORES)" \
-  "$(SUBMAKE) LEVEL=horst_fcm final abstract" \
+  "$(SUBMAKE) LEVEL=horst_fcm views" \
   "signoff run signoff/horst_fcm.toml -j $(NUM_CORES)" \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
+  "$(SUBMAKE) LEVEL=fcm_partition check-views" \
+  "$(SUBMAKE) LEVEL=horst_fcm check-views" \
   "$(SUBMAKE) flat" \
   "$(SUBMAKE) LEVEL=fcm_partition scan-sim" \
   "$(SUBMAKE) LEVEL=horst_fcm scan-sim" \
@@ -172,6 +175,11 @@ signoff:
 	done; \
 	echo "== $$failed steps failed"; \
 	test $$failed -eq 0
+
+# a level's hand-off views against their layout and sign-off's timing
+VIEWS_SIGNOFF ?= build/signoff/$(LEVEL)
+check-views:
+	cd $(ROOT) && python3 scripts/check_views.py $(LEVEL) --signoff $(VIEWS_SIGNOFF) --threads $(NUM_CORES)
 
 # the layout checks' own bad inputs
 ci-check-faults:

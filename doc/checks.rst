@@ -196,7 +196,7 @@ The check takes the special wires, regular wires, vias and pin shapes on TopMeta
 Bad inputs
 ----------
 
-``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 45 cases give the expected result.
+``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 45 cases give the expected result. The cases of the views check below are run by the same script.
 
 Runs on the layouts
 -------------------
@@ -307,6 +307,105 @@ Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 
 Skew is judged in ``func`` alone. The typical corner, the skew of ``pclk`` and the clock slew are not judged here. In OpenSTA the constraints' mean arrival includes the SRAMs' clock pins, 10 of 19,006, which sign-off leaves out. Figures from ``--flow`` rest on one set of parasitics for both corners, or on estimates from the placement before routing.
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` holds a level's hand-off views to the layout that they were written from and to sign-off's timing of that layout. It reads ``build/LEVEL/views`` (``--views``) and the output folder of a sign-off run with the timing check, ``build/signoff/LEVEL`` unless ``--signoff`` names another. The layout part reads the GDS with KLayout's Python module and the kit's layer map, ``libs.tech/klayout/tech/sg13g2.map``, and takes about 5 seconds at the top. The timing part runs ``scripts/check_views.tcl`` in OpenROAD, one session for each mode and corner, in about a minute for the partition and two for the top on 3 threads.
+
+.. code-block:: sh
+
+   make check-views LEVEL=fcm_partition
+   python3 scripts/check_views.py horst_fcm --signoff build/signoff/horst_fcm.timing --threads 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - lef size
+     - the LEF's ``SIZE`` equals the GDS's outline on the boundary layer (189/4), from the origin
+   * - lef pins
+     - every rectangle of every LEF pin is a pin shape of the GDS's top cell on the same layer, and each pin has a label with its name on one of its rectangles
+   * - gds pins
+     - every pin shape and label of the GDS's top cell belongs to a LEF pin
+   * - obstruction LAYER
+     - every shape of the metal layer in the GDS, the whole hierarchy flattened, lies under that layer's obstructions or its own pins
+   * - liberty CORNER pins
+     - the view's pins are the LEF's signal pins, with the same directions
+   * - session CORNER MODE
+     - the session's worst setup slack equals sign-off's within 0.5 ps
+   * - liberty CORNER clock-to-output
+     - for each output, the view's late arc times the constraints' late derate (1.05) lies within 3% and 20 ps of sign-off's
+   * - liberty CORNER setup
+     - for each input, the view's setup arc lies within 20 ps and 5% of the path inside the level (the data path to the register and the register's clock latency) of sign-off's
+
+The session reads the libraries, the database, the parasitics and the constraints that sign-off's own session of that mode and corner read, as its ``sta.tcl`` names them, and reports the worst path from every input and to every output. Sign-off's clock-to-output of an output is the path's arrival at the port less the clock's arrival at the level's clock pin. Sign-off's setup of an input is the setup that the same path would need at the port, counted from the clock pin: the capture clock's arrival at the clock pin, less the uncertainty, the port's arrival and the slack, with the reconvergence credit taken back. The larger figure of the two modes is kept, because the view is written with the scan enable free and holds both. The view's table is read at the slews of that path at the clock pin and the port, and an output's at the load of the constraints plus the pin's own capacitance, which the view's load index includes. Both edges and the early tables are left out.
+
+The tolerances follow from how the view is written. Its clock-to-output arcs carry no derate, because the top applies its own, so they are compared times the late derate. What is left is the tables' interpolation in the clock's slew, on which the tree's insertion delay depends far from linearly, and 3% and 20 ps cover it. A slow view timed at nominal RC, as the views were before the corners' own parasitics, is 6% short and fails at 10 outputs. The setup arcs hold the derates in their own way, so they may lie from sign-off by up to the derate's share of the path inside the level.
+
+A port that has arcs in a view but no path in either of sign-off's modes (``scan_en``, and ``test_mode`` at the top, which case analysis holds) is printed as a note and not compared. The exit codes are those of the layout checks. A LEF statement other than those of an abstract (``MACRO``, ``PIN``, ``PORT`` with ``LAYER`` and ``RECT``, ``OBS``), a Liberty file that cannot be read, a report line that is not a number, and a missing view, sign-off file or session end the check with exit code 2.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/cases/views`` holds a cut of the partition's views and of sign-off's timing of its second route: a LEF with three signal pins and two supply rectangles, the slow Liberty view of those pins, sign-off's worst slack, derates and the load of ``level_flag[0]``, and the session's report of ``compare_record[10]`` and ``level_flag[0]`` in ``func``. ``tests/run_check_faults.py`` draws a GDS from the unedited LEF for each case (pin shapes and labels, a shape 1 um inside each obstruction, and the outline), applies the case's edits and runs the check at the slow corner in ``func`` on the stored report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Result
+   * - views
+     - none
+     - passes
+   * - views_pin_moved
+     - ``clk`` 0.96 um to the east in the LEF
+     - lef pins and gds pins fail
+   * - views_pin_layer
+     - ``clk`` on Metal3 in the LEF
+     - lef pins and gds pins fail
+   * - views_pin_renamed
+     - ``level_flag[0]`` named ``level_flag[1]`` in the LEF
+     - lef pins, gds pins and liberty slow pins fail
+   * - views_obstruction_short
+     - the Metal3 obstruction ends at y = 650 um
+     - obstruction Metal3 fails
+   * - views_obstruction_missing
+     - no Metal4 obstruction
+     - obstruction Metal4 fails
+   * - views_outline
+     - ``SIZE`` 1750 by 670
+     - lef size fails
+   * - views_clock_to_output_later
+     - ``level_flag[0]``'s late rise arc 0.2 ns later at the clock slews of 0.0966 and 0.174 ns
+     - clock-to-output fails
+   * - views_early_table_changed
+     - the same change in the early table alone
+     - passes
+   * - views_setup_shorter
+     - ``compare_record[10]``'s setup 0.1 ns shorter at the same clock slews
+     - setup fails
+   * - views_arc_on_other_clock
+     - ``level_flag[0]``'s late arc related to ``pclk``
+     - clock-to-output fails
+   * - views_heavier_load
+     - 200 fF on ``level_flag[0]`` in sign-off's facts
+     - clock-to-output fails
+   * - views_session_unlike_signoff
+     - sign-off's worst slack 0.700 ns
+     - session fails
+   * - views_report_unreadable, views_lef_polygon, views_liberty_unreadable, views_signoff_missing
+     - a number with a letter O, a pin drawn as a polygon, the library's last brace gone, a sign-off folder that does not exist
+     - cannot run, exit code 2
+
+All 17 cases give the expected result.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+Cut layers are not compared, because every cut lies inside the metals above and below it. Hold arcs, the clock pin's insertion delays and pulse widths are not compared, nor the edge and the early tables that sign-off's worst path does not take. Each port is compared at the slews and load of its worst path in sign-off, so a table that is wrong only far from them is not seen. The netlist, the SPEF files and the SDC files of the views are not judged here: sign-off reads the same netlist and parasitics, and the SDC files are the committed constraints.
 
 IR drop maps
 ------------
