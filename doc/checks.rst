@@ -344,7 +344,7 @@ The session reads the libraries, the database, the parasitics and the constraint
 
 The tolerances follow from how the view is written. Its clock-to-output arcs carry no derate, because the top applies its own, so they are compared times the late derate. What is left is the tables' interpolation in the clock's slew, on which the tree's insertion delay depends far from linearly, and 3% and 20 ps cover it. A slow view timed at nominal RC, as the views were before the corners' own parasitics, is 6% short and fails at 10 outputs. The setup arcs hold the derates in their own way, so they may lie from sign-off by up to the derate's share of the path inside the level.
 
-A port that has arcs in a view but no path in either of sign-off's modes (``scan_en``, and ``test_mode`` at the top, which case analysis holds) is printed as a note and not compared. The exit codes are those of the layout checks. A LEF statement other than those of an abstract (``MACRO``, ``PIN``, ``PORT`` with ``LAYER`` and ``RECT``, ``OBS``), a Liberty file that cannot be read, a report line that is not a number, and a missing view, sign-off file or session end the check with exit code 2.
+A port without a path that sign-off's modes time to a clock edge is named in a note and not compared. These are ``scan_en`` and ``test_mode``, which case analysis holds, and at the top the unread ``paddr[1:0]``. A path under a bounded delay (``set_max_delay``) is not compared either, so ``rst_n`` and ``presetn`` at the top are compared on their paths that end at a clock edge. The exit codes are those of the layout checks. A LEF statement other than those of an abstract (``MACRO``, ``PIN``, ``PORT`` with ``LAYER`` and ``RECT``, ``OBS``), a Liberty file that cannot be read, a report line that is not a number, and a missing view, sign-off file or session end the check with exit code 2.
 
 Bad inputs
 ~~~~~~~~~~

@@ -525,13 +525,13 @@ def check_timing(report, level, views, signoff, reports, run, threads, corners, 
                         f"{count} ports, largest gap {largest[0]:+.3f} ns at {largest[1] or 'none'}, "
                         f"at most {nearest:.0%} of the allowance, {len(wrong)} beyond it", wrong + unmatched)
 
+        # ports held by case analysis, or reached only under a bounded delay, are named, not compared
         timed = {port for port, _ in merged}
         untimed = sorted(port for port, pin in view.pins.items()
                          if port not in timed and pin.attributes.get("direction") in ("input", "output")
-                         and any(t.attributes.get("timing_type", "").startswith(("setup", "recovery", "rising", "falling"))
-                                 for t in pin.find("timing")))
+                         and pin.attributes.get("clock") != "true")
         if untimed:
-            report.note(f"{short}: {len(untimed)} ports with arcs in the view have no path in sign-off's modes: "
+            report.note(f"{short}: {len(untimed)} ports have no path that sign-off's modes time to a clock edge: "
                         + ", ".join(untimed[:SHOWN]) + (" and more" if len(untimed) > SHOWN else ""))
 
 
