@@ -1,122 +1,300 @@
 Integration notes
 =================
 
-HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` and ten SRAMs. The compare records enter on the south edge from the channel logic, and all other ports are on the north edge, east of the fuse bank corner. Coordinates in these notes are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
+HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Clocks and resets
------------------
+Every figure below names the run that made it. The records of ``route-2`` of both levels are in the run records (Top rebuilt from a clean checkout, Partition from global placement to GDS). Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views, in the run records).
+
+Pins
+----
+
+Every signal pin is a Metal2 rectangle, 0.2 um wide and 1 um deep, at the die's edge. The 256 ``compare_record`` pins lie on the south edge in channel order, each partition's 64 pins under that partition. Partition *k* spans x = 25 + 1,780\ *k* to 1,775 + 1,780\ *k* um and y = 41.58 to 741.58 um. The other signal pins lie on the north edge, east of the keep-out at x = 892.5 um: the APB group with ``pclk`` and ``presetn``, the scan and test group, and ``vector_address``, ``rst_n``, ``clk``, ``trigger_out`` and the unload stream around the centre at x = 3,570 um. The table gives each group's first and last pin, and the LEF abstract gives every rectangle.
+
+.. include:: integration_pins.inc
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 20 MHz (50 ns)
+     - 2,944 at the top and 4,013 in each partition
+   * - ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 20 MHz (50 ns)
+     - the APB bridge's ``pclk`` side, 90 registers
+
+The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge. It drives the top's registers, the two vector SRAMs and the ``clk`` pins of the four partitions, each of which has a tree of its own. The top delivers each partition's ``clk`` pin early by the partition's insertion delay, so that the registers of both levels meet within the 0.7 ns skew limit. ``pclk`` has a small tree near the APB pins.
+
+The insertion delay from the block's ``clk`` pin is given by the Liberty views as the clock tree paths of the ``clk`` pin. The chip must balance its clock to the block against it and against the channel logic that drives ``compare_record`` and ``vector_address``.
+
+.. list-table:: Arrival of ``clk`` in the top's clock report of ``route-2``, in ns from the block's ``clk`` pin
+   :header-rows: 1
+
+   * - Point
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - the top's 3,034 registers of both clocks, mean
+     - 2.020
+     - 1.319
+     - 0.920
+   * - ``u_part0/clk`` to ``u_part3/clk``, early
+     - 1.004 to 1.034
+     - 0.642 to 0.679
+     - 0.444 to 0.490
+   * - vector SRAMs' ``A_CLK``, early
+     - 1.867 and 1.893
+     - 1.228 and 1.236
+     - 0.866 and 0.866
+
+.. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-2``
+   :header-rows: 1
+
+   * - Corner
+     - Mean over 4,013 registers
+     - Earliest
+     - Latest
+   * - slow_1p08V_125C
+     - 1.021 ns
+     - 0.917 ns
+     - 1.107 ns
+   * - typ_1p20V_25C
+     - 0.654 ns
+     - 0.592 ns
+     - 0.708 ns
+   * - fast_1p32V_m40C
+     - 0.441 ns
+     - 0.405 ns
+     - 0.471 ns
+
+In flat timing of ``route-2`` over both levels the registers of ``clk`` meet within 0.434 ns at the slow corner and 0.338 ns at the fast one, and the partitions' registers run 0.06 to 0.20 ns ahead of the top's.
+
+Port timing budgets
+-------------------
+
+Each delay is the part of the cycle that lies outside the block, counted from the mean clock arrival at the block's registers, not from the ``clk`` pin. Every minimum delay is 0. The block was closed with sg13g2_buf_4 driving each input and 20 fF on each output, at slow_1p08V_125C with maximum RC for setup and at every corner for hold, with 0.25 ns of setup and 0.05 ns of hold uncertainty and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``compare_record``, ``vector_address``
+     - ``clk``
+     - 3.0 ns input
+     - 20 ns input
+   * - ``unload_ready``
+     - ``clk``
+     - 4.3 ns input
+     - 20 ns input
+   * - ``unload_data``, ``unload_valid``
+     - ``clk``
+     - 4.3 ns output
+     - 20 ns output
+   * - ``trigger_out``
+     - ``clk``
+     - 4.6 ns output
+     - 20 ns output
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - ``pclk``
+     - 9.0 ns input
+     - 20 ns input
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 9.0 ns output
+     - 20 ns output
+   * - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - ``clk``
+     - 4.25 ns, half the period
+     - 20 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 10 ns, half the period
+     - 20 ns
+   * - ``scan_en``, ``test_mode``
+     -
+     - static
+     - static
+
+A chip path to or from the block must fit in its budget at the slow corner. A weaker driver than sg13g2_buf_4 or a load above 20 fF slows the block's side of the path beyond what the block was closed for, and must be timed at chip level. ``trigger_out`` is a ``clk`` register output and must be synchronized where the chip uses it in another clock. The partition's own budgets are derived in Timing budgets.
+
+The hand-off SDC files are the block's own constraints. They place the port delays at the mean arrival through the sign-off command's SDC helper, which the chip must provide or replace by a reference of its own that gives the same budgets.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Functional mode
-     - Shift mode
-     - Notes
-   * - ``clk``
-     - 117.5 MHz (8.51 ns)
-     - 20 MHz (50 ns)
-     - enters at the centre of the north edge, where the block's tree starts
-   * - ``pclk``
-     - 50 MHz (20 ns)
-     - 20 MHz (50 ns)
-     - asynchronous to ``clk``, enters near the APB pins
+     - Domain
+     - In ``func``
+     - In ``shift``
    * - ``rst_n``
-     - asynchronous, active low
+     - ``clk`` of the top and the partitions
+     - asserted asynchronously, active low, released through the top's ``clk`` reset synchronizer
      - held high
-     - resets the ``clk`` domain of the top and the partitions
    * - ``presetn``
-     - asynchronous, active low
+     - ``pclk`` side of the APB bridge
+     - asserted asynchronously, active low, released through a ``pclk`` reset synchronizer
      - held high
-     - resets the ``pclk`` side of the APB bridge
 
-Both resets may be asserted at any time. Each is released inside the block through a synchronizer in its own clock, so the chip needs no reset synchronizer for the block. The minimum reset lengths and what a reset of one domain alone does to an APB access are given in the interface specification, Resets. In test mode (``test_mode`` high) the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold ``rst_n`` and ``presetn`` high while it shifts.
-
-The block's tree delivers the partitions' clocks early by their insertion delay, so the block's registers meet within 0.7 ns of each other. The insertion delay from the ``clk`` pin to the registers is given by the Liberty views and must be balanced against the channel logic that drives ``compare_record`` and ``vector_address``.
-
-Port timing budgets
--------------------
-
-The budgets of the top's ports are given in the specification, Port budgets. They are the parts of each cycle that lie outside the block, and they count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's paths to and from the block must fit in them at the slow corner, with the same 0.25 ns setup uncertainty and 5% OCV.
-
-The block was closed with an sg13g2_buf_4 driving each input and 20 fF on each output. A weaker driver or a larger load slows the block's side of the path beyond what the block was closed for, and must then be checked in the chip's timing. ``trigger_out`` is a ``clk`` register output and must be synchronized by the chip where it is used in another clock. The derivation of the partition's own budgets is in Timing budgets.
-
-Pins
-----
-
-The 256 ``compare_record`` pins lie on the south edge in channel order, west to east, each partition's 64 pins under that partition (partition *k* spans about x = 25 + 1,780\ *k* to 1,775 + 1,780\ *k* um, from y = 41.58 to 741.58 um). The north pins lie east of x = 892.5 um in this order from west to east: APB, scan and test, ``vector_address``, ``clk``, ``trigger_out``, unload stream. ``pclk``, ``rst_n`` and ``presetn`` are on the north edge too. Signals are routed on Metal1 to Metal5, and the pin layers follow from the layout.
-
-Fuse bank keep-out
-------------------
-
-The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, supply straps included. The block's own TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um. The layout database closes every routing layer over the corner. How the corner is shown in the block's abstract (a cut-out of the outline, or an obstruction that the chip overrides for the fuse bank) is still to be agreed with the chip team.
+The chip needs no reset synchronizer for the block. Both resets may be asserted at any time and released in either order, and a reset of one domain alone creates, repeats or loses no APB access. The minimum lengths (8 ``clk`` and 4 ``pclk`` cycles for ``rst_n``, 4 ``pclk`` cycles for ``presetn``) and what an access meets during a reset are given in the interface specification, Resets. The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises, and the synchronized reset then reaches every partition register through the partition's own tree within the cycle. In test mode the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold both resets high while it shifts.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' array supply is joined to VDD inside the block. The block uses all seven metal layers of the kit, with its top grid on TopMetal1 and TopMetal2, so the chip routes nothing over it. Each rail is fed at five TopMetal2 taps.
+The block has one supply, VDD and VSS, at 1.2 V nominal. The SRAMs' array supply is joined to VDD inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - top
+     - TopMetal2 horizontal straps, 10 um wide in VDD and VSS pairs 5 um apart, across the whole width and over the partitions, and TopMetal1 vertical straps outside the partitions
+   * - partition
+     - TopMetal1 vertical straps in VDD and VSS pairs, which are its supply pins, Metal5 straps over the SRAMs, and Metal1 rails
+
+The chip feeds each rail at the five TopMetal2 taps below, on the lowest or the highest strap pair of the grid. The block's drop was analysed with exactly these feeds.
 
 .. list-table::
    :header-rows: 1
 
    * - Taps
-     - x
-     - y of VDD
-     - y of VSS
+     - x (um)
+     - y of VDD (um)
+     - y of VSS (um)
    * - south, at the three channels
-     - 1,789.9, 3,569.7 and 5,349.6 um
-     - 13.3 um
-     - 28.3 um
+     - 1,789.88, 3,569.72 and 5,349.56
+     - 13.29
+     - 28.29
    * - north, at 0.3 and 0.7 of the width
-     - 2,142.0 and 4,998.0 um
-     - 1,053.5 um
-     - 1,068.5 um
+     - 2,142.00 and 4,998.00
+     - 1,053.51
+     - 1,068.51
 
-Each tap lies on the lowest or the highest TopMetal2 pair of the grid, which is 10 um wide per strap with 5 um between VDD and VSS. The grid step writes the taps of the current grid to ``flow/horst_fcm/power_sources.toml``, which the drop analysis reads.
+The LEF abstract gives every TopMetal2 strap of a rail as a shape of that rail's pin, and the ends of the top's Metal1 rails at the east edge as further shapes of 0.16 x 0.44 um, which are not meant as feeds. Above y = 810 um the straps start at x = 894.5 um, east of the keep-out.
 
-The block's static drop budget counts from its taps to its cells (specification, Power grid and IR budget). The chip's own drop up to the taps comes on top of it and must be budgeted by the chip. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
+The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). ``route-2`` dropped 0.649% at the top and 0.699% through both levels with each partition at its own run's 21.32 mW, and the block drew 95.65 mW in the top's sign-off power run. The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
 
-Scan
-----
+Fuse bank keep-out
+------------------
 
-The block has 9 scan chains, with ``scan_in[k]`` and ``scan_out[k]`` at the ends of chain *k*. Chains 0 to 7 are on ``clk`` and pass through the top and then through partitions 0 to 3. Chain 8 is on ``pclk`` and holds the APB bridge's ``pclk`` registers. Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 50 ns. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high. The SRAMs are outside the chains and stay idle during shift, so they are not tested by scan. The chain lengths will be known once the chains are stitched.
+The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, straps and fill included, which the floorplan check confirms on ``route-2``. The block's TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um.
+
+The LEF abstract obstructs the whole outline on Metal1 to TopMetal2, the corner included, so a router that takes the abstract as it is will not use the corner. The chip must place the fuse bank and its wiring there by overriding that obstruction, and its own checks must then show the bank clear of the block's shapes at the corner's edges.
+
+Scan and test mode
+------------------
+
+The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k]`` through a segment of the top and then through chain *k* of ``u_part0`` to ``u_part3``, and ends at ``scan_out[k]``. Chain 8 runs on ``pclk`` and holds the APB bridge's ``pclk`` registers. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high.
+
+.. list-table:: Scan flops on each chain in the final layouts of ``route-2``
+   :header-rows: 1
+
+   * - Chain
+     - Top segment
+     - Each partition
+     - Whole chain
+   * - 0, 2, 5
+     - 368
+     - 501
+     - 2,372
+   * - 1, 3, 4, 6, 7
+     - 368
+     - 502
+     - 2,376
+   * - 8
+     - 90
+     -
+     - 90
+
+The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. After a reset in ``func`` the scan outputs of seven chains are unknown until the chains' last registers are loaded, because those chains end on SRAM read-data registers without reset in the partitions of ``route-2``.
 
 Hand-off views
 --------------
 
-The partition's views are used to build the top and are delivered with it. The chip needs only the top's.
+``make`` builds every view of both levels from a clean checkout, the partition's first, because the top is built on the partition's final views. ``make views LEVEL=fcm_partition`` or ``LEVEL=horst_fcm`` builds one level's and gathers them in ``build/LEVEL/views``. Run ``views-1`` took 186 s on 3 threads for both levels. The views are built, never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``fcm_partition``
-     - ``horst_fcm``
-   * - GDS
-     - yes
-     - yes, with the partitions merged
+     - File in ``build/LEVEL/views``
+     - Made from
+   * - GDS, the top's with the partitions and SRAMs merged
+     - ``LEVEL.gds``
+     - the final layout
    * - LEF abstract
-     - yes
-     - yes
+     - ``LEVEL.lef``
+     - the final layout
    * - Liberty at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-     - yes
-     - yes
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the final layout and the SPEF of the same corner, one corner a session, from the ``func`` constraints without their driving cells and with the scan enable free, so that the views hold the shift paths too
    * - Verilog netlist, routed, with scan
-     - yes
-     - yes
+     - ``LEVEL.v``
+     - the final layout
    * - SPEF at each corner
-     - yes
-     - yes
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - one extraction with the kit's nominal rules, its capacitance taken 1.12 times at the slow corner and 0.88 times at the fast one, as sign-off takes them
    * - SDC for ``func`` and ``shift``
-     - yes
-     - yes
-   * - static IR maps at 1.25 times the power-virus power, with each hot spot before and after its fix
-     - yes
-     - yes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints
 
-The kit's fast SRAM views are characterized at -55 C and stand in at fast_1p32V_m40C, for which the kit has no SRAM view.
+The kit has no SRAM view at -40 C, so the fast views are built with the SRAMs' fast_1p32V_m55C models. Every figure of the fast Liberty views and of fast-corner timing that rests on the SRAMs is therefore an estimate, and the header of each fast Liberty view says so. No port arc of either level passes through an SRAM, since the read data is registered at the SRAM's pins, so the SRAM models enter the fast views only through the clock tree that drives them.
+
+The Liberty views' clock-to-output arcs carry no derate, because the chip's timing applies its own, while their setup arcs hold the block's 5% derates. In run ``views-1`` every view agreed with sign-off's timing of the same layout within the tolerances of the views check, and every LEF pin and obstruction agreed with the GDS (Checks, Hand-off views).
+
+.. list-table:: Largest gap between the Liberty views and sign-off in run ``views-1``, in ns, view less sign-off
+   :header-rows: 1
+
+   * - Level and figure
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``fcm_partition`` clock-to-output, times 1.05
+     - +0.041
+     - +0.036
+     - +0.028
+   * - ``fcm_partition`` setup
+     - -0.035
+     - -0.031
+     - -0.025
+   * - ``horst_fcm`` clock-to-output, times 1.05
+     - +0.039
+     - +0.032
+     - +0.028
+   * - ``horst_fcm`` setup
+     - +0.050
+     - +0.042
+     - +0.034
 
 Sign-off status
 ---------------
 
-Nothing is signed off. The partition has been taken through global placement, and an abstract of the placed partition lets the top's layout start. The top has been through trial placement and global routing only. No level has been routed, so none of the views above exists in its final form, and the physical figures in these notes are targets or come from the specification's derivations.
+Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-2`` says SIGNOFF PASS, with setup +0.679 ns at the slow corner and hold +0.051 ns at the fast one. The top's run of every check but DRC on ``route-2`` passed 28 checks with setup +0.587 ns and hold +0.071 ns, and its LVS is clean. The top is not signed off: ``mutants`` is open at 25 of 30 caught, and its DRC has no verdict, as below. In flat timing of both levels on ``route-2`` setup is +0.587 ns and hold +0.014 ns, on a path from ``compare_record[131]`` into ``u_part2``'s input register, so the hold margin at the record ports is thin.
+
+The top of run ``views-1``, built on the partition's views at each corner's own parasitics, has a layout other than that of ``route-2``. Sign-off's timing check of it passed with setup +0.656 ns and hold +0.010 ns.
+
+The top's DRC on ``route-2`` found no marker in the main, front-end, well and back-end decks and in four of the six extra decks, and the kit's antenna deck made stricter found none (run drc-3 at commit f33e1c8). The two extra decks with the latch-up rules run flat on one core and had not ended after more than 4 h 50 min on the whole die. The top's sign-off configuration leaves the extra decks out (``decks.extra_rules = false``).
+
+What the chip must check
+------------------------
+
+- The kit's latch-up rules, in the extra decks that the top's sign-off leaves out, on the chip's GDS with the block in place.
+- Its clock to the block against the insertion delays of the Liberty views, and its paths to and from the block against the port budgets, at its own drivers and loads. The hold at ``compare_record`` rests on a minimum delay of 0 outside the block.
+- The fuse bank in the keep-out, against the block's shapes at the corner's edges, with the abstract's obstruction overridden there.
+- Its supply up to the five taps on each rail, its drop there, and the TM2.bR spacing of its TopMetal2 beside the block's straps.
+- ``trigger_out`` synchronized wherever it is used in another clock, and both test ports held at 0 in functional operation.
+- Timing at the fast corner where it rests on the SRAMs, since their fast models are at -55 C.
