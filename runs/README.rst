@@ -149,3 +149,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - partition 0; top not ended
      - partition SIGNOFF PASS; top layout identical to route-2, 25 checks passed, mutants open
      - fcm_partition/signoff_clean.txt, horst_fcm_route2.rst
+   * - views-1
+     - d032800
+     - both
+     - make from an empty build folder to GDS and every hand-off view, sign-off's timing check of each level, the views check and flat timing
+     - +0.656 (slow, top)
+     - 0
+     - +0.010 (fast, top); flat +0.010
+     - -
+     - -
+     - partition identical to route-2; top rebuilt on the partition's views at each corner's RC; every view agrees with its GDS and with sign-off's timing
+     - views_1.rst
