@@ -69,6 +69,14 @@ $(BUILD)/counts/summary.txt: $(addprefix $(ROOT)/,$(RTL_FILES)) $(SDC_FILE) $(RO
 	python3 $(ROOT)/tools/count_cells.py $(foreach slots,$(COUNT_SLOTS),$(slots)=$(BUILD)/counts/slots$(slots)/reports/cells.txt) \
 	  | tee $@
 
+# The layout follows the macros' and the partition's views by their content
+# too, so that a top is laid out again on a changed partition and its GDS
+# merges the partition's latest GDS, even where its netlist stays the same.
+LAYOUT_VIEWS := $(BUILD)/layout_views.txt
+LAYOUT_VIEW_SUMS := $(shell md5sum $(ADDITIONAL_LEFS) $(ADDITIONAL_GDS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_TYP_LIBS) \
+  $(ADDITIONAL_FAST_LIBS) 2>&1 | cut -d' ' -f1)
+$(shell mkdir -p $(BUILD) && echo '$(LAYOUT_VIEW_SUMS)' | cmp -s - $(LAYOUT_VIEWS) || echo '$(LAYOUT_VIEW_SUMS)' > $(LAYOUT_VIEWS))
+
 # layout stages of OpenROAD-flow-scripts, run by laypnr
 ORFS = $(SCAN_FREE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
@@ -85,7 +93,7 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYOUT_VIEWS)
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(IO_CONSTRAINTS) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(call hooks,FLOORPLAN)
