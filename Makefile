@@ -94,7 +94,6 @@ abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(ABSTRACT_DIR)/$(DESIGN_NAME)_slow
 # Parasitics of the final layout at each corner. Sign-off extracts once with the kit's nominal
 # rules and takes 1.12 times the capacitance at the slow corner and 0.88 times at the fast one.
 # The same is done here, in OpenROAD as sign-off does, so that the views time as sign-off does.
-PDK_ROOT ?= /opt/pdk
 RCX_RULES_FILE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 NOMINAL_SPEF := $(ABSTRACT_DIR)/$(DESIGN_NAME)_nominal.spef
 CAPACITANCE_SCALE_slow := 1.12

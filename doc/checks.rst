@@ -311,7 +311,7 @@ Skew is judged in ``func`` alone. The typical corner, the skew of ``pclk`` and t
 Hand-off views
 --------------
 
-``scripts/check_views.py`` holds a level's hand-off views to the layout that they were written from and to sign-off's timing of that layout. It reads ``build/LEVEL/views`` (``--views``) and the output folder of a sign-off run with the timing check, ``build/signoff/LEVEL`` unless ``--signoff`` names another. The layout part reads the GDS with KLayout's Python module and the kit's layer map, ``libs.tech/klayout/tech/sg13g2.map``, and takes about 5 seconds at the top. The timing part runs ``scripts/check_views.tcl`` in OpenROAD, one session for each mode and corner, in about a minute for the partition and two for the top on 3 threads.
+``scripts/check_views.py`` holds a level's hand-off views to the layout that they were written from and to sign-off's timing of that layout. It reads ``build/LEVEL/views`` (``--views``) and the output folder of a sign-off run with the timing check, ``build/signoff/LEVEL`` unless ``--signoff`` names another. The layout part reads the GDS with KLayout's Python module and the kit's layer map, ``libs.tech/klayout/tech/sg13g2.map`` under ``$PDK_ROOT``. The timing part runs ``scripts/check_views.tcl`` in OpenROAD, one session for each mode and corner. In run views-1 the whole check took 87 s for the partition and 135 s for the top on 3 threads.
 
 .. code-block:: sh
 
@@ -342,7 +342,7 @@ Hand-off views
 
 The session reads the libraries, the database, the parasitics and the constraints that sign-off's own session of that mode and corner read, as its ``sta.tcl`` names them, and reports the worst path from every input and to every output. Sign-off's clock-to-output of an output is the path's arrival at the port less the clock's arrival at the level's clock pin. Sign-off's setup of an input is the setup that the same path would need at the port, counted from the clock pin: the capture clock's arrival at the clock pin, less the uncertainty, the port's arrival and the slack, with the reconvergence credit taken back. The larger figure of the two modes is kept, because the view is written with the scan enable free and holds both. The view's table is read at the slews of that path at the clock pin and the port, and an output's at the load of the constraints plus the pin's own capacitance, which the view's load index includes. Both edges and the early tables are left out.
 
-The tolerances follow from how the view is written. Its clock-to-output arcs carry no derate, because the top applies its own, so they are compared times the late derate. What is left is the tables' interpolation in the clock's slew, on which the tree's insertion delay depends far from linearly, and 3% and 20 ps cover it. A slow view timed at nominal RC, as the views were before the corners' own parasitics, is 6% short and fails at 10 outputs. The setup arcs hold the derates in their own way, so they may lie from sign-off by up to the derate's share of the path inside the level.
+The tolerances follow from how the view is written. Its clock-to-output arcs carry no derate, because the top applies its own, so they are compared times the late derate. What is left is the tables' interpolation in the clock's slew, on which the tree's insertion delay depends far from linearly, and 3% and 20 ps cover it. A slow view of the partition timed at nominal RC, as the views were before the corners' own parasitics, is up to 0.126 ns short and fails at 10 outputs on the sign-off outputs of run views-1. The setup arcs hold the derates in their own way, so they may lie from sign-off by up to the derate's share of the path inside the level.
 
 A port without a path that sign-off's modes time to a clock edge is named in a note and not compared. These are ``scan_en`` and ``test_mode``, which case analysis holds, and at the top the unread ``paddr[1:0]``. A path under a bounded delay (``set_max_delay``) is not compared either, so ``rst_n`` and ``presetn`` at the top are compared on their paths that end at a clock edge. The exit codes are those of the layout checks. A LEF statement other than those of an abstract (``MACRO``, ``PIN``, ``PORT`` with ``LAYER`` and ``RECT``, ``OBS``), a Liberty file that cannot be read, a report line that is not a number, and a missing view, sign-off file or session end the check with exit code 2.
 

@@ -13,7 +13,7 @@ import liberty  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
-LAYER_MAP = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
+LAYER_MAP = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
 BOUNDARY = (189, 4)
 SHOWN = 20
 
@@ -146,9 +146,12 @@ def read_lef(path):
 def layer_map():
     # drawing, pin and fill datatypes and the label layer of each metal
     layers = {}
-    if not LAYER_MAP.exists():
-        raise CannotRun(f"{LAYER_MAP} is missing")
-    for line in LAYER_MAP.read_text().splitlines():
+    if not os.environ.get("PDK_ROOT"):
+        raise CannotRun("PDK_ROOT is not set")
+    path = Path(os.environ["PDK_ROOT"]) / LAYER_MAP
+    if not path.exists():
+        raise CannotRun(f"{path} is missing")
+    for line in path.read_text().splitlines():
         fields = line.split()
         if len(fields) != 4 or line.startswith("#"):
             continue
@@ -163,7 +166,7 @@ def layer_map():
             layers.setdefault(name, {})["fill"] = (int(number), int(datatype))
     metals = {name: kinds for name, kinds in layers.items() if {"drawing", "pin", "label"} <= kinds.keys()}
     if not metals:
-        raise CannotRun(f"no metal layers read from {LAYER_MAP}")
+        raise CannotRun(f"no metal layers read from {path}")
     return metals
 
 
