@@ -75,6 +75,22 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - 0.405 ns
      - 0.471 ns
 
+.. list-table:: Clock tree paths of the ``clk`` pin in the Liberty views of run ``views-1``, rising, at a slew of 0.1 ns at the pin, in ns
+   :header-rows: 1
+
+   * - View
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``horst_fcm``, earliest to latest register
+     - 2.102 to 2.551
+     - 1.352 to 1.664
+     - 0.917 to 1.163
+   * - ``fcm_partition``, earliest to latest register
+     - 0.899 to 1.085
+     - 0.598 to 0.706
+     - 0.416 to 0.495
+
 In flat timing of ``route-2`` over both levels the registers of ``clk`` meet within 0.434 ns at the slow corner and 0.338 ns at the fast one, and the partitions' registers run 0.06 to 0.20 ns ahead of the top's.
 
 Port timing budgets
