@@ -402,6 +402,11 @@ Bad inputs
 
 All 17 cases give the expected result.
 
+Runs on the layouts
+~~~~~~~~~~~~~~~~~~~
+
+Both levels of run views-1 passed every item. The record "Hand-off views of both levels" gives the largest gap at each corner and the same check on a slow view timed at nominal RC, which failed.
+
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 

@@ -165,7 +165,7 @@ Resets
      - asserted asynchronously, active low, released through a ``pclk`` reset synchronizer
      - held high
 
-The chip needs no reset synchronizer for the block. Both resets may be asserted at any time and released in either order, and a reset of one domain alone creates, repeats or loses no APB access. The minimum lengths (8 ``clk`` and 4 ``pclk`` cycles for ``rst_n``, 4 ``pclk`` cycles for ``presetn``) and what an access meets during a reset are given in the interface specification, Resets. The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises, and the synchronized reset then reaches every partition register through the partition's own tree within the cycle. In test mode the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold both resets high while it shifts.
+The chip needs no reset synchronizer for the block. Both resets may be asserted at any time and released in either order, and a reset of one domain alone creates, repeats or loses no APB access. The minimum lengths of the resets and what an access meets during one are given in the interface specification, Resets. The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises, and the synchronized reset then reaches every partition register through the partition's own tree within the cycle. In test mode the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold both resets high while it shifts.
 
 Supply
 ------
