@@ -139,8 +139,12 @@ Floorplan check
      - partition_unstitched
    * - scan chain *k*
      - both
-     - a path from ``scan_out[k]`` back to ``scan_in[k]``. At the top, chains 0 to 7 pass chain *k* of ``u_part0`` to ``u_part3`` in that order and chain 8 passes no partition.
-     - partition_chain_broken, top_chain_skips_partition
+     - a path from ``scan_out[k]`` back to ``scan_in[k]``. At the top, chains 0 to 7 pass chain *k* of every partition in the order of ``SCAN_THROUGH`` in the level's settings, and chain 8 passes no partition.
+     - partition_chain_broken, top_chain_skips_partition, top_scan_order
+   * - setting ``SCAN_THROUGH``
+     - top
+     - names each partition once
+     - top_no_scan_order
    * - flops without scan
      - both
      - none
@@ -196,7 +200,7 @@ The check takes the special wires, regular wires, vias and pin shapes on TopMeta
 Bad inputs
 ----------
 
-``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 45 cases give the expected result. The cases of the views check below are run by the same script.
+``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 47 cases give the expected result. The cases of the views check below are run by the same script.
 
 Runs on the layouts
 -------------------
@@ -488,7 +492,7 @@ The exit codes are those of the layout checks. The check cannot run (exit code 2
 Bad inputs
 ~~~~~~~~~~
 
-Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die, the ``clk`` port and its root and, at the top, two partitions and the keep-out's TopMetal2 blockage. ``tests/cases/ir/cases.toml`` lists the cases, each with its folders, its edits to their files, the exit code, the failing items and the lines that the output must hold. ``tests/run_check_faults.py`` (``make ci-check-faults``) runs them with the layout checks' cases, on copies in ``build/checks/cases``. All eight give the expected result, and the runner's last line counts them with the 45 cases of the layout checks and the 17 of the views check, 70 in all.
+Each folder in ``tests/cases/ir`` is laid out like a sign-off output folder, with hand-written voltage files of a few pins and a DEF that holds the die, the ``clk`` port and its root and, at the top, two partitions and the keep-out's TopMetal2 blockage. ``tests/cases/ir/cases.toml`` lists the cases, each with its folders, its edits to their files, the exit code, the failing items and the lines that the output must hold. ``tests/run_check_faults.py`` (``make ci-check-faults``) runs them with the layout checks' cases, on copies in ``build/checks/cases``. All eight give the expected result, and the runner's last line counts them with the 47 cases of the layout checks and the 17 of the views check, 72 in all.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ LEVELS = {
 }
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 SCAN_FLOP_PINS = {"CLK", "D", "SCE", "SCD"}
-SETTINGS = ["PLATFORM", "DESIGN_NAME", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "DIE_AREA"]
+SETTINGS = ["PLATFORM", "DESIGN_NAME", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "DIE_AREA", "SCAN_THROUGH"]
 
 failures = []
 
@@ -267,8 +267,17 @@ def trace_chain(design, lef, drivers, pin_nets, chain):
         net = pin_nets.get((instance, upstream))
 
 
-def check_scan(design, lef, level, before_scan):
+def scan_order(settings):
+    """The order in which the top's chains pass the partitions, from the layout settings."""
+    order = settings.get("SCAN_THROUGH", "").split()
+    judge(sorted(order) == sorted(PARTITIONS), "setting SCAN_THROUGH",
+          f"{' '.join(order) or 'not set'} (want each of {', '.join(PARTITIONS)} once)")
+    return order
+
+
+def check_scan(design, lef, level, before_scan, settings):
     chains = LEVELS[level]["chains"]
+    order = scan_order(settings) if level == "horst_fcm" else []
     missing = [f"{kind}[{k}]" for k in range(chains) for kind in ("scan_in", "scan_out")
                if f"{kind}[{k}]" not in design.pins]
     judge_each("scan ports", missing, f"scan_in and scan_out [0:{chains - 1}]")
@@ -299,7 +308,7 @@ def check_scan(design, lef, level, before_scan):
         if problem:
             judge(False, f"scan chain {k}", f"{figure}, broken where {problem}")
             continue
-        want = [(name, k) for name in PARTITIONS] if level == "horst_fcm" and k < 8 else []
+        want = [(name, k) for name in order] if level == "horst_fcm" and k < 8 else []
         if list(reversed(partitions)) != want:
             judge(False, f"scan chain {k}", f"{figure} (want {', '.join(name for name, _ in want) or 'no partition'})")
             continue
@@ -412,7 +421,7 @@ def main():
     gap = check_srams(design, level, core)
     check_record_pins(design, level, partitions)
     check_north_pins(design, level, gap)
-    check_scan(design, design.lef, level, args.before_scan)
+    check_scan(design, design.lef, level, args.before_scan, settings)
 
     if failures:
         print(f"result: FAIL, failing items {len(failures)}")
