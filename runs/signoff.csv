@@ -23,16 +23,16 @@ horst_fcm,bench_power_start_ns,12948
 horst_fcm,bench_record_rate_pct,100
 horst_fcm,bench_unload_beats,4608
 horst_fcm,bench_unload_cycles,4608
-horst_fcm,cell_area_um2,283148
+horst_fcm,cell_area_um2,285100
 horst_fcm,core_area_um2,7.63794e+06
 horst_fcm,die_area_um2,7.7112e+06
 horst_fcm,excepted_endpoints,3462
 horst_fcm,exceptions,16
-horst_fcm,hold_slack_ns,0.07104
+horst_fcm,hold_slack_ns,0.076033
 horst_fcm,max_delays_ns,78.51
 horst_fcm,period_ns,8.51
-horst_fcm,power_mw,95.6504
-horst_fcm,setup_slack_ns,0.587157
-horst_fcm,synth_cells,7772
+horst_fcm,power_mw,96.1974
+horst_fcm,setup_slack_ns,0.79216
+horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
-horst_fcm,wire_length_um,2.16792e+06
+horst_fcm,wire_length_um,2.10999e+06
