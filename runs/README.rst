@@ -193,3 +193,69 @@ Each run that decided something has a record in this folder. Figures come from t
      - partition 0
      - partition SIGNOFF PASS; top 95.65 mW, drop 0.649% at the top and 0.699% through both levels at 1.25 times, no hot spot
      - ir_maps.rst
+   * - route-3
+     - d112814
+     - fcm_partition
+     - GDS, whole sign-off, with every chain ending on a register with a reset
+     - +0.542 (slow)
+     - 0
+     - +0.042 (fast)
+     - -
+     - 0 with the extra rules
+     - SIGNOFF PASS; 362,080 um2 of cells; figures renewed with --only and --record
+     - fcm_partition/signoff_route3.txt, horst_fcm_route3.rst
+   * - region-1 (failed)
+     - da8df3e with a region
+     - horst_fcm
+     - global route, with u_sequencer, u_unload and u_regs in an inclusive region at the centre
+     - -
+     - -
+     - -
+     - 26.4% of the die over capacity, up to 1564%
+     - -
+     - not kept; the region's outsiders were spread below the partitions
+     - horst_fcm_route3.rst
+   * - region-2 (failed)
+     - da8df3e with a region
+     - horst_fcm
+     - global route, with u_sequencer alone in the region
+     - -
+     - -
+     - -
+     - 3.3% of the die over capacity, up to 275%
+     - -
+     - not kept
+     - horst_fcm_route3.rst
+   * - route-3a (stopped)
+     - 0f59e2f to 5940d66
+     - horst_fcm
+     - GDS and whole sign-off, chains east to west, hold ECO on every top endpoint
+     - +0.499 sign-off; flat +0.362
+     - 0
+     - +0.100 sign-off; flat +0.042
+     - -
+     - 0 without the extra rules
+     - sign-off FAIL only on the stale DRC pending row; flat showed the reset release detouring (0.79 ns through u_part3); later builds of the same stage were stopped in sign-off when the clock balance was changed
+     - horst_fcm_route3.rst
+   * - clean-2
+     - f596b95
+     - both
+     - make from a clean clone to every view of both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - both levels' DEF, Liberty views and the partition's clock report equal to the working build, 179 s on 4 threads
+     - horst_fcm_route3.rst
+   * - eco-1
+     - a24f12b
+     - horst_fcm
+     - flat timing of the routed stage before and after the ECO, extracted as sign-off extracts
+     - +0.388 before, +0.786 after
+     - 0
+     - ports +0.079 before, +0.120 after
+     - -
+     - -
+     - skew 0.289 / 0.288 ns (slow); one cell upsized for setup, 72 resized and 122 buffers for hold
+     - horst_fcm/flat_route3_before_eco.txt, horst_fcm/flat_route3_after_eco.txt

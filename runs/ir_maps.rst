@@ -1,7 +1,102 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. Run ``ir-3`` built both levels from an empty build folder at commit 0887734 and gives the current figures. Every rail of both levels is within its share, and the drop through both levels is 0.699% of the supply on VDD and 0.698% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. The figures equal those of the top's route-2 sign-off to the last digit, and the earlier runs are kept below.
+The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. The final layouts of run ``route-3`` give the current figures: every rail of both levels is within its share, and the drop through both levels is 0.690% of the supply on VDD and 0.684% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. Run ``ir-3`` (commit 0887734, the layouts of route-2) and the earlier runs are kept below.
+
+Run route-3
+-----------
+
+The final layouts are those of run ``route-3`` (partition at commit d112814, top at commit a24f12b, ``runs/horst_fcm_route3.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 04:22, the top's of 06:57, at 96.197 mW with each partition at its run's 21.315 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The pictures ``doc/images/ir_*.png`` are of this run.
+
+.. list-table:: Worst drop per rail at 1.25 times the power, route-3
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Worst, mV
+     - Share
+     - Place (um)
+     - Nearest instance
+   * - partition
+     - VDD
+     - 0.477 (0.040%)
+     - 0.5%
+     - 803.0, 627.5
+     - ``rebuffer4095`` (filler on the rail)
+   * - partition
+     - VSS
+     - 0.461 (0.038%)
+     - 0.5%
+     - 196.3, 321.3
+     - ``rebuffer1714`` (filler on the rail)
+   * - top
+     - VDD
+     - 7.805 (0.650%)
+     - 1.5%
+     - 898.7, 391.2
+     - ``u_part0`` (its centre node)
+   * - top
+     - VSS
+     - 7.745 (0.645%)
+     - 1.5%
+     - 890.7, 391.0
+     - ``u_part0`` (its centre node)
+
+Through both levels the drop is 7.805 + 0.477 = 8.282 mV (0.690%) on VDD and 7.745 + 0.461 = 8.206 mV (0.684%) on VSS, against 2% (24 mV).
+
+.. list-table:: Peaks and expected hot spots of route-3 at 1.25 times the power, threshold 3 mV in the partition and 9 mV at the top
+   :header-rows: 1
+
+   * - Place
+     - Level
+     - VDD (mV)
+     - VSS (mV)
+     - Where (um), VDD
+     - Nearest instance
+   * - clock root
+     - partition
+     - 0.307
+     - 0.379
+     - 953.7, 249.9
+     - ``clkbuf_0_clk``
+   * - partition fed from the east only
+     - top
+     - 7.805
+     - 7.745
+     - 898.7, 391.2
+     - ``u_part0``
+   * - partition fed from the west only
+     - top
+     - 7.598
+     - 7.462
+     - 6,238.2, 391.2
+     - ``u_part3``
+   * - partitions fed from both sides
+     - top
+     - 7.440 and 7.382
+     - 7.364 and 7.284
+     - 2,678.6 and 4,458.4, 391.2
+     - ``u_part1``, ``u_part2``
+   * - keep-out, south edge (grid stops at y = 810 um)
+     - top
+     - 6.752
+     - 6.999
+     - 0.5, 748.4
+     - filler only, ``u_part0_compare_record_0__diode`` 720 um away, 51 cells within 150 um
+   * - keep-out, east edge (grid stops at x = 892.5 um)
+     - top
+     - 3.456
+     - 3.558
+     - 893.3, 816.5
+     - filler, ``u_part0_load_diode_133`` 7.6 um away, 41 cells within 150 um
+   * - clock root
+     - top
+     - 3.931
+     - 3.896
+     - 3,570.2, 1,066.5
+     - ``clkbuf_0_clk``
+
+No peak of either level reaches the threshold on either rail, so no fix was made. The partitions fed from one side are the two highest, as the specification expects. The keep-out's edges lie far from the top's densest logic in this floorplan, and the clock root drops about half as much as the partitions' nodes.
 
 Run ir-3
 --------
