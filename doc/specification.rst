@@ -294,7 +294,7 @@ The 204 north pins stand in pairs, one on Metal2 and one on Metal4 at the same x
    :width: 100%
    :alt: routed partition, the two SRAMs along the north edge with the north pins in the gap between them, the logic below and the compare_record pins along the south edge
 
-   The routed partition, drawn by ``flow/fcm_partition/image.tcl`` from run ``ir-3`` of the partition at commit 0887734 (see the run record "IR drop maps at 1.25 times the power-virus power"). The supply nets and filler cells are hidden, and each signal pin is marked by a cyan triangle at its edge.
+   The routed partition, drawn by ``flow/fcm_partition/image.tcl`` from run ``route-3`` of the partition at commit d112814 (see the run record "Third route of both levels"). The supply nets and filler cells are hidden, and each signal pin is marked by a cyan triangle at its edge.
 
 Top
 ~~~
