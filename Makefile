@@ -176,7 +176,7 @@ SIGNOFF_STEPS = \
   "$(SUBMAKE) flat" \
   "$(SUBMAKE) LEVEL=fcm_partition scan-sim" \
   "$(SUBMAKE) LEVEL=horst_fcm scan-sim" \
-  "$(SUBMAKE) reset-sim" \
+  "$(SUBMAKE) reset-sim RESET_NETLISTS='rtl synth layout'" \
   "$(SUBMAKE) sim-faults" \
   "$(SUBMAKE) mutant-shadow" \
   "$(SUBMAKE) ci-check-faults"

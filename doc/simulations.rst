@@ -119,13 +119,13 @@ From the release on, every output of the top (``unload_data``, ``unload_valid``,
      - 6,934 to 6,941
      - pass
      - 1.3 s
-   * - final netlists
-     - 1
-     - 6,934
-     - fail, ``scan_out`` unknown
-     - 1.5 s
+   * - final netlists of route-3
+     - 1, 2, 3
+     - 6,934 to 6,941
+     - pass
+     - 2.4 to 3.6 s on 2 threads
 
-On the layout netlists ``scan_out`` is unknown in 6,545 of the 6,934 samples, up to 39,189 ns, near the end of the unload. Each ``scan_out`` shows the last register of its chain in functional operation too, and chains 0 to 2 and 4 to 7 end on the partitions' SRAM read-data registers, which have no reset. The interface specification gives ``scan_out`` no value in functional operation, so this run is not part of the default. A chain that ends on a register with a reset, or a ``scan_out`` gated by ``scan_en``, would make it pass.
+Each ``scan_out`` shows the last register of its chain in functional operation too. On the final netlists of route-2, chains 0 to 2 and 4 to 7 ended on the partitions' SRAM read-data registers, which have no reset, and ``scan_out`` was unknown in 6,545 of the 6,934 samples. Since route-3 every chain ends on a register with a reset, and ``make signoff`` runs the reset simulation on the RTL, the synthesized netlists and the final netlists (``RESET_NETLISTS="rtl synth layout"``).
 
 Mutant shadow simulation
 ------------------------
