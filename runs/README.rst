@@ -241,6 +241,11 @@ Each run that decided something has a record in this folder. Figures come from t
      - f596b95
      - both
      - make from a clean clone to every view of both levels
+   * - route-3 (views)
+     - d112814, a24f12b
+     - both
+     - the views check of both levels' hand-off views against route-3's sign-off
+     - +0.542 partition, +0.792 top (slow, equal to sign-off)
      - -
      - -
      - -
@@ -259,3 +264,5 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - skew 0.289 / 0.288 ns (slow); one cell upsized for setup, 72 resized and 122 buffers for hold
      - horst_fcm/flat_route3_before_eco.txt, horst_fcm/flat_route3_after_eco.txt
+     - The partition passes every item. The top fails 3 items, the setup arcs of scan_in[6] (every corner) and scan_in[5] (fast) in shift mode, 0.10 to 0.16 ns more pessimistic than sign-off, 101 to 120% of the allowance.
+     - views_route3.rst
