@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. The records of ``route-2`` of both levels are in the run records (Top rebuilt from a clean checkout, Partition from global placement to GDS). Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Run ``route-3`` is the released layout, with the partition at commit d112814 and the top at commit a24f12b. Its record is in the run records (Third route of both levels), and the check of its views is recorded in Views of the third route. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views of both levels, in the run records).
 
 Pins
 ----
@@ -31,11 +31,11 @@ Clocks
      - 20 MHz (50 ns)
      - the APB bridge's ``pclk`` side, 90 registers
 
-The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge. It drives the top's registers, the two vector SRAMs and the ``clk`` pins of the four partitions, each of which has a tree of its own. The top delivers each partition's ``clk`` pin early by the partition's insertion delay, so that the registers of both levels meet within the 0.7 ns skew limit. ``pclk`` has a small tree near the APB pins.
+The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge. It drives the top's registers, the two vector SRAMs and the ``clk`` pins of the four partitions, each of which has a tree of its own. The top delivers each partition's ``clk`` pin early by the partition's insertion delay, so that the partition's registers meet the top's within the 0.7 ns skew limit. ``pclk`` has a small tree near the APB pins.
 
 The insertion delay from the block's ``clk`` pin is given by the Liberty views as the clock tree paths of the ``clk`` pin. The chip must balance its clock to the block against it and against the channel logic that drives ``compare_record`` and ``vector_address``.
 
-.. list-table:: Arrival of ``clk`` in the top's clock report of ``route-2``, in ns from the block's ``clk`` pin
+.. list-table:: Arrival of ``clk`` in the top's clock report of ``route-3``, at each corner's own parasitics, in ns from the block's ``clk`` pin
    :header-rows: 1
 
    * - Point
@@ -43,19 +43,19 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - the top's 3,034 registers of both clocks, mean
-     - 2.020
-     - 1.319
-     - 0.920
+     - 2.347
+     - 1.547
+     - 1.099
    * - ``u_part0/clk`` to ``u_part3/clk``, early
-     - 1.004 to 1.034
-     - 0.642 to 0.679
-     - 0.444 to 0.490
+     - 1.146 to 1.218
+     - 0.779 to 0.822
+     - 0.572 to 0.585
    * - vector SRAMs' ``A_CLK``, early
-     - 1.867 and 1.893
-     - 1.228 and 1.236
-     - 0.866 and 0.866
+     - 2.212 and 2.247
+     - 1.454 and 1.486
+     - 1.031 and 1.061
 
-.. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-2``
+.. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-3``, at each corner's own parasitics
    :header-rows: 1
 
    * - Corner
@@ -63,17 +63,17 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - Earliest
      - Latest
    * - slow_1p08V_125C
-     - 1.021 ns
-     - 0.917 ns
-     - 1.107 ns
+     - 1.136 ns
+     - 1.032 ns
+     - 1.244 ns
    * - typ_1p20V_25C
-     - 0.654 ns
-     - 0.592 ns
-     - 0.708 ns
+     - 0.718 ns
+     - 0.656 ns
+     - 0.772 ns
    * - fast_1p32V_m40C
-     - 0.441 ns
-     - 0.405 ns
-     - 0.471 ns
+     - 0.478 ns
+     - 0.433 ns
+     - 0.514 ns
 
 .. list-table:: Clock tree paths of the ``clk`` pin in the Liberty views of run ``views-1``, rising, at a slew of 0.1 ns at the pin, in ns
    :header-rows: 1
@@ -91,7 +91,9 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - 0.598 to 0.706
      - 0.416 to 0.495
 
-In flat timing of ``route-2`` over both levels the registers of ``clk`` meet within 0.434 ns at the slow corner and 0.338 ns at the fast one, and the partitions' registers run 0.06 to 0.20 ns ahead of the top's.
+The clock tree paths of the Liberty views have no counterpart from ``route-3`` yet, so the table keeps those of ``views-1``.
+
+In flat timing of ``route-3`` over both levels, on sign-off's outputs, the 18,996 registers of ``clk`` meet within 0.289 ns at the slow corner and 0.154 ns at the fast one. On the mean, each partition's registers arrive 0.004 to 0.080 ns after the top's at the slow corner and 0.017 to 0.027 ns before them at the fast one.
 
 Port timing budgets
 -------------------
