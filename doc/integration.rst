@@ -204,21 +204,21 @@ The chip feeds each rail at the five TopMetal2 taps below, on the lowest or the 
 
 The LEF abstract gives every TopMetal2 strap of a rail as a shape of that rail's pin, and the ends of the top's Metal1 rails at the east edge as further shapes of 0.16 x 0.44 um, which are not meant as feeds. Above y = 810 um the straps start at x = 894.5 um, east of the keep-out.
 
-The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). ``route-2`` dropped 0.649% at the top and 0.699% through both levels with each partition at its own run's 21.32 mW, and the block drew 95.65 mW in the top's sign-off power run. The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
+The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). On ``route-3`` the top dropped 7.805 mV (0.650%) on VDD and 7.745 mV (0.645%) on VSS, and a partition 0.477 mV (0.040%) and 0.461 mV (0.038%), with each partition at its own run's 21.32 mW. Through both levels the drop was 0.690% on VDD and 0.684% on VSS, at ``u_part0``, and neither level showed a hot spot. The block drew 96.197 mW in the top's sign-off power run of ``route-3``. The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
 
 Fuse bank keep-out
 ------------------
 
-The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, straps and fill included, which the floorplan check confirms on ``route-2``. The block's TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um.
+The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, straps and fill included, which the floorplan check confirms on ``route-3``. The block's TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um.
 
 The LEF abstract obstructs the whole outline on Metal1 to TopMetal2, the corner included, so a router that takes the abstract as it is will not use the corner. The chip must place the fuse bank and its wiring there by overriding that obstruction, and its own checks must then show the bank clear of the block's shapes at the corner's edges.
 
 Scan and test mode
 ------------------
 
-The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k]`` through a segment of the top and then through chain *k* of ``u_part0`` to ``u_part3``, and ends at ``scan_out[k]``. Chain 8 runs on ``pclk`` and holds the APB bridge's ``pclk`` registers. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high.
+The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k]`` through a segment of the top and then through chain *k* of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, east to west, and ends at ``scan_out[k]``. The last partition, ``u_part0``, lies next to the scan pins. Chain 8 runs on ``pclk`` and holds the APB bridge's ``pclk`` registers. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high.
 
-.. list-table:: Scan flops on each chain in the final layouts of ``route-2``
+.. list-table:: Scan flops on each chain in the final layouts of ``route-3``
    :header-rows: 1
 
    * - Chain
@@ -238,7 +238,7 @@ The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k
      -
      - 90
 
-The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. After a reset in ``func`` the scan outputs of seven chains are unknown until the chains' last registers are loaded, because those chains end on SRAM read-data registers without reset in the partitions of ``route-2``.
+The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. In the partitions of ``route-3`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-3`` found no unknown output.
 
 Hand-off views
 --------------
