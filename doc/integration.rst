@@ -274,7 +274,38 @@ The kit has no SRAM view at -40 C, so the fast views are built with the SRAMs' f
 
 The Liberty views' clock-to-output arcs carry no derate, because the chip's timing applies its own, while their setup arcs hold the block's 5% derates. In run ``views-1`` every view agreed with sign-off's timing of the same layout within the tolerances of the views check, and every LEF pin and obstruction agreed with the GDS (Checks, Hand-off views).
 
-.. list-table:: Largest gap between the Liberty views and sign-off in run ``views-1``, in ns, view less sign-off
+On ``route-3`` the views check passed every item of the partition. At the top every LEF pin and obstruction agreed with the GDS, and every session and clock-to-output item passed, but the check failed on 3 items: the setup arcs of the top's Liberty views at ``scan_in[6]`` at all three corners and at ``scan_in[5]`` at the fast corner. Sign-off's figure of both ports comes from ``shift`` mode, and the views are 0.10 to 0.16 ns more pessimistic than sign-off, which is 101 to 120% of the check's allowance. The top's views of ``route-3`` have therefore not passed the views check (Views of the third route, in the run records).
+
+.. list-table:: Setup arcs of the top's Liberty views beyond the allowance of the views check on ``route-3``, ``shift`` mode, in ns
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - View
+     - Sign-off
+     - Allowed gap
+   * - slow_1p08V_125C
+     - ``scan_in[6]``
+     - -1.256
+     - -1.418
+     - 0.160
+   * - typ_1p20V_25C
+     - ``scan_in[6]``
+     - -0.854
+     - -0.982
+     - 0.112
+   * - fast_1p32V_m40C
+     - ``scan_in[5]``
+     - -0.601
+     - -0.689
+     - 0.086
+   * - fast_1p32V_m40C
+     - ``scan_in[6]``
+     - -0.628
+     - -0.730
+     - 0.084
+
+.. list-table:: Largest gap between the Liberty views and sign-off in the views check on ``route-3``, in ns, view less sign-off
    :header-rows: 1
 
    * - Level and figure
@@ -282,30 +313,32 @@ The Liberty views' clock-to-output arcs carry no derate, because the chip's timi
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``fcm_partition`` clock-to-output, times 1.05
-     - +0.041
-     - +0.036
-     - +0.028
+     - +0.033
+     - +0.027
+     - +0.022
    * - ``fcm_partition`` setup
-     - -0.035
-     - -0.031
-     - -0.025
+     - -0.027
+     - -0.024
+     - -0.020
    * - ``horst_fcm`` clock-to-output, times 1.05
-     - +0.039
-     - +0.032
-     - +0.028
-   * - ``horst_fcm`` setup
-     - +0.050
-     - +0.042
-     - +0.034
+     - +0.035
+     - +0.029
+     - +0.025
+   * - ``horst_fcm`` setup, beyond the allowance at every corner
+     - +0.162
+     - +0.128
+     - +0.102
 
 Sign-off status
 ---------------
 
-Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-2`` says SIGNOFF PASS, with setup +0.679 ns at the slow corner and hold +0.051 ns at the fast one. The top's run of every check but DRC on ``route-2`` passed 28 checks with setup +0.587 ns and hold +0.071 ns, and its LVS is clean. The top is not signed off: ``mutants`` is open at 25 of 30 caught, and its DRC has no verdict, as below. In flat timing of both levels on ``route-2`` setup is +0.587 ns and hold +0.014 ns, on a path from ``compare_record[131]`` into ``u_part2``'s input register, so the hold margin at the record ports is thin.
+Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-3`` says SIGNOFF PASS, with setup +0.542 ns at the slow corner, hold +0.042 ns at the fast one and a power of 21.315 mW. The top's whole sign-off run on ``route-3`` passed 29 checks, LVS and DRC among them, with setup +0.792 ns, hold +0.076 ns and a power of 96.197 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 
-The top of run ``views-1``, built on the partition's views at each corner's own parasitics, has a layout other than that of ``route-2``. Sign-off's timing check of it passed with setup +0.656 ns and hold +0.010 ns.
+In flat timing of both levels on the sign-off outputs of ``route-3`` setup is +0.786 ns and hold +0.042 ns. The worst hold lies inside a partition, at its SRAMs' inputs, where the partition's sign-off gives the same +0.042 ns. Through the partitions' ports the worst hold at the fast corner is +0.123 ns, through ``u_part1``'s ports, and the worst setup at the slow corner is +1.923 ns, through ``u_part0``'s ports.
 
-The top's DRC on ``route-2`` found no marker in the main, front-end, well and back-end decks and in four of the six extra decks, and the kit's antenna deck made stricter found none (run drc-3 at commit f33e1c8). The two extra decks with the latch-up rules run flat on one core and had not ended after more than 4 h 50 min on the whole die. The top's sign-off configuration leaves the extra decks out (``decks.extra_rules = false``).
+The top of ``route-3`` is timed in its sign-off on the partition's Liberty views of ``route-3``, which read each corner's own parasitics and the constraints without their driving cells. Its layout ends in an ECO stage on the routed database, which repairs hold into the partitions.
+
+The top's sign-off configuration leaves the kit's extra rule decks out (``decks.extra_rules = false``), as a release of over 10,000 cells does. Without them the top's DRC on ``route-3`` passed, with no marker in the main, front-end, well and back-end decks. The latch-up decks of the extra rules are left to the chip's own run. On ``route-2`` four of the six extra decks and the kit's antenna deck made stricter found no marker at the top, while the two extra decks with the latch-up rules run flat on one core and had not ended after more than 4 h 50 min on the whole die (run drc-3 at commit f33e1c8). The partition's DRC on ``route-3`` ran with the extra rules and passed.
 
 What the chip must check
 ------------------------
