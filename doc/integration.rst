@@ -146,7 +146,7 @@ Each delay is the part of the cycle that lies outside the block, counted from th
 
 A chip path to or from the block must fit in its budget at the slow corner. A weaker driver than sg13g2_buf_4 or a load above 20 fF slows the block's side of the path beyond what the block was closed for, and must be timed at chip level. ``trigger_out`` is a ``clk`` register output and must be synchronized where the chip uses it in another clock. The partition's own budgets are derived in Timing budgets.
 
-The hand-off SDC files are the block's own constraints. They place the port delays at the mean arrival through the sign-off command's SDC helper, which the chip must provide or replace by a reference of its own that gives the same budgets.
+The hand-off SDC files are the block's own constraints. They place the port delays at the mean arrival through the sign-off command's SDC procedure ``at_mean_arrival``, which the chip must provide or replace by a reference of its own that gives the same budgets.
 
 Resets
 ------
