@@ -193,3 +193,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - partition 0
      - partition SIGNOFF PASS; top 95.65 mW, drop 0.649% at the top and 0.699% through both levels at 1.25 times, no hot spot
      - ir_maps.rst
+   * - route-3 (views)
+     - d112814, a24f12b
+     - both
+     - the views check of both levels' hand-off views against route-3's sign-off
+     - +0.542 partition, +0.792 top (slow, equal to sign-off)
+     - -
+     - -
+     - -
+     - -
+     - The partition passes every item. The top fails 3 items, the setup arcs of scan_in[6] (every corner) and scan_in[5] (fast) in shift mode, 0.10 to 0.16 ns more pessimistic than sign-off, 101 to 120% of the allowance.
+     - views_route3.rst
