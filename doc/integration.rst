@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Run ``route-3`` is the released layout, with the partition at commit d112814 and the top at commit a24f12b. Its record is in the run records (Third route of both levels), and the check of its views is recorded in Views of the third route. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Run ``route-3`` is the released layout, with the partition at commit d112814 and the top at commit a24f12b. Its records are in the run records (Third route of both levels, and Views of the third route for the check of its views). Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views of both levels, in the run records).
 
 Pins
 ----
