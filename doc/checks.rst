@@ -305,7 +305,7 @@ The first four cases were run with ``--flow`` on early layouts of both levels, t
 Runs on the layouts
 ~~~~~~~~~~~~~~~~~~~
 
-The runs that decided something are kept in ``runs/horst_fcm``: ``flat_route1.txt`` with ``--flow`` on the flow's final layouts, ``flat_signoff_route1.txt`` on the sign-off outputs of the top's first route and the partition's second route, and ``flat_signoff_route2.txt`` on those of the top's second route, which the README quotes. Runs on earlier layouts of the top failed setup and skew (0.980 ns at the slow corner, with ``u_part2``'s registers clocked 0.77 ns before the top's); the top's clock tree script now evens out the partitions' ``clk`` pins (``runs/horst_fcm_route1.rst``).
+The runs that decided something are kept in ``runs/horst_fcm``: ``flat_route1.txt`` with ``--flow`` on the flow's final layouts, ``flat_signoff_route1.txt`` on the sign-off outputs of the top's first route and the partition's second route, ``flat_signoff_route2.txt`` on those of the top's second route, ``flat_route3_before_eco.txt`` and ``flat_route3_after_eco.txt`` on the top's third route before and after its ECO stage, extracted as sign-off extracts, and ``flat_signoff_route3.txt`` on the sign-off outputs of the third route of both levels, which the README quotes. Runs on earlier layouts of the top failed setup and skew (0.980 ns at the slow corner, with ``u_part2``'s registers clocked 0.77 ns before the top's); the top's clock tree script now evens out the partitions' ``clk`` pins (``runs/horst_fcm_route1.rst``).
 
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
