@@ -161,4 +161,4 @@ Sign-off
 
 With the partitions the block holds 75,885 placed cells. Flat timing on these sign-off outputs (``runs/horst_fcm/flat_signoff_route3.txt``) gives setup +0.786 ns, hold +0.042 ns and skew 0.289 ns slow and 0.154 ns fast, and port setup slacks 0.006 to 0.015 ns below those of the ECO's own extraction in the tables above. The drop at 1.25 times the power-virus power is 7.805 mV (0.650%) at the top and 0.477 mV in the partition, 0.690% through both levels on VDD and 0.684% on VSS, with no hot spot (``runs/ir_maps.rst``). The floorplan, keep-out and scan check and the TopMetal2 spacing check pass on both final DEFs (nearest wide pair 5.000 um), and the scan shift, reset and mutant shadow simulations pass.
 
-The views check fails on the top's third route: the slow, typical and fast Liberty views give the setup of ``scan_in[6]`` in shift mode 0.10 to 0.16 ns larger (more pessimistic) than sign-off, and the fast view that of ``scan_in[5]``, which is 101 to 120% of the check's allowance. The partition's views pass. This stays a failed item of the views check.
+The views check fails on the top's third route: the slow, typical and fast Liberty views give the setup of ``scan_in[6]`` in shift mode 0.10 to 0.16 ns larger (more pessimistic) than sign-off, and the fast view that of ``scan_in[5]``, which is 101 to 120% of the check's allowance. The partition's views pass. Both ports drive a long wire: ``scan_in[6]`` enters at x = 1,242.7 um among the scan pins at the north-west, and its first cell, ``rebuffer2154``, stands at x = 3,009.6 um, 1.77 mm away, in front of its chain's first register in the unload engine at x = 4,175 um. Sign-off drives the port through its driving cell into that wire, while the view takes the wire inside its own arc, indexed by the transition at the pin. This stays a failed item of the views check. A buffer at each scan input's pin would shorten the wire that the view and sign-off see differently.
