@@ -390,7 +390,7 @@ The RTL is frozen at commit 5f023ff, together with both outlines and the supply 
    * - partition outline
      - 1,750 x 700 um, core from (0.96, 3.78) to (1,749.60, 695.52) um
    * - partition utilization at the final layout
-     - 54.65% (cells 360,900 um2 and SRAMs 300,205 um2 over a core of 1,209,604 um2)
+     - 54.75% (cells 362,080 um2 and SRAMs 300,205 um2 over a core of 1,209,604 um2)
    * - top die
      - 7,140 x 1,080 um
    * - partition row
@@ -402,4 +402,9 @@ The RTL is frozen at commit 5f023ff, together with both outlines and the supply 
    * - VSS taps on TopMetal2 (x, y in um)
      - (1,789.88, 28.29), (3,569.72, 28.29), (5,349.56, 28.29), (2,142.00, 1,068.51), (4,998.00, 1,068.51)
 
-The utilization is the floorplan check's figure on the partition's final layout of its second route.
+The utilization is that of the partition's final layout of its third route (run route-3), from sign-off's cell area. The second route had 54.65%.
+
+Release
+-------
+
+This specification is version 1.0, released with the design at commit f670632, the layout of run route-3. The release runs of both levels are given in the run record "Release 1.0".

@@ -266,3 +266,36 @@ Each run that decided something has a record in this folder. Figures come from t
      - horst_fcm/flat_route3_before_eco.txt, horst_fcm/flat_route3_after_eco.txt
      - The partition passes every item. The top fails 3 items, the setup arcs of scan_in[6] (every corner) and scan_in[5] (fast) in shift mode, 0.10 to 0.16 ns more pessimistic than sign-off, 101 to 120% of the allowance.
      - views_route3.rst
+   * - clean-3
+     - f670632
+     - both
+     - make signoff from a clean clone: both levels to GDS and views, sign-off of each, the own checks
+     - +0.542 partition, +0.792 top
+     - 0
+     - +0.042 partition, +0.076 top
+     - -
+     - 0 (partition with, top without the extra rules)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row); every own check passes but the top's views check (3 items); layouts identical to route-3
+     - clean_3.txt, release_1.rst
+   * - release-1
+     - f670632
+     - both
+     - signoff run --release on each level, in the clone of clean-3
+     - as clean-3
+     - 0
+     - as clean-3
+     - -
+     - 0 without the extra rules
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30), 29 checks passed
+     - fcm_partition/release_1.txt, horst_fcm/release_1.txt, release_1.rst
+   * - ci-4
+     - d3e82b9
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 13 min 17 s
+     - release_1.rst
