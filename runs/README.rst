@@ -241,11 +241,6 @@ Each run that decided something has a record in this folder. Figures come from t
      - f596b95
      - both
      - make from a clean clone to every view of both levels
-   * - route-3 (views)
-     - d112814, a24f12b
-     - both
-     - the views check of both levels' hand-off views against route-3's sign-off
-     - +0.542 partition, +0.792 top (slow, equal to sign-off)
      - -
      - -
      - -
@@ -264,8 +259,39 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - skew 0.289 / 0.288 ns (slow); one cell upsized for setup, 72 resized and 122 buffers for hold
      - horst_fcm/flat_route3_before_eco.txt, horst_fcm/flat_route3_after_eco.txt
+   * - route-3 (views)
+     - d112814, a24f12b
+     - both
+     - the views check of both levels' hand-off views against route-3's sign-off
+     - +0.542 partition, +0.792 top (slow, equal to sign-off)
+     - -
+     - -
+     - -
+     - -
      - The partition passes every item. The top fails 3 items, the setup arcs of scan_in[6] (every corner) and scan_in[5] (fast) in shift mode, 0.10 to 0.16 ns more pessimistic than sign-off, 101 to 120% of the allowance.
      - views_route3.rst
+   * - route-3 (top)
+     - a24f12b
+     - horst_fcm
+     - GDS through the ECO stage, whole sign-off with --record, flat timing on its outputs
+     - +0.792 (slow); flat +0.786
+     - 0
+     - +0.076 (fast); flat +0.042, ports +0.120
+     - 0.5% of the die above 100% at global route, none after detailed routing
+     - 0 without the extra rules
+     - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 13,261 cells; skew 0.289 / 0.154 ns; three earlier sign-off runs of this stage were stopped when the clock balance and the ECO changed
+     - horst_fcm_route3.rst, horst_fcm/signoff_route3.txt, horst_fcm/flat_signoff_route3.txt
+   * - clean-3a (stopped)
+     - 50d9244
+     - both
+     - make signoff from a clean clone, with a release run of the partition beside it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped after 8 minutes, in the partition's sign-off, to add the final netlists to make signoff's reset simulation; its output was not kept
+     - release_1.rst
    * - clean-3
      - f670632
      - both
