@@ -81,8 +81,6 @@ $(shell mkdir -p $(BUILD) && echo '$(LAYOUT_VIEW_SUMS)' | cmp -s - $(LAYOUT_VIEW
 ORFS = $(SCAN_FREE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-# A stage depends on its hooks and on the scripts that they source
-# (STAGE_SOURCES in the level's settings).
 hooks = $(PRE_$(1)_TCL) $(POST_$(1)_TCL)
 WRITE_DEF = ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 RUN_STAGE = $(ORFS) do-$(notdir $(basename $@)) && $(WRITE_DEF)
@@ -123,6 +121,7 @@ $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(call hooks,I
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call hooks,GLOBAL_PLACE)
 	$(RUN_STAGE)
 
+# the resize stage also follows the scripts that its hooks source (RESIZE_SOURCES)
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(call hooks,RESIZE) $(RESIZE_SOURCES)
 	$(RUN_STAGE)
 
@@ -178,7 +177,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_SPEF=$(RESULTS)/6_final.spef $(ECO_ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
+	ECO_SPEF=$(RESULTS)/6_final.spef ECO_CAPACITANCE_SCALES="slow $(CAPACITANCE_SCALE_slow) fast $(CAPACITANCE_SCALE_fast)" \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
 	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
 	test -f $@
 
