@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Version 1.0 of HORST-FCM is commit f670632, the layout of run ``route-3``. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-3``) and ``signoff run --release`` on both levels (run ``release-1``), each release run with its own output folder. The commits after f670632 change documents and run records only.
+Version 1.0 of HORST-FCM is commit f670632, the layout of run ``route-3``. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-3``) and ``signoff run --release`` on both levels (run ``release-1``), each release run with its own output folder. The commits after f670632 change documents and run records, have the landing check install two Python modules when they are missing, and take the ECO script's capacitance scales from the settings. After that last change (commit 7d18264) the ECO stage rebuilt the same final DEF and netlist as clean-3.
 
 Release runs
 ------------
