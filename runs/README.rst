@@ -325,3 +325,25 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 13 min 17 s
      - release_1.rst
+   * - ci-5a (failed)
+     - 7bf5ec5
+     - both
+     - .ci/run from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped at once: the sign-off command found two lists of open items, tb/pending and signoff/pending, and allows one; the views row moved to signoff/pending (ae47bfa)
+     - release_1.rst
+   * - ci-5
+     - ae47bfa
+     - both
+     - .ci/run from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 9 min 5 s
+     - release_1.rst

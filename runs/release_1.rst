@@ -70,4 +70,4 @@ One command from a clean checkout
 
 The command ended with one step failed, the top's views check, which stays a listed miss. So at version 1.0 the partition is signed off, and the top is not: its sign-off is OPEN on the command's own undecided mutant analysis, its release run fails on that item, and its views are 0.10 to 0.16 ns pessimistic at two scan inputs.
 
-The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit d3e82b9 in 13 minutes, beside these runs.
+The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit d3e82b9 in 13 minutes, beside these runs, and again at commit ae47bfa in 9 minutes. In between, at commit 7bf5ec5, it stopped at once, because the views check's row stood in a second list of open items, ``tb/pending``, which the sign-off command does not allow beside ``signoff/pending``.
