@@ -111,6 +111,7 @@ NOMINAL_SPEF := $(ABSTRACT_DIR)/$(DESIGN_NAME)_nominal.spef
 CAPACITANCE_SCALE_slow := 1.12
 CAPACITANCE_SCALE_typ := 1
 CAPACITANCE_SCALE_fast := 0.88
+export CAPACITANCE_SCALES := slow $(CAPACITANCE_SCALE_slow) typ $(CAPACITANCE_SCALE_typ) fast $(CAPACITANCE_SCALE_fast)
 CORNER_SPEFS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 $(NOMINAL_SPEF): $(LAYOUT_RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
