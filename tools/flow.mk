@@ -118,7 +118,8 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call hooks,GLO
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb $(call hooks,IO_PLACEMENT)
 	$(RUN_STAGE)
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call hooks,GLOBAL_PLACE)
+# timed placement and every stage after it estimate wires by the level's values
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call hooks,GLOBAL_PLACE) $(LAYER_PARASITICS_FILE)
 	$(RUN_STAGE)
 
 # the resize stage also follows the scripts that its hooks source (RESIZE_SOURCES)
@@ -156,7 +157,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call h
 	$(ORFS) do-route
 	$(WRITE_DEF)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call hooks,FINAL_REPORT) $(ROOT)/flow/common/corner_parasitics.tcl
 	$(ORFS) do-finish do-gds
 	$(WRITE_DEF)
 
@@ -170,19 +171,19 @@ ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_SPEF=$(RESULTS)/6_final.spef ECO_CAPACITANCE_SCALES="slow $(CAPACITANCE_SCALE_slow) fast $(CAPACITANCE_SCALE_fast)" \
+	ECO_SPEF=$(RESULTS)/6_final.spef \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
 	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
 	test -f $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
 	$(ECO_ORFS) do-6_report do-gds
 	$(WRITE_DEF)
 endif
@@ -195,15 +196,15 @@ stage_parasitics = $(if $(filter 1_% 2_% 3_%,$(1)),ideal,$(if $(filter 4_%,$(1))
 define timing_report
 mkdir -p $(BUILD)/reports
 ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) \
-  TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
+  RC_CORNER=$(CORNER_NAME_$(1)) TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
   $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 mv $@.tmp $@
 endef
 
-$(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
+$(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE)
 	$(call timing_report,SLOW)
 
-$(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl
+$(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE)
 	$(call timing_report,FAST)
 
 # clock latency, skew and slew at the slow, typical and fast corners
@@ -212,7 +213,7 @@ $(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/co
 # top balances its tree against it.
 clock_sdc = $(if $(filter 6_final,$(1)),$(ABSTRACT_SDC),$(SDC_FILE))
 clock_parasitics = $(if $(filter 6_final,$(2)),spef,$(call stage_parasitics,$(2)))
-clock_spef = $(if $(filter 6_final,$(2)),$(BUILD)/abstract/$(DESIGN_NAME)_$(CORNER_NAME_$(1)).spef)
+clock_spef = $(if $(filter 6_final,$(2)),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(CORNER_NAME_$(1)).spef)
 CORNER_NAME_SLOW := slow
 CORNER_NAME_TYP := typ
 CORNER_NAME_FAST := fast
@@ -220,7 +221,7 @@ CORNER_NAME_FAST := fast
 define clock_report
 echo "corner $(1)" >> $@.tmp
 ODB_FILE=$< TIMING_SDC=$(call clock_sdc,$(2)) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call clock_parasitics,$(1),$(2)) \
-  SPEF_FILE="$(call clock_spef,$(1),$(2))" CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) \
+  SPEF_FILE="$(call clock_spef,$(1),$(2))" RC_CORNER=$(CORNER_NAME_$(1)) CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) \
   $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_clock.tcl > $@.log 2>&1 \
   || { tail -20 $@.log; false; }
 cat $@.corner >> $@.tmp
@@ -235,11 +236,13 @@ rm $@.corner
 mv $@.tmp $@
 endef
 
-$(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl
+$(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl $(LAYER_PARASITICS_FILE)
 	$(call clock_reports,$*)
 
-$(BUILD)/reports/6_final.clock.rpt: $(LAYOUT_RESULTS)/6_final.odb $(BUILD)/abstract/$(DESIGN_NAME)_abstract.sdc \
-  $(ROOT)/flow/common/report_clock.tcl $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN_NAME)_$(corner).spef)
+# The abstract's constraints and parasitics are named further on (CORNER_SPEFS in the Makefile).
+.SECONDEXPANSION:
+$(BUILD)/reports/6_final.clock.rpt: $(LAYOUT_RESULTS)/6_final.odb $$(ABSTRACT_SDC) $(ROOT)/flow/common/report_clock.tcl \
+  $$(CORNER_SPEFS)
 	$(call clock_reports,6_final)
 
 $(BUILD)/reports/%.checks.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/check_placed.tcl
@@ -279,7 +282,7 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(ABSTRACT_ODB) $(ABSTRACT_STAMP) $(ABSTRA
   $(if $(ABSTRACT_FINAL),$(ABSTRACT_DIR)/$(DESIGN_NAME)_%.spef)
 	$(SCAN_FREE) ODB_FILE=$< ABSTRACT_SDC=$(ABSTRACT_SDC) ABSTRACT_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARASITICS=$(call stage_parasitics,$(ABSTRACT_STAGE)) \
-	  SPEF_FILE="$(if $(ABSTRACT_FINAL),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$*.spef)" \
+	  SPEF_FILE="$(if $(ABSTRACT_FINAL),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$*.spef)" RC_CORNER=$* \
 	  TIMING_LIBS="$(call corner_libs,$(call upper,$*))" \
 	  $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/abstract.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; false; }
