@@ -235,6 +235,7 @@ class Def:
         self.special_shapes = []
         self.wires = []
         self.fills = []
+        self.blockages = []
         self.vias = {}
         self.rules = {}
         self.section = None
@@ -283,6 +284,7 @@ class Def:
             "SPECIALNETS": self.read_special_net,
             "VIAS": self.read_via,
             "FILLS": self.read_fill,
+            "BLOCKAGES": self.read_blockage,
             "NONDEFAULTRULES": self.read_rule,
         }.get(self.section)
         if reader:
@@ -654,6 +656,19 @@ class Def:
             for x, y, _ in points:
                 for layer, rect in self.via_shapes(via, "N"):
                     self.fills.append((layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)))
+
+    # routing blockages only; placement blockages are passed over
+    def read_blockage(self, statement):
+        if statement[1] != "LAYER":
+            return
+        layer, index = statement[2], 3
+        while index < len(statement):
+            if statement[index] in ("RECT", "POLYGON"):
+                points, index = self.points(statement, index + 1)
+                xs, ys = [p[0] for p in points], [p[1] for p in points]
+                self.blockages.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            else:
+                index += 1
 
     def core(self):
         if not self.rows:
