@@ -2,7 +2,7 @@
 import argparse
 import csv
 import math
-import re
+import os
 import struct
 import sys
 import tomllib
@@ -11,7 +11,10 @@ from pathlib import Path
 
 import numpy
 
+import lefdef
+
 ROOT = Path(__file__).resolve().parent.parent
+TECH_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 LEVELS = ("fcm_partition", "horst_fcm")
 PARTITION = "fcm_partition"
 CLOCK_PORT = "clk"
@@ -64,71 +67,16 @@ def level_share_pct(level):
         cannot_run(f"{path} gives no ir_drop_pct ({error})")
 
 
-class Layout:
-    def __init__(self):
-        self.design, self.units, self.die = None, None, None
-        self.placed = {}
-        self.blockages = {}
-        self.clock_net = None
-        self.clock_root = []
-
-
-# header, outline, routing blockages, the instances on the clock port's net
-# and, where asked for, the placed instances of one master
-def read_def(path, master=None):
-    if not path.is_file():
-        cannot_run(f"{path} is missing")
-    layout, section, reading, connections = Layout(), None, False, ""
-    placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-    port_net = re.compile(rf"^\s*-\s+{CLOCK_PORT}\s+\+\s*NET\s+(\S+)")
-    blockage = re.compile(r"^\s*-\s+LAYER\s+(\S+).*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-    with open(path, errors="replace") as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "DESIGN" and len(words) > 1:
-                    layout.design = words[1]
-                elif words[0] == "UNITS" and len(words) > 3:
-                    layout.units = float(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", line)]
-                    if len(numbers) >= 4:
-                        layout.die = numbers[:4]
-                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section == "COMPONENTS" and master is not None and master in line:
-                match = placement.match(line)
-                if match and match.group(2) == master:
-                    layout.placed[match.group(1)] = (int(match.group(3)), int(match.group(4)), match.group(5))
-            elif section == "PINS" and port_net.match(line):
-                layout.clock_net = port_net.match(line).group(1)
-            elif section == "BLOCKAGES":
-                match = blockage.match(line)
-                if match:
-                    box = tuple(int(match.group(k)) for k in range(2, 6))
-                    layout.blockages.setdefault(match.group(1), []).append(box)
-            elif section == "NETS" and not layout.clock_root:
-                if not reading and words[0] == "-" and len(words) > 1 and words[1] == layout.clock_net:
-                    reading = True
-                if reading:
-                    connections += line
-                if reading and ("+" in line or ";" in line):
-                    head = re.split(r"[+;]", connections)[0]
-                    layout.clock_root = [inst for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                                         if inst != "PIN"]
-                    reading = False
-    if layout.design is None or layout.units is None or layout.die is None:
-        cannot_run(f"{path} has no DESIGN, UNITS or DIEAREA")
-    units = layout.units
-    layout.die = [value / units for value in layout.die]
-    layout.placed = {name: (x / units, y / units, orient) for name, (x, y, orient) in layout.placed.items()}
-    layout.blockages = {layer: [tuple(v / units for v in box) for box in boxes]
-                        for layer, boxes in layout.blockages.items()}
+def read_layout(path):
+    for needed in (path, TECH_LEF):
+        if not needed.is_file():
+            cannot_run(f"{needed} is missing")
+    try:
+        layout = lefdef.load(path, [TECH_LEF], masters=False)
+    except (lefdef.ParseError, OSError) as error:
+        cannot_run(str(error))
+    if layout.design is None or layout.die is None:
+        cannot_run(f"{path} has no DESIGN or DIEAREA")
     return layout
 
 
@@ -350,10 +298,13 @@ def draw_map(path, title, rail, grid, die, peaks, outlines):
     write_png(path, image)
 
 
-def partition_outlines(placed, size):
+def partition_outlines(layout, size):
     boxes = {}
-    for name, (x, y, orient) in placed.items():
-        width, height = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
+    for name, component in layout.components.items():
+        if component["master"] != PARTITION or component["status"] not in ("PLACED", "FIXED"):
+            continue
+        x, y = (layout.um(v) for v in component["location"])
+        width, height = (size[1], size[0]) if component["orient"] in ("E", "W", "FE", "FW") else size
         boxes[name] = (x, y, x + width, y + height)
     return boxes
 
@@ -415,16 +366,16 @@ class Places:
 
 
 # the fuse bank keep-out and the supply taps, found before any item is judged
-def locate_places(level, layout, nets):
-    if not layout.clock_root:
+def locate_places(level, layout, die, roots, nets):
+    if not roots:
         cannot_run(f"no instance on the net of port {CLOCK_PORT}")
     if level == PARTITION:
         return None, {}, {}
-    boxes = layout.blockages.get(KEEPOUT_LAYER, [])
+    boxes = [[layout.um(v) for v in rect] for layer, rect in layout.blockages if layer == KEEPOUT_LAYER]
     if not boxes:
         cannot_run(f"no {KEEPOUT_LAYER} blockage, so no keep-out")
     box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-    edges = keepout_edges(box, layout.die)
+    edges = keepout_edges(box, die)
     if not edges:
         cannot_run(f"the keep-out ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um "
                    f"has no edge inside the die")
@@ -435,14 +386,14 @@ def locate_places(level, layout, nets):
     return box, edges, sources
 
 
-def report_places(level, layout, located, rails, places, radius, partitions):
+def report_places(level, roots, located, rails, places, radius, partitions):
     box, edges, sources = located
     print(f"places that the specification names, at {places.scale:.2f} times, "
           f"hot spot above {places.threshold:.3f} %:")
 
     for net, rail in rails.items():
         # clock root
-        for root in layout.clock_root:
+        for root in roots:
             own = worst_of(rail, pins_of(rail, root))
             near = numpy.flatnonzero(numpy.hypot(rail.x - rail.x[own], rail.y - rail.y[own]) <= radius)
             places.show(net, f"clock root {root}", rail, own)
@@ -494,16 +445,19 @@ def main():
 
     partitions = {}
     if args.level == PARTITION:
-        layout = read_def(run / "layout/final.def")
+        layout = read_layout(run / "layout/final.def")
     else:
-        partition_die = read_def(args.partition_run / "layout/final.def").die
-        layout = read_def(run / "layout/final.def", PARTITION)
-        partitions = partition_outlines(layout.placed, (partition_die[2] - partition_die[0],
-                                                        partition_die[3] - partition_die[1]))
+        partition = read_layout(args.partition_run / "layout/final.def")
+        partition_die = [partition.um(v) for v in partition.die]
+        layout = read_layout(run / "layout/final.def")
+        partitions = partition_outlines(layout, (partition_die[2] - partition_die[0],
+                                                 partition_die[3] - partition_die[1]))
     if layout.design != args.level:
         cannot_run(f"{run / 'layout/final.def'} is of {layout.design}, not {args.level}")
-    die = layout.die
-    located = locate_places(args.level, layout, args.nets)
+    die = [layout.um(v) for v in layout.die]
+    clock_net = layout.pins.get(CLOCK_PORT, {}).get("net")
+    roots = [instance for instance, _ in layout.nets.get(clock_net, {}).get("pins", []) if instance != "PIN"]
+    located = locate_places(args.level, layout, die, roots, args.nets)
     bin_um = max((die[2] - die[0]) / MAP_WIDTH_PX, MIN_BIN_UM)
 
     rails = {net: Rail(run / "ir" / f"{net}.voltage.csv", args.supply, args.scale) for net in args.nets}
@@ -548,7 +502,7 @@ def main():
         draw_map(image, title, rail, grid, die, shown, partitions.values())
         print(f"{net} map: {image}")
 
-    report_places(args.level, layout, located, rails, Places(supply_pct, threshold, args.scale), args.radius, partitions)
+    report_places(args.level, roots, located, rails, Places(supply_pct, threshold, args.scale), args.radius, partitions)
 
     # top's drop at each partition plus the partition's worst
     if inner:
