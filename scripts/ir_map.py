@@ -67,12 +67,12 @@ def level_share_pct(level):
         cannot_run(f"{path} gives no ir_drop_pct ({error})")
 
 
-def read_layout(path):
+def read_layout(path, sections):
     for needed in (path, TECH_LEF):
         if not needed.is_file():
             cannot_run(f"{needed} is missing")
     try:
-        layout = lefdef.load(path, [TECH_LEF], masters=False)
+        layout = lefdef.load(path, [TECH_LEF], masters=False, sections=sections)
     except (lefdef.ParseError, OSError) as error:
         cannot_run(str(error))
     if layout.design is None or layout.die is None:
@@ -445,11 +445,11 @@ def main():
 
     partitions = {}
     if args.level == PARTITION:
-        layout = read_layout(run / "layout/final.def")
+        layout = read_layout(run / "layout/final.def", ("PINS", "NETS"))
     else:
-        partition = read_layout(args.partition_run / "layout/final.def")
+        partition = read_layout(args.partition_run / "layout/final.def", ())
         partition_die = [partition.um(v) for v in partition.die]
-        layout = read_layout(run / "layout/final.def")
+        layout = read_layout(run / "layout/final.def", ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"))
         partitions = partition_outlines(layout, (partition_die[2] - partition_die[0],
                                                  partition_die[3] - partition_die[1]))
     if layout.design != args.level:

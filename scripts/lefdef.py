@@ -7,6 +7,8 @@ class ParseError(Exception):
 
 
 TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
+SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "FILLS", "NONDEFAULTRULES", "BLOCKAGES",
+            "SCANCHAINS", "GROUPS", "REGIONS", "PROPERTYDEFINITIONS", "PINPROPERTIES", "STYLES", "SLOTS"}
 
 # odb orientation names and their transforms of (x, y)
 ORIENT = {
@@ -21,37 +23,54 @@ ORIENT = {
 }
 
 
+def words_of(line):
+    for token in TOKEN.findall(line):
+        if token.startswith("#"):
+            break
+        yield token
+
+
 def tokens_of(path):
     text = Path(path).read_text(errors="replace")
     for number, line in enumerate(text.splitlines(), 1):
-        for token in TOKEN.findall(line):
-            if token.startswith("#"):
-                break
+        for token in words_of(line):
             yield token, number
 
 
-def statements(path):
+def statements(path, skipped=()):
     # END lines and extension blocks carry no semicolon of their own
-    current, start, in_extension = [], 0, False
-    stream = tokens_of(path)
-    for token, line in stream:
-        if in_extension:
-            in_extension = token != "ENDEXT"
+    current, start, in_extension, end = [], 0, False, None
+    lines = enumerate(Path(path).read_text(errors="replace").splitlines(), 1)
+    for number, line in lines:
+        words = list(words_of(line))
+        if words and words[0] in skipped and not current and not in_extension and end is None:
+            # a section that was not asked for is passed over without reading its lines
+            for number, line in lines:
+                if line.split()[:2] == ["END", words[0]]:
+                    break
+            else:
+                raise ParseError(f"{path}: {words[0]} has no line END {words[0]}")
             continue
-        if not current:
-            start = line
-            if token == "BEGINEXT":
+        for token in words:
+            if end is not None:
+                yield ["END", token], end
+                end = None
+            elif in_extension:
+                in_extension = token != "ENDEXT"
+            elif not current and token == "BEGINEXT":
                 in_extension = True
-                continue
-            if token == "END":
-                name, _ = next(stream, ("", line))
-                yield ["END", name], line
-                continue
-        if token == ";":
-            yield current, start
-            current = []
-        else:
-            current.append(token)
+            elif not current and token == "END":
+                end = number
+            else:
+                if not current:
+                    start = number
+                if token == ";":
+                    yield current, start
+                    current = []
+                else:
+                    current.append(token)
+    if end is not None:
+        yield ["END", ""], end
     if current:
         yield current, start
 
@@ -221,7 +240,7 @@ class Lef:
 
 
 class Def:
-    def __init__(self, path, lef, masters=True):
+    def __init__(self, path, lef, masters=True, sections=None):
         self.path = str(path)
         self.lef = lef
         self.masters = masters
@@ -239,8 +258,10 @@ class Def:
         self.vias = {}
         self.rules = {}
         self.section = None
+        # the shapes of any section may use the DEF's vias and rules, so these are always read
+        self.skipped = SECTIONS - set(sections) - {"VIAS", "NONDEFAULTRULES"} if sections is not None else set()
         self.line = 0
-        for statement, line in statements(path):
+        for statement, line in statements(path, self.skipped):
             self.line = line
             try:
                 self.read_statement(statement)
@@ -272,10 +293,10 @@ class Def:
                 self.die = (min(xs), min(ys), max(xs), max(ys))
             elif keyword == "ROW":
                 self.read_row(statement)
-            elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "FILLS",
-                             "NONDEFAULTRULES", "BLOCKAGES", "SCANCHAINS", "GROUPS", "REGIONS",
-                             "PROPERTYDEFINITIONS", "PINPROPERTIES", "STYLES", "SLOTS"):
+            elif keyword in SECTIONS:
                 self.section = keyword
+            return
+        if self.section in self.skipped:
             return
         reader = {
             "COMPONENTS": self.read_component,
@@ -708,11 +729,11 @@ def path_rects(path, width, extension):
     return rects
 
 
-def load(def_path, lef_paths, masters=True):
+def load(def_path, lef_paths, masters=True, sections=None):
     lef = Lef()
     for path in lef_paths:
         try:
             lef.read(path)
         except (IndexError, ValueError) as error:
             raise ParseError(f"{path}: cannot read ({error!r})")
-    return Def(def_path, lef, masters)
+    return Def(def_path, lef, masters, sections)
