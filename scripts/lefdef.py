@@ -198,7 +198,7 @@ class Lef:
                 self.sites[name] = (float(statement[1]), float(statement[3]))
 
     def read_macro(self, name, body, path):
-        macro = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "file": str(path)}
+        macro = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "shapes": {}, "file": str(path)}
         index = 0
         while index < len(body):
             keyword = body[index]
@@ -206,13 +206,29 @@ class Lef:
                 pin = body[index + 1]
                 end = index + 2
                 direction, use = "INPUT", "SIGNAL"
+                shapes, layer, in_port = [], None, False
                 while not (body[end] == "END" and body[end + 1] == pin):
-                    if body[end] == "DIRECTION":
+                    token = body[end]
+                    if token == "DIRECTION":
                         direction = body[end + 1]
-                    elif body[end] == "USE":
+                    elif token == "USE":
                         use = body[end + 1]
+                    elif token == "PORT":
+                        in_port = True
+                    elif in_port and token == "END":
+                        in_port = False
+                    elif in_port and token == "LAYER":
+                        layer = body[end + 1]
+                    elif in_port and token in ("RECT", "POLYGON"):
+                        start = end + 3 if body[end + 1] == "MASK" else end + 1
+                        stop = body.index(";", end)
+                        values = [float(v) for v in body[start:stop]]
+                        xs, ys = values[0::2], values[1::2]
+                        shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                        end = stop
                     end += 1
                 macro["pins"][pin] = (direction, use)
+                macro["shapes"][pin] = shapes
                 index = end + 2
             elif keyword == "OBS":
                 while body[index] != "END":
@@ -369,6 +385,22 @@ class Def:
         x, y = component["location"]
         return (x, y, x + width, y + height)
 
+    # a placed instance's pin shapes, with the outline's lower left corner at the location
+    def pin_shapes(self, name, pin):
+        component = self.components[name]
+        macro = self.lef.macros[component["master"]]
+        orient = component["orient"]
+        width, height = (self.scale(v) for v in macro["size"])
+        outline = transform((0, 0, width, height), orient, 0, 0)
+        x, y = component["location"]
+        origin_x, origin_y = (self.scale(v) for v in macro["origin"])
+        shapes = []
+        for layer, rect in macro["shapes"].get(pin, []):
+            left, bottom, right, top = (self.scale(v) for v in rect)
+            rect = (left + origin_x, bottom + origin_y, right + origin_x, top + origin_y)
+            shapes.append((layer, transform(rect, orient, x - outline[0], y - outline[1])))
+        return shapes
+
     def read_pin(self, statement):
         name = statement[1]
         pin = {"net": None, "direction": None, "use": "SIGNAL", "special": False, "shapes": []}
@@ -500,7 +532,7 @@ class Def:
     def read_net(self, statement):
         name = statement[1]
         pins, index = self.connections(statement)
-        net = {"pins": pins, "use": "SIGNAL", "rule": None}
+        net = {"pins": pins, "use": "SIGNAL", "rule": None, "length": 0}
         segments = []
         while index < len(statement):
             if statement[index] != "+":
@@ -521,6 +553,7 @@ class Def:
         widths = self.rules.get(net["rule"], {})
         for kind, layer, data in segments:
             if kind == "path":
+                net["length"] += sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1, _), (x2, y2, _) in zip(data, data[1:]))
                 width = widths.get(layer) or self.scale(self.lef.layers[layer]["width"])
                 for rect in path_rects(data, width, width // 2):
                     self.wires.append((name, layer, rect))
