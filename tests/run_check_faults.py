@@ -12,7 +12,60 @@ VIEW_CASES = ROOT / "tests/cases/views"
 IR_CASES = ROOT / "tests/cases/ir"
 OUT = ROOT / "build/checks/cases"
 SCRIPTS = {"floorplan": "scripts/check_floorplan.py", "tm2": "scripts/check_tm2_spacing.py",
-           "views": "scripts/check_views.py"}
+           "views": "scripts/check_views.py", "ports": "scripts/port_wires.py"}
+
+# a top with a port of each kind, every switching one buffered at its pin
+PORT_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN horst_fcm ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 7140000 1080000 ) ;
+COMPONENTS 4 ;
+    - input1 sg13g2_buf_2 + PLACED ( 1241280 1073520 ) N ;
+    - output1 sg13g2_buf_1 + PLACED ( 1262400 1073520 ) N ;
+    - tie1 sg13g2_tielo + PLACED ( 1299840 1073520 ) N ;
+    - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 3568800 1073520 ) N ;
+END COMPONENTS
+PINS 5 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 3570000 1079500 ) N ;
+    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1242720 1079500 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1262880 1079500 ) N ;
+    - pslverr + NET pslverr + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1300800 1079500 ) N ;
+    - paddr[0] + NET paddr[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1320000 1079500 ) N ;
+END PINS
+NETS 5 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK
+      + ROUTED Metal2 ( 3570000 1079500 ) ( * 1075200 ) ;
+    - scan_in[6] ( PIN scan_in[6] ) ( input1 A ) + USE SIGNAL
+      + ROUTED Metal2 ( 1242720 1079500 ) ( * 1075200 )
+      NEW Metal1 ( 1242720 1075200 ) ( 1243200 * ) ;
+    - scan_out[6] ( output1 X ) ( PIN scan_out[6] ) + USE SIGNAL
+      + ROUTED Metal2 ( 1262880 1079500 ) ( * 1075380 )
+      NEW Metal1 ( 1262880 1075380 ) ( 1263840 * ) ;
+    - pslverr ( tie1 L_LO ) ( PIN pslverr ) + USE SIGNAL
+      + ROUTED Metal2 ( 1300800 1079500 ) ( * 1074400 ) ;
+    - paddr[0] ( PIN paddr[0] ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+SCAN_IN_ROUTE = """      + ROUTED Metal2 ( 1242720 1079500 ) ( * 1075200 )
+      NEW Metal1 ( 1242720 1075200 ) ( 1243200 * ) ;"""
+PORT_CASES = [
+    {"name": "ports", "check": "ports", "fail": [],
+     "says": ["pslverr: tied by tie1 (sg13g2_tielo)", "paddr[0]: no cell on net paddr[0]", "clk: clock port"]},
+    {"name": "ports_buffer_500um", "check": "ports", "fail": ["first cell reach"],
+     "edit": [["input1 sg13g2_buf_2 + PLACED ( 1241280 ", "input1 sg13g2_buf_2 + PLACED ( 1741280 "],
+              ["NEW Metal1 ( 1242720 1075200 ) ( 1243200 * )", "NEW Metal3 ( 1242720 1075200 ) ( 1743200 * )"]],
+     "says": ["scan_in[6]: 504.8 um to input1 (sg13g2_buf_2), net wire 504.8 um"]},
+    {"name": "ports_inverter_at_pin", "check": "ports", "fail": ["first cell buffer"],
+     "edit": [["input1 sg13g2_buf_2", "input1 sg13g2_inv_2"]]},
+    {"name": "ports_net_not_routed", "check": "ports", "fail": [], "exit": 2,
+     "edit": [[SCAN_IN_ROUTE, "      ;"]], "says": ["net scan_in[6] of port scan_in[6] is not routed"]},
+    {"name": "ports_pin_without_shape", "check": "ports", "fail": [], "exit": 2,
+     "edit": [["+ USE SIGNAL + LAYER Metal2 ( -100 -500 ) ( 100 500 ) + PLACED ( 1242720 1079500 ) N", "+ USE SIGNAL"]],
+     "says": ["port scan_in[6] has no pin shape"]},
+]
 
 
 def edited(source, edits, name):
@@ -109,8 +162,11 @@ def run(case):
     if case["check"] == "ir":
         return judge(case, run_ir(case))
     def_file = OUT / f"{name}.def"
-    def_file.write_text(edited(CASES / case["def"], case.get("edit", []), name))
+    source = CASES / case["def"] if "def" in case else OUT / "ports_base.def"
+    def_file.write_text(edited(source, case.get("edit", []), name))
     command = [sys.executable, SCRIPTS[case["check"]], str(def_file)] + case.get("args", [])
+    if case["check"] == "ports":
+        command += ["--partition-lef", str(CASES / "partition_abstract.lef")]
     if case["check"] == "floorplan":
         config = OUT / f"{name}.config.mk"
         config.write_text(edited(CASES / case["config"], case.get("config_edit", []), name))
@@ -144,8 +200,9 @@ def judge(case, command):
 
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
+    (OUT / "ports_base.def").write_text(PORT_DEF)
     cases = [case for folder in (CASES, VIEW_CASES, IR_CASES)
-             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]]
+             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]] + PORT_CASES
     chosen = [case for case in cases if not sys.argv[1:] or case["name"] in sys.argv[1:]]
     results = [run(case) for case in chosen]
     print(f"check faults: {results.count(True)} passed, {results.count(False)} failed")
