@@ -7,6 +7,8 @@ class ParseError(Exception):
 
 
 TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
+SECTIONS = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "FILLS", "NONDEFAULTRULES", "BLOCKAGES",
+            "SCANCHAINS", "GROUPS", "REGIONS", "PROPERTYDEFINITIONS", "PINPROPERTIES", "STYLES", "SLOTS"}
 
 # odb orientation names and their transforms of (x, y)
 ORIENT = {
@@ -21,37 +23,54 @@ ORIENT = {
 }
 
 
+def words_of(line):
+    for token in TOKEN.findall(line):
+        if token.startswith("#"):
+            break
+        yield token
+
+
 def tokens_of(path):
     text = Path(path).read_text(errors="replace")
     for number, line in enumerate(text.splitlines(), 1):
-        for token in TOKEN.findall(line):
-            if token.startswith("#"):
-                break
+        for token in words_of(line):
             yield token, number
 
 
-def statements(path):
+def statements(path, skipped=()):
     # END lines and extension blocks carry no semicolon of their own
-    current, start, in_extension = [], 0, False
-    stream = tokens_of(path)
-    for token, line in stream:
-        if in_extension:
-            in_extension = token != "ENDEXT"
+    current, start, in_extension, end = [], 0, False, None
+    lines = enumerate(Path(path).read_text(errors="replace").splitlines(), 1)
+    for number, line in lines:
+        words = list(words_of(line))
+        if words and words[0] in skipped and not current and not in_extension and end is None:
+            # a section that was not asked for is passed over without reading its lines
+            for number, line in lines:
+                if line.split()[:2] == ["END", words[0]]:
+                    break
+            else:
+                raise ParseError(f"{path}: {words[0]} has no line END {words[0]}")
             continue
-        if not current:
-            start = line
-            if token == "BEGINEXT":
+        for token in words:
+            if end is not None:
+                yield ["END", token], end
+                end = None
+            elif in_extension:
+                in_extension = token != "ENDEXT"
+            elif not current and token == "BEGINEXT":
                 in_extension = True
-                continue
-            if token == "END":
-                name, _ = next(stream, ("", line))
-                yield ["END", name], line
-                continue
-        if token == ";":
-            yield current, start
-            current = []
-        else:
-            current.append(token)
+            elif not current and token == "END":
+                end = number
+            else:
+                if not current:
+                    start = number
+                if token == ";":
+                    yield current, start
+                    current = []
+                else:
+                    current.append(token)
+    if end is not None:
+        yield ["END", ""], end
     if current:
         yield current, start
 
@@ -179,7 +198,7 @@ class Lef:
                 self.sites[name] = (float(statement[1]), float(statement[3]))
 
     def read_macro(self, name, body, path):
-        macro = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "file": str(path)}
+        macro = {"class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "shapes": {}, "file": str(path)}
         index = 0
         while index < len(body):
             keyword = body[index]
@@ -187,13 +206,29 @@ class Lef:
                 pin = body[index + 1]
                 end = index + 2
                 direction, use = "INPUT", "SIGNAL"
+                shapes, layer, in_port = [], None, False
                 while not (body[end] == "END" and body[end + 1] == pin):
-                    if body[end] == "DIRECTION":
+                    token = body[end]
+                    if token == "DIRECTION":
                         direction = body[end + 1]
-                    elif body[end] == "USE":
+                    elif token == "USE":
                         use = body[end + 1]
+                    elif token == "PORT":
+                        in_port = True
+                    elif in_port and token == "END":
+                        in_port = False
+                    elif in_port and token == "LAYER":
+                        layer = body[end + 1]
+                    elif in_port and token in ("RECT", "POLYGON"):
+                        start = end + 3 if body[end + 1] == "MASK" else end + 1
+                        stop = body.index(";", end)
+                        values = [float(v) for v in body[start:stop]]
+                        xs, ys = values[0::2], values[1::2]
+                        shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                        end = stop
                     end += 1
                 macro["pins"][pin] = (direction, use)
+                macro["shapes"][pin] = shapes
                 index = end + 2
             elif keyword == "OBS":
                 while body[index] != "END":
@@ -221,7 +256,7 @@ class Lef:
 
 
 class Def:
-    def __init__(self, path, lef, masters=True):
+    def __init__(self, path, lef, masters=True, sections=None):
         self.path = str(path)
         self.lef = lef
         self.masters = masters
@@ -235,11 +270,14 @@ class Def:
         self.special_shapes = []
         self.wires = []
         self.fills = []
+        self.blockages = []
         self.vias = {}
         self.rules = {}
         self.section = None
+        # the shapes of any section may use the DEF's vias and rules, so these are always read
+        self.skipped = SECTIONS - set(sections) - {"VIAS", "NONDEFAULTRULES"} if sections is not None else set()
         self.line = 0
-        for statement, line in statements(path):
+        for statement, line in statements(path, self.skipped):
             self.line = line
             try:
                 self.read_statement(statement)
@@ -271,10 +309,10 @@ class Def:
                 self.die = (min(xs), min(ys), max(xs), max(ys))
             elif keyword == "ROW":
                 self.read_row(statement)
-            elif keyword in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "FILLS",
-                             "NONDEFAULTRULES", "BLOCKAGES", "SCANCHAINS", "GROUPS", "REGIONS",
-                             "PROPERTYDEFINITIONS", "PINPROPERTIES", "STYLES", "SLOTS"):
+            elif keyword in SECTIONS:
                 self.section = keyword
+            return
+        if self.section in self.skipped:
             return
         reader = {
             "COMPONENTS": self.read_component,
@@ -283,6 +321,7 @@ class Def:
             "SPECIALNETS": self.read_special_net,
             "VIAS": self.read_via,
             "FILLS": self.read_fill,
+            "BLOCKAGES": self.read_blockage,
             "NONDEFAULTRULES": self.read_rule,
         }.get(self.section)
         if reader:
@@ -345,6 +384,22 @@ class Def:
             width, height = height, width
         x, y = component["location"]
         return (x, y, x + width, y + height)
+
+    # a placed instance's pin shapes, with the outline's lower left corner at the location
+    def pin_shapes(self, name, pin):
+        component = self.components[name]
+        macro = self.lef.macros[component["master"]]
+        orient = component["orient"]
+        width, height = (self.scale(v) for v in macro["size"])
+        outline = transform((0, 0, width, height), orient, 0, 0)
+        x, y = component["location"]
+        origin_x, origin_y = (self.scale(v) for v in macro["origin"])
+        shapes = []
+        for layer, rect in macro["shapes"].get(pin, []):
+            left, bottom, right, top = (self.scale(v) for v in rect)
+            rect = (left + origin_x, bottom + origin_y, right + origin_x, top + origin_y)
+            shapes.append((layer, transform(rect, orient, x - outline[0], y - outline[1])))
+        return shapes
 
     def read_pin(self, statement):
         name = statement[1]
@@ -477,7 +532,7 @@ class Def:
     def read_net(self, statement):
         name = statement[1]
         pins, index = self.connections(statement)
-        net = {"pins": pins, "use": "SIGNAL", "rule": None}
+        net = {"pins": pins, "use": "SIGNAL", "rule": None, "length": 0}
         segments = []
         while index < len(statement):
             if statement[index] != "+":
@@ -498,6 +553,7 @@ class Def:
         widths = self.rules.get(net["rule"], {})
         for kind, layer, data in segments:
             if kind == "path":
+                net["length"] += sum(abs(x2 - x1) + abs(y2 - y1) for (x1, y1, _), (x2, y2, _) in zip(data, data[1:]))
                 width = widths.get(layer) or self.scale(self.lef.layers[layer]["width"])
                 for rect in path_rects(data, width, width // 2):
                     self.wires.append((name, layer, rect))
@@ -655,6 +711,19 @@ class Def:
                 for layer, rect in self.via_shapes(via, "N"):
                     self.fills.append((layer, (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y)))
 
+    # routing blockages only; placement blockages are passed over
+    def read_blockage(self, statement):
+        if statement[1] != "LAYER":
+            return
+        layer, index = statement[2], 3
+        while index < len(statement):
+            if statement[index] in ("RECT", "POLYGON"):
+                points, index = self.points(statement, index + 1)
+                xs, ys = [p[0] for p in points], [p[1] for p in points]
+                self.blockages.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            else:
+                index += 1
+
     def core(self):
         if not self.rows:
             return None
@@ -693,11 +762,11 @@ def path_rects(path, width, extension):
     return rects
 
 
-def load(def_path, lef_paths, masters=True):
+def load(def_path, lef_paths, masters=True, sections=None):
     lef = Lef()
     for path in lef_paths:
         try:
             lef.read(path)
         except (IndexError, ValueError) as error:
             raise ParseError(f"{path}: cannot read ({error!r})")
-    return Def(def_path, lef, masters)
+    return Def(def_path, lef, masters, sections)
