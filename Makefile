@@ -15,7 +15,7 @@ SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
 .PHONY: all views help synth counts floorplan gpl place cts route finish final image timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views flat flat-flow signoff clean
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views port-wires flat flat-flow signoff clean
 
 # every hand-off view of both levels, the partition's first, since the top is built on it
 all:
@@ -48,6 +48,7 @@ help:
 	@echo "             compared, and the bench checks' bad inputs (MUTANT_CASES=)"
 	@echo "  signoff    every level to GDS and hand-off views, the sign-off command on both, and the own checks"
 	@echo "  check-views  views against their GDS and sign-off's timing (VIEWS_SIGNOFF=build/signoff/LEVEL)"
+	@echo "  port-wires the buffer at each switching port's pin on the top's final layout"
 	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
 	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
 	@echo "  ci-layout  the floorplan and scan check of the placed level"
@@ -170,6 +171,7 @@ SIGNOFF_STEPS = \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
+  "python3 scripts/port_wires.py build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/ir_map.py fcm_partition" \
   "python3 scripts/ir_map.py horst_fcm" \
   "$(SUBMAKE) LEVEL=fcm_partition check-views" \
@@ -195,6 +197,10 @@ signoff:
 VIEWS_SIGNOFF ?= build/signoff/$(LEVEL)
 check-views:
 	cd $(ROOT) && python3 scripts/check_views.py $(LEVEL) --signoff $(VIEWS_SIGNOFF) --threads $(NUM_CORES)
+
+# the buffer at each switching port's pin, on the top's final layout
+port-wires:
+	cd $(ROOT) && python3 scripts/port_wires.py build/horst_fcm/final/horst_fcm.def
 
 # the layout checks' own bad inputs
 ci-check-faults:

@@ -197,10 +197,21 @@ The check takes the special wires, regular wires, vias and pin shapes on TopMeta
      - a 10 um line 5 um from a 10 um strap over 200 um
      - passes
 
+Port wire check
+---------------
+
+``scripts/port_wires.py`` holds the top's final DEF to the rule that every port that switches has a buffer at its pin. For each port it gives the routed length of the port's net, the distance from the pin's centre to the nearest and farthest cell pin on that net, and the first cell, and it prints the five ports that reach farthest to their first cell. A port fails when its first cell is more than 50 um from the pin (``--limit-um``) or is not a buffer. Antenna diodes do not count as a first cell. The clocks, ports without a cell and ports on a tie cell are listed apart and not judged. The exit codes are those of the floorplan check.
+
+.. code-block:: sh
+
+   python3 scripts/port_wires.py build/horst_fcm/final/horst_fcm.def
+
+The distances are Manhattan, from centre to centre, and the check traces no route, so a net whose wire wanders between two close pins reads short. The partition's ports are not held to the rule, because a partition port's wire lies inside the arcs of the partition's timing views, which the views check compares with sign-off.
+
 Bad inputs
 ----------
 
-``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 47 cases give the expected result. The cases of the views check below are run by the same script.
+``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 47 cases give the expected result. The cases of the views check below are run by the same script. The port wire check has five cases of its own, on a small top DEF that ``tests/run_check_faults.py`` holds: the good layout passes, a buffer 500 um from its pin and an inverter at the pin fail their item, and an unrouted port net and a pin without a shape end with exit code 2.
 
 Runs on the layouts
 -------------------
@@ -419,7 +430,7 @@ Cut layers are not compared, because every cut lies inside the metals above and 
 IR drop maps
 ------------
 
-The sign-off command solves the static drop of each supply net at the workload's power and writes the voltage at the supply pins of every instance to ``ir/NET.voltage.csv`` in its output folder. ``scripts/ir_map.py`` reads those files for one level, scales the drop to 1.25 times the power, holds it to the level's share of the limit in the specification (Power grid and IR budget), lists the hot spots and draws a map of each rail. It needs Python 3.11 and NumPy and takes about 8 seconds at the top.
+The sign-off command solves the static drop of each supply net at the workload's power and writes the voltage at the supply pins of every instance to ``ir/NET.voltage.csv`` in its output folder. ``scripts/ir_map.py`` reads those files for one level, scales the drop to 1.25 times the power, holds it to the level's share of the limit in the specification (Power grid and IR budget), lists the hot spots and draws a map of each rail. It needs Python 3.11 and NumPy and takes about 16 seconds at the top.
 
 .. code-block:: sh
 
