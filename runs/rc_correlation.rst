@@ -1,12 +1,12 @@
 Wire values fitted to route-3's sign-off extraction
 ===================================================
 
-At the top level the platform's stock wire values (``setRC.tcl``) passed a long path at 0.80 ns of slack that sign-off timed at 0.39 ns. The layout stages now have per-corner wire values fitted to the sign-off extraction of run ``route-3``, in ``flow/horst_fcm/layer_rc.tcl`` and ``flow/fcm_partition/layer_rc.tcl`` (commit 20cac2f). Neither level's ``config.mk`` names them in ``LAYER_PARASITICS_FILE`` yet, so no layout stage has used them.
+At the top level the platform's stock wire values (``setRC.tcl``) passed a long path at 0.80 ns of slack that sign-off timed at 0.39 ns. The layout stages now have per-corner wire values fitted to the sign-off extraction of run ``route-3``, in ``flow/horst_fcm/layer_rc.tcl`` and ``flow/fcm_partition/layer_rc.tcl`` (commit 20cac2f, header reworded in a later commit). Both levels' settings name them in ``LAYER_PARASITICS_FILE`` from commit bba99c1 on, and run ``route-4`` is the first layout made with them (``runs/route4.rst``).
 
 Fit
 ---
 
-``scripts/derive_rc.py`` read each level's final DEF and its three sign-off SPEFs under ``/var/cache/hf-route3``, and was run as ``python3 scripts/derive_rc.py LEVEL --run-dir /var/cache/hf-route3 --run-name route-3 --output flow/LEVEL/layer_rc.tcl``. It fits each signal net's total resistance to its routed length per layer and its cuts per via layer, and its total capacitance to its length per layer. The fit rests on 12,426 signal nets and 1,972 mm of wire at the top and on 14,941 nets and 912 mm in the partition. Resistance fits to 0.2 % (top) and 0.6 % (partition) rms per net, weighted by length. Capacitance fits to 32.6 % and 19.1 %, because coupling differs from net to net. Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast one through the SPEF's ``C_UNIT`` line, and leaves resistance unscaled, so the fitted resistance is the same at all corners.
+``scripts/derive_rc.py`` read each level's final DEF and its three sign-off SPEFs from a copy of route-3's build folder, and was run as ``python3 scripts/derive_rc.py LEVEL --run-dir RUN --run-name "route-3 (commit a24f12b)" --output flow/LEVEL/layer_rc.tcl``, where ``RUN`` holds ``LEVEL/final/`` and ``signoff/LEVEL/parasitics/``. It fits each signal net's total resistance to its routed length per layer and its cuts per via layer, and its total capacitance to its length per layer. The fit rests on 12,426 signal nets and 1,972 mm of wire at the top and on 14,941 nets and 912 mm in the partition. Resistance fits to 0.2 % (top) and 0.6 % (partition) rms per net, weighted by length. Capacitance fits to 32.6 % and 19.1 %, because coupling differs from net to net. Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast one through the SPEF's ``C_UNIT`` line, and leaves resistance unscaled, so the fitted resistance is the same at all corners.
 
 The stock file folds the via resistance into the layers. It gives each cut 2 ohm where sign-off uses 20 ohm, and its layer resistance is 1.4 to 5.7 times what sign-off extracts. Its Metal5 capacitance is less than half of sign-off's at the top, where Metal5 carries 899 mm of the signal wire.
 
@@ -55,7 +55,7 @@ Both files were sourced in a session with the corners ``slow`` and ``fast`` and 
 Correlation
 -----------
 
-``scripts/rc_correlation.py`` estimated each level's ``5_1_grt.odb`` from its global routes, once with the stock file and once with the new one, and compared each net's total capacitance and resistance with the sign-off SPEF of the same corner (commit ab5d2e3). It was run as ``python3 scripts/rc_correlation.py --run-dir /var/cache/hf-route3 --work-dir /var/cache/hf-rc/corr`` with ``LAYOUT_TOOL`` naming the place-and-route tool, in 28 s. Of the top's 13,114 sign-off nets, 12,992 are in the estimates. The other nets were added or renamed by repairs after global routing. All 15,906 partition nets match.
+``scripts/rc_correlation.py`` estimated each level's ``5_1_grt.odb`` from its global routes, once with the stock file and once with the new one, and compared each net's total capacitance and resistance with the sign-off SPEF of the same corner (commit ab5d2e3). It was run as ``python3 scripts/rc_correlation.py --run-dir RUN --work-dir WORK`` on the same copy, with ``LAYOUT_TOOL`` naming the place-and-route tool, in 28 s. Of the top's 13,114 sign-off nets, 12,992 are in the estimates. The other nets were added or renamed by repairs after global routing. All 15,906 partition nets match.
 
 .. list-table:: Ratio of estimate to sign-off at the slow corner, median with the 10th to 90th percentile, and the ratio of the summed values
    :header-rows: 1
@@ -92,7 +92,7 @@ On nets of 500 um and more the new values bring the median capacitance from 0.74
 
 Over all nets the new values read high, with a median of 1.29 for capacitance and 1.34 for resistance at the top. Most nets are short, and the likely cause is that the global routes of short nets run from cell to cell through the centres of their routing tiles and so are longer than their detailed routes. The fit takes lengths and cuts from the detailed routes and does not cover that.
 
-The 15 longest matched nets of the top at the slow corner, from ``/var/cache/hf-rc/correlation.txt``::
+The 15 longest matched nets of the top at the slow corner, from the script's output::
 
    net                                              um C sign-off  C stock    C new R sign-off  R stock    R new
    clknet_2_0_0_clk                               3774      493.2    669.6    746.8       2565     4307     2737
@@ -116,4 +116,4 @@ Capacitance is in fF and resistance in ohm. On single long nets sign-off ranges 
 Not checked
 -----------
 
-No layout stage has run with the new files, so their effect on repairs and on the long path's slack is not known. The typical corner was not correlated, because the flow's sessions define only slow and fast. The layer values come from signal nets, but global-route estimates apply them to the clock tree too. The tree's nets are routed with the wider spacing of ``CTS_NDR_0``, so the estimates give the three clock nets in the table 43 % to 51 % more capacitance than sign-off. The ``-clock`` wire pair (0.124 fF/um at typ at the top, from the 688 nets that the DEF marks ``USE CLOCK``) applies only to placement estimates, and was not correlated.
+This record compares wires, not paths. The flow's slack with the new values against sign-off's is in the record of run ``route-4``. The typical corner was not correlated, because the flow's sessions define only slow and fast. The layer values come from signal nets, but global-route estimates apply them to the clock tree too. The tree's nets are routed with the wider spacing of ``CTS_NDR_0``, so the estimates give the three clock nets in the table 43 % to 51 % more capacitance than sign-off. The ``-clock`` wire pair (0.124 fF/um at typ at the top, from the 688 nets that the DEF marks ``USE CLOCK``) applies only to placement estimates, and was not correlated.
