@@ -5,34 +5,34 @@ fcm_partition,bench_power_start_ns,12948
 fcm_partition,bench_record_rate_pct,100
 fcm_partition,bench_unload_beats,4608
 fcm_partition,bench_unload_cycles,4608
-fcm_partition,cell_area_um2,362080
+fcm_partition,cell_area_um2,361782
 fcm_partition,core_area_um2,1.2096e+06
 fcm_partition,die_area_um2,1.225e+06
 fcm_partition,excepted_endpoints,0
 fcm_partition,exceptions,2
-fcm_partition,hold_slack_ns,0.042316
+fcm_partition,hold_slack_ns,0.064432
 fcm_partition,period_ns,8.51
-fcm_partition,power_mw,21.3151
-fcm_partition,setup_slack_ns,0.542411
+fcm_partition,power_mw,21.5949
+fcm_partition,setup_slack_ns,0.684341
 fcm_partition,synth_cells,11271
 fcm_partition,timed_endpoints,24518
-fcm_partition,wire_length_um,1.02861e+06
+fcm_partition,wire_length_um,1.04408e+06
 horst_fcm,bench_freeze_latency_cycles,7
 horst_fcm,bench_power_end_ns,30376
 horst_fcm,bench_power_start_ns,12948
 horst_fcm,bench_record_rate_pct,100
 horst_fcm,bench_unload_beats,4608
 horst_fcm,bench_unload_cycles,4608
-horst_fcm,cell_area_um2,285100
+horst_fcm,cell_area_um2,291678
 horst_fcm,core_area_um2,7.63794e+06
 horst_fcm,die_area_um2,7.7112e+06
 horst_fcm,excepted_endpoints,3462
 horst_fcm,exceptions,16
-horst_fcm,hold_slack_ns,0.076033
+horst_fcm,hold_slack_ns,0.05349
 horst_fcm,max_delays_ns,78.51
 horst_fcm,period_ns,8.51
-horst_fcm,power_mw,96.1974
-horst_fcm,setup_slack_ns,0.79216
+horst_fcm,power_mw,98.0018
+horst_fcm,setup_slack_ns,0.962605
 horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
-horst_fcm,wire_length_um,2.10999e+06
+horst_fcm,wire_length_um,2.08401e+06
