@@ -4,6 +4,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build/$(LEVEL)
 DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
+# the kit's folder, which the project's own checks read too
+export PDK_ROOT ?= /opt/pdk
+
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
