@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Run ``route-3`` is the released layout, with the partition at commit d112814 and the top at commit a24f12b. Its records are in the run records (Third route of both levels, and Views of the third route for the check of its views). Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800, on the views of the partition timed at each corner's own parasitics, and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels, in the run records. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
 
 Pins
 ----
@@ -11,6 +11,8 @@ Pins
 Every signal pin is a Metal2 rectangle, 0.2 um wide and 1 um deep, at the die's edge. The 256 ``compare_record`` pins lie on the south edge in channel order, each partition's 64 pins under that partition. Partition *k* spans x = 25 + 1,780\ *k* to 1,775 + 1,780\ *k* um and y = 41.58 to 741.58 um. The other signal pins lie on the north edge, east of the keep-out at x = 892.5 um: the APB group with ``pclk`` and ``presetn``, the scan and test group, and ``vector_address``, ``rst_n``, ``clk``, ``trigger_out`` and the unload stream around the centre at x = 3,570 um. The table gives each group's first and last pin, and the LEF abstract gives every rectangle.
 
 .. include:: integration_pins.inc
+
+Every port that switches has a buffer of its own, an sg13g2_buf_4, within 50 um of its pin, which the port wire check confirms on ``route-4`` (Layout checks). The chip therefore sees one cell's input or output at each pin, and no wire of the block beyond it. ``paddr[0]`` and ``paddr[1]`` drive nothing and show no capacitance. On ``route-3`` the scan inputs drove up to 2 mm of wire to their first cell, and ``scan_in`` showed up to 238 fF.
 
 Clocks
 ------
@@ -35,7 +37,7 @@ The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge
 
 The insertion delay from the block's ``clk`` pin is given by the Liberty views as the clock tree paths of the ``clk`` pin. The chip must balance its clock to the block against it and against the channel logic that drives ``compare_record`` and ``vector_address``.
 
-.. list-table:: Arrival of ``clk`` in the top's clock report of ``route-3``, at each corner's own parasitics, in ns from the block's ``clk`` pin
+.. list-table:: Arrival of ``clk`` in the top's clock report of ``route-4``, at each corner's own parasitics, in ns from the block's ``clk`` pin
    :header-rows: 1
 
    * - Point
@@ -43,19 +45,19 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - the top's 3,034 registers of both clocks, mean
-     - 2.347
-     - 1.547
-     - 1.099
+     - 1.794
+     - 1.152
+     - 0.783
    * - ``u_part0/clk`` to ``u_part3/clk``, early
-     - 1.146 to 1.218
-     - 0.779 to 0.822
-     - 0.572 to 0.585
+     - 0.890 to 1.016
+     - 0.592 to 0.699
+     - 0.421 to 0.512
    * - vector SRAMs' ``A_CLK``, early
-     - 2.212 and 2.247
-     - 1.454 and 1.486
-     - 1.031 and 1.061
+     - 1.686 and 1.713
+     - 1.070 and 1.096
+     - 0.718 and 0.739
 
-.. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-3``, at each corner's own parasitics
+.. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-4``, at each corner's own parasitics
    :header-rows: 1
 
    * - Corner
@@ -63,19 +65,19 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - Earliest
      - Latest
    * - slow_1p08V_125C
-     - 1.136 ns
-     - 1.032 ns
-     - 1.244 ns
+     - 0.966 ns
+     - 0.872 ns
+     - 1.018 ns
    * - typ_1p20V_25C
-     - 0.718 ns
-     - 0.656 ns
-     - 0.772 ns
+     - 0.621 ns
+     - 0.561 ns
+     - 0.655 ns
    * - fast_1p32V_m40C
-     - 0.478 ns
-     - 0.433 ns
-     - 0.514 ns
+     - 0.427 ns
+     - 0.387 ns
+     - 0.451 ns
 
-.. list-table:: Clock tree paths of the ``clk`` pin in the Liberty views of run ``views-1``, rising, at a slew of 0.1 ns at the pin, in ns
+.. list-table:: Clock tree paths of the ``clk`` pin in the Liberty views of run ``route-4``, rising, at a slew of 0.1 ns at the pin, in ns
    :header-rows: 1
 
    * - View
@@ -83,17 +85,15 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``horst_fcm``, earliest to latest register
-     - 2.102 to 2.551
-     - 1.352 to 1.664
-     - 0.917 to 1.163
+     - 1.654 to 2.241
+     - 1.099 to 1.493
+     - 0.773 to 1.055
    * - ``fcm_partition``, earliest to latest register
-     - 0.899 to 1.085
-     - 0.598 to 0.706
-     - 0.416 to 0.495
+     - 0.833 to 1.080
+     - 0.549 to 0.708
+     - 0.384 to 0.491
 
-The clock tree paths of the Liberty views have no counterpart from ``route-3`` yet, so the table keeps those of ``views-1``.
-
-In flat timing of ``route-3`` over both levels, on sign-off's outputs, the 18,996 registers of ``clk`` meet within 0.289 ns at the slow corner and 0.154 ns at the fast one. On the mean, each partition's registers arrive 0.004 to 0.080 ns after the top's at the slow corner and 0.017 to 0.027 ns before them at the fast one.
+In flat timing of ``route-4`` over both levels, on sign-off's outputs, the 18,996 registers of ``clk`` meet within 0.569 ns at the slow corner and 0.272 ns at the fast one, against the limit of 0.7 ns. On the mean, each partition's registers arrive 0.150 to 0.281 ns after the top's at the slow corner and 0.087 to 0.183 ns after them at the fast one. On ``route-3`` the skew was 0.289 and 0.154 ns. The cause of the rise is given in the run record.
 
 Port timing budgets
 -------------------
@@ -143,6 +143,10 @@ Each delay is the part of the cycle that lies outside the block, counted from th
      -
      - static
      - static
+
+.. include:: integration_ports.inc
+
+For each port group the table gives the range of its pin capacitance and of its arcs in the Liberty views, the setup and hold requirements and the latest and earliest clock-to-output. A negative setup means that the data may arrive after the clock edge at the pin, since the block's registers see the clock later. In the project's timing of ``route-4`` at sign-off's capacitance, within 0.04 ns of sign-off's own, every path from an input port keeps at least +1.156 ns of setup and +0.073 ns of hold inside the block at its budget, and every path to an output port +1.634 and +0.159 ns.
 
 A chip path to or from the block must fit in its budget at the slow corner. A weaker driver than sg13g2_buf_4 or a load above 20 fF slows the block's side of the path beyond what the block was closed for, and must be timed at chip level. ``trigger_out`` is a ``clk`` register output and must be synchronized where the chip uses it in another clock. The partition's own budgets are derived in Timing budgets.
 
@@ -204,12 +208,12 @@ The chip feeds each rail at the five TopMetal2 taps below, on the lowest or the 
 
 The LEF abstract gives every TopMetal2 strap of a rail as a shape of that rail's pin, and the ends of the top's Metal1 rails at the east edge as further shapes of 0.16 x 0.44 um, which are not meant as feeds. Above y = 810 um the straps start at x = 894.5 um, east of the keep-out.
 
-The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). On ``route-3`` the top dropped 7.805 mV (0.650%) on VDD and 7.745 mV (0.645%) on VSS, and a partition 0.477 mV (0.040%) and 0.461 mV (0.038%), with each partition at its own run's 21.32 mW. Through both levels the drop was 0.690% on VDD and 0.684% on VSS, at ``u_part0``, and neither level showed a hot spot. The block drew 96.197 mW in the top's sign-off power run of ``route-3``. The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
+The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). On ``route-4`` the top dropped 7.919 mV (0.660%) on VDD and 7.857 mV (0.655%) on VSS, and a partition 0.629 mV (0.052%) and 0.385 mV (0.032%), with each partition at its own run's 21.60 mW. Through both levels the drop was 0.712% on VDD and 0.687% on VSS, at ``u_part0``, and neither level showed a hot spot. The block drew 98.002 mW in the top's sign-off power run of ``route-4``. The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
 
 Fuse bank keep-out
 ------------------
 
-The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, straps and fill included, which the floorplan check confirms on ``route-3``. The block's TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um.
+The north-west corner, x 0 to 892.5 um and y 810 to 1,080 um, is held for the chip's trim fuse bank. The block places no cell and draws no shape there on any layer, straps and fill included, which the floorplan check confirms on ``route-4``. The block's TopMetal2 straps above y = 810 um start east of the corner, and its TopMetal1 straps west of x = 892.5 um end at y = 810 um.
 
 The LEF abstract obstructs the whole outline on Metal1 to TopMetal2, the corner included, so a router that takes the abstract as it is will not use the corner. The chip must place the fuse bank and its wiring there by overriding that obstruction, and its own checks must then show the bank clear of the block's shapes at the corner's edges.
 
@@ -218,7 +222,7 @@ Scan and test mode
 
 The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k]`` through a segment of the top and then through chain *k* of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, east to west, and ends at ``scan_out[k]``. The last partition, ``u_part0``, lies next to the scan pins. Chain 8 runs on ``pclk`` and holds the APB bridge's ``pclk`` registers. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high.
 
-.. list-table:: Scan flops on each chain in the final layouts of ``route-3``
+.. list-table:: Scan flops on each chain in the final layouts of ``route-4``
    :header-rows: 1
 
    * - Chain
@@ -238,7 +242,7 @@ The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k
      -
      - 90
 
-The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. In the partitions of ``route-3`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-3`` found no unknown output.
+The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. In the partitions of ``route-4`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-4`` found no unknown output (run ``clean-4``).
 
 Hand-off views
 --------------
@@ -274,38 +278,9 @@ The kit has no SRAM view at -40 C, so the fast views are built with the SRAMs' f
 
 The Liberty views' clock-to-output arcs carry no derate, because the chip's timing applies its own, while their setup arcs hold the block's 5% derates. In run ``views-1`` every view agreed with sign-off's timing of the same layout within the tolerances of the views check, and every LEF pin and obstruction agreed with the GDS (Checks, Hand-off views).
 
-On ``route-3`` the views check passed every item of the partition. At the top every LEF pin and obstruction agreed with the GDS, and every session and clock-to-output item passed, but the check failed on 3 items: the setup arcs of the top's Liberty views at ``scan_in[6]`` at all three corners and at ``scan_in[5]`` at the fast corner. Sign-off's figure of both ports comes from ``shift`` mode, and the views are 0.10 to 0.16 ns more pessimistic than sign-off, which is 101 to 120% of the check's allowance. The top's views of ``route-3`` have therefore not passed the views check (Views of the third route, in the run records).
+On ``route-4`` the views check passed every item of both levels at all three corners: every LEF pin and obstruction agreed with the GDS, and every Liberty arc agreed with sign-off's timing of the same layout within the check's allowance (Fourth route of both levels, in the run records). On ``route-3`` the top's views had been up to 0.162 ns more pessimistic than sign-off at ``scan_in[6]`` and ``scan_in[5]``, whose long wires to their first cells now stand behind buffers at the pins.
 
-.. list-table:: Setup arcs of the top's Liberty views beyond the allowance of the views check on ``route-3``, ``shift`` mode, in ns
-   :header-rows: 1
-
-   * - Corner
-     - Port
-     - View
-     - Sign-off
-     - Allowed gap
-   * - slow_1p08V_125C
-     - ``scan_in[6]``
-     - -1.256
-     - -1.418
-     - 0.160
-   * - typ_1p20V_25C
-     - ``scan_in[6]``
-     - -0.854
-     - -0.982
-     - 0.112
-   * - fast_1p32V_m40C
-     - ``scan_in[5]``
-     - -0.601
-     - -0.689
-     - 0.086
-   * - fast_1p32V_m40C
-     - ``scan_in[6]``
-     - -0.628
-     - -0.730
-     - 0.084
-
-.. list-table:: Largest gap between the Liberty views and sign-off in the views check on ``route-3``, in ns, view less sign-off
+.. list-table:: Largest gap between the Liberty views and sign-off in the views check on ``route-4``, in ns, view less sign-off
    :header-rows: 1
 
    * - Level and figure
@@ -313,32 +288,32 @@ On ``route-3`` the views check passed every item of the partition. At the top ev
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``fcm_partition`` clock-to-output, times 1.05
-     - +0.033
-     - +0.027
-     - +0.022
-   * - ``fcm_partition`` setup
-     - -0.027
-     - -0.024
-     - -0.020
-   * - ``horst_fcm`` clock-to-output, times 1.05
-     - +0.035
-     - +0.029
+     - +0.036
+     - +0.031
      - +0.025
-   * - ``horst_fcm`` setup, beyond the allowance at every corner
-     - +0.162
-     - +0.128
-     - +0.102
+   * - ``fcm_partition`` setup
+     - -0.031
+     - -0.027
+     - -0.022
+   * - ``horst_fcm`` clock-to-output, times 1.05
+     - +0.010
+     - +0.009
+     - +0.007
+   * - ``horst_fcm`` setup
+     - -0.007
+     - -0.007
+     - -0.006
 
 Sign-off status
 ---------------
 
-Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-3`` says SIGNOFF PASS, with setup +0.542 ns at the slow corner, hold +0.042 ns at the fast one and a power of 21.315 mW. The top's whole sign-off run on ``route-3`` passed 29 checks, LVS and DRC among them, with setup +0.792 ns, hold +0.076 ns and a power of 96.197 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
+Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-4`` passed 29 checks, LVS and DRC among them, with setup +0.963 ns, hold +0.053 ns and a power of 98.002 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 
-In flat timing of both levels on the sign-off outputs of ``route-3`` setup is +0.786 ns and hold +0.042 ns. The worst hold lies inside a partition, at its SRAMs' inputs, where the partition's sign-off gives the same +0.042 ns. Through the partitions' ports the worst hold at the fast corner is +0.123 ns, through ``u_part1``'s ports, and the worst setup at the slow corner is +1.923 ns, through ``u_part0``'s ports.
+In flat timing of both levels on the sign-off outputs of ``route-4`` setup is +0.860 ns, on the read path of a partition's even SRAM, and hold +0.053 ns, into the top's odd vector SRAM, where the top's sign-off gives the same +0.053 ns. Through the partitions' ports the worst hold at the fast corner is +0.184 ns, through ``u_part2``'s ports, and the worst setup at the slow corner is +1.960 ns, through ``u_part0``'s ports.
 
-The top of ``route-3`` is timed in its sign-off on the partition's Liberty views of ``route-3``, which read each corner's own parasitics and the constraints without their driving cells. Its layout ends in an ECO stage on the routed database, which repairs hold into the partitions.
+The top of ``route-4`` is timed in its sign-off on the partition's Liberty views of ``route-4``, which read each corner's own parasitics and the constraints without their driving cells. Its layout ends in an ECO stage on the routed database, which repairs hold into the partitions.
 
-The top's sign-off configuration leaves the kit's extra rule decks out (``decks.extra_rules = false``), as a release of over 10,000 cells does. Without them the top's DRC on ``route-3`` passed, with no marker in the main, front-end, well and back-end decks. The latch-up decks of the extra rules are left to the chip's own run. On ``route-2`` four of the six extra decks and the kit's antenna deck made stricter found no marker at the top, while the two extra decks with the latch-up rules run flat on one core and had not ended after more than 4 h 50 min on the whole die (run drc-3 at commit f33e1c8). The partition's DRC on ``route-3`` ran with the extra rules and passed.
+The top's sign-off configuration leaves the kit's extra rule decks out (``decks.extra_rules = false``), as a release of over 10,000 cells does. Without them the top's DRC on ``route-4`` passed, with no marker in the main, front-end, well and back-end decks. The latch-up decks of the extra rules are left to the chip's own run. On ``route-2`` four of the six extra decks and the kit's antenna deck made stricter found no marker at the top, while the two extra decks with the latch-up rules run flat on one core and had not ended after more than 4 h 50 min on the whole die (run drc-3 at commit f33e1c8). The partition's DRC on ``route-4`` ran with the extra rules and passed.
 
 What the chip must check
 ------------------------
