@@ -1,12 +1,107 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. The final layouts of run ``route-3`` give the current figures: every rail of both levels is within its share, and the drop through both levels is 0.690% of the supply on VDD and 0.684% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. Run ``ir-3`` (commit 0887734, the layouts of route-2) and the earlier runs are kept below.
+The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. The final layouts of run ``route-4`` give the current figures: every rail of both levels is within its share, and the drop through both levels is 0.712% of the supply on VDD and 0.687% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. Run ``route-3``, run ``ir-3`` (commit 0887734, the layouts of route-2) and the earlier runs are kept below.
+
+Run route-4
+-----------
+
+The final layouts are those of run ``route-4`` (both levels at commit f09e088, ``runs/route4.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 11:31, the top's of 12:32, at 98.002 mW with each partition at its run's 21.595 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The pictures ``doc/images/ir_*.png`` are of this run.
+
+.. list-table:: Worst drop per rail at 1.25 times the power, route-4
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Worst, mV
+     - Share
+     - Place (um)
+     - Nearest instance
+   * - partition
+     - VDD
+     - 0.629 (0.052%)
+     - 0.5%
+     - 803.0, 604.8
+     - ``hold4808``, 13.6 um away (filler on the rail)
+   * - partition
+     - VSS
+     - 0.385 (0.032%)
+     - 0.5%
+     - 829.4, 623.7
+     - ``input665``, 3.3 um away (filler on the rail)
+   * - top
+     - VDD
+     - 7.919 (0.660%)
+     - 1.5%
+     - 898.7, 391.2
+     - ``u_part0`` (its centre node)
+   * - top
+     - VSS
+     - 7.857 (0.655%)
+     - 1.5%
+     - 890.7, 391.0
+     - ``u_part0`` (its centre node)
+
+Through both levels the drop is 7.919 + 0.629 = 8.547 mV (0.712%) on VDD and 7.857 + 0.385 = 8.242 mV (0.687%) on VSS, against 2% (24 mV).
+
+.. list-table:: Peaks and expected hot spots of route-4 at 1.25 times the power, threshold 3 mV in the partition and 9 mV at the top
+   :header-rows: 1
+
+   * - Place
+     - Level
+     - VDD (mV)
+     - VSS (mV)
+     - Where (um), VDD
+     - Nearest instance
+   * - clock root
+     - partition
+     - 0.199
+     - 0.246
+     - 951.8, 265.1
+     - ``clkbuf_0_clk``
+   * - partition fed from the east only
+     - top
+     - 7.919
+     - 7.857
+     - 898.7, 391.2
+     - ``u_part0``
+   * - partition fed from the west only
+     - top
+     - 7.710
+     - 7.573
+     - 6,238.2, 391.2
+     - ``u_part3``
+   * - partitions fed from both sides
+     - top
+     - 7.544 and 7.486
+     - 7.465 and 7.385
+     - 2,678.6 and 4,458.4, 391.2
+     - ``u_part1``, ``u_part2``
+   * - keep-out, south edge (grid stops at y = 810 um)
+     - top
+     - 6.852
+     - 7.104
+     - 0.5, 748.4
+     - filler only, the nearest cell 720 um away, 98 cells within 150 um
+   * - keep-out, east edge (grid stops at x = 892.5 um)
+     - top
+     - 3.522
+     - 3.623
+     - 893.3, 816.5
+     - filler, a register 17.7 um away, 74 cells within 150 um
+   * - clock root
+     - top
+     - 4.101
+     - 4.123
+     - 3,573.8, 1,065.5
+     - ``clkbuf_0_clk``
+
+No peak of either level reaches the threshold on either rail, so no fix was made. The top draws 1.8 mW more than on route-3 and its drop rises by about 0.1 mV at each place. The port buffers now stand along the north edge, so more cells lie within 150 um of the keep-out's edges than on route-3.
 
 Run route-3
 -----------
 
-The final layouts are those of run ``route-3`` (partition at commit d112814, top at commit a24f12b, ``runs/horst_fcm_route3.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 04:22, the top's of 06:57, at 96.197 mW with each partition at its run's 21.315 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The pictures ``doc/images/ir_*.png`` are of this run.
+The final layouts are those of run ``route-3`` (partition at commit d112814, top at commit a24f12b, ``runs/horst_fcm_route3.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 04:22, the top's of 06:57, at 96.197 mW with each partition at its run's 21.315 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The pictures ``doc/images/ir_*.png`` were of this run until route-4's replaced them.
 
 .. list-table:: Worst drop per rail at 1.25 times the power, route-3
    :header-rows: 1
