@@ -96,7 +96,7 @@ Through both levels the drop is 7.919 + 0.629 = 8.547 mV (0.712%) on VDD and 7.8
      - 3,573.8, 1,065.5
      - ``clkbuf_0_clk``
 
-No peak of either level reaches the threshold on either rail, so no fix was made. The top draws 1.8 mW more than on route-3 and its drop rises by about 0.1 mV at each place. The port buffers now stand along the north edge, so more cells lie within 150 um of the keep-out's edges than on route-3.
+No peak of either level reaches the threshold on either rail, so no fix was made. The top draws 1.8 mW more than on route-3 and its drop rises by about 0.1 mV at each place. Within 150 um of the keep-out's south and east edges stand 98 and 74 cells, against 51 and 41 on route-3, none of them near the peaks.
 
 Run route-3
 -----------
