@@ -420,7 +420,7 @@ All 17 cases give the expected result.
 Runs on the layouts
 ~~~~~~~~~~~~~~~~~~~
 
-Both levels of run views-1 passed every item. The record "Hand-off views of both levels" gives the largest gap at each corner and the same check on a slow view timed at nominal RC, which failed.
+Both levels of run views-1 passed every item. The record "Hand-off views of both levels" gives the largest gap at each corner and the same check on a slow view timed at nominal RC, which failed. On route-3 the top failed three setup items at two scan inputs, whose long wires to their first cells sign-off drove from the port's driving cell while the view took them inside its arcs. On route-4, with a buffer at every switching port's pin, both levels passed every item at all three corners (Fourth route of both levels).
 
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~

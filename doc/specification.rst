@@ -294,7 +294,7 @@ The 204 north pins stand in pairs, one on Metal2 and one on Metal4 at the same x
    :width: 100%
    :alt: routed partition, the two SRAMs along the north edge with the north pins in the gap between them, the logic below and the compare_record pins along the south edge
 
-   The routed partition, drawn by ``flow/fcm_partition/image.tcl`` from run ``route-3`` of the partition at commit d112814 (see the run record "Third route of both levels"). The supply nets and filler cells are hidden, and each signal pin is marked by a cyan triangle at its edge.
+   The routed partition, drawn by ``flow/fcm_partition/image.tcl`` from run ``route-4`` of the partition at commit f09e088 (see the run record "Fourth route of both levels"). The supply nets and filler cells are hidden, and each signal pin is marked by a cyan triangle at its edge.
 
 Top
 ~~~
@@ -390,7 +390,7 @@ The RTL is frozen at commit 5f023ff, together with both outlines and the supply 
    * - partition outline
      - 1,750 x 700 um, core from (0.96, 3.78) to (1,749.60, 695.52) um
    * - partition utilization at the final layout
-     - 54.75% (cells 362,080 um2 and SRAMs 300,205 um2 over a core of 1,209,604 um2)
+     - 54.73% (cells 361,782 um2 and SRAMs 300,205 um2 over a core of 1,209,604 um2)
    * - top die
      - 7,140 x 1,080 um
    * - partition row
@@ -402,7 +402,7 @@ The RTL is frozen at commit 5f023ff, together with both outlines and the supply 
    * - VSS taps on TopMetal2 (x, y in um)
      - (1,789.88, 28.29), (3,569.72, 28.29), (5,349.56, 28.29), (2,142.00, 1,068.51), (4,998.00, 1,068.51)
 
-The utilization is that of the partition's final layout of its third route (run route-3), from sign-off's cell area. The second route had 54.65%.
+The utilization is that of the partition's final layout of its fourth route (run route-4), from sign-off's cell area. The third route had 54.75%.
 
 Release
 -------
