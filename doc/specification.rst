@@ -407,4 +407,4 @@ The utilization is that of the partition's final layout of its fourth route (run
 Release
 -------
 
-This specification is version 1.0, released with the design at commit f670632, the layout of run route-3. The release runs of both levels are given in the run record "Release 1.0".
+This specification is version 1.1, released with the design at commit ee883f5, the layout of run route-4. The release runs of both levels are given in the run record "Release 1.1". Version 1.0 was released at commit f670632, the layout of run route-3. Version 1.1 buffers every switching port of the top at its pin and lays out both levels with wire values fitted to sign-off's extraction, on the same RTL.

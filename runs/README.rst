@@ -347,3 +347,69 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 9 min 5 s
      - release_1.rst
+   * - rc-1
+     - 20cac2f
+     - both
+     - wire values per layer and corner fitted to route-3's sign-off extraction, and global-route estimates of route-3 compared with it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - long nets (500 um and more) at 0.97 (top) and 1.01 (partition) of sign-off's capacitance, against 0.74 and 0.72 with the stock values
+     - rc_correlation.rst
+   * - route-4
+     - f09e088
+     - fcm_partition
+     - GDS, whole sign-off with the extra rules and --record
+     - +0.684 (slow)
+     - 0
+     - +0.064 (fast)
+     - 1 track on 1 edge at global route, none short of tracks
+     - 0 with the extra rules
+     - SIGNOFF PASS, 29 passed; 361,782 um2 of cells, 54.7 %; flow after routing within 0.01 ns of sign-off
+     - route4.rst, fcm_partition/signoff_route4.txt
+   * - route-4 (top)
+     - f09e088
+     - horst_fcm
+     - GDS through the ECO stage, whole sign-off with --record, flat timing on its outputs, views check of both levels
+     - +0.963 (slow); flat +0.860
+     - 0
+     - +0.053 (fast); flat +0.053, ports +0.184
+     - 8 tracks on 8 edges short at global route, none after detailed routing
+     - 0 without the extra rules
+     - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 13,319 cells; skew 0.569 / 0.272 ns; every port buffered at its pin; views check passes at both levels
+     - route4.rst, horst_fcm/signoff_route4.txt, horst_fcm/flat_signoff_route4.txt
+   * - ci-6
+     - 4d92481
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 11 min 38 s
+     - release_1_1.rst
+   * - clean-4
+     - ee883f5
+     - both
+     - make signoff from a clean clone: both levels to GDS and views, sign-off of each, the own checks
+     - +0.684 partition, +0.963 top
+     - 0
+     - +0.064 partition, +0.053 top
+     - -
+     - 0 (partition with, top without the extra rules)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row); no failed step; layouts identical to route-4
+     - clean_4.txt, release_1_1.rst
+   * - release-2
+     - ee883f5
+     - both
+     - signoff run --release on each level, in the clone of clean-4
+     - as clean-4
+     - 0
+     - as clean-4
+     - -
+     - 0 without the extra rules
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30), 29 checks passed
+     - fcm_partition/release_2.txt, horst_fcm/release_2.txt, release_1_1.rst
