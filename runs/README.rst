@@ -413,3 +413,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 without the extra rules
      - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30), 29 checks passed
      - fcm_partition/release_2.txt, horst_fcm/release_2.txt, release_1_1.rst
+   * - ci-7
+     - 6c12bc8
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 13 min 3 s
+     - release_1_1.rst
