@@ -424,3 +424,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 13 min 3 s
      - release_1_1.rst
+   * - clean-5
+     - 71f9d09
+     - both
+     - make signoff from a clean clone of the release record
+     - +0.684 partition, +0.963 top
+     - 0
+     - +0.064 partition, +0.053 top
+     - -
+     - 0 (partition with, top without the extra rules)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row); no failed step; the same DEF as route-4
+     - clean_5.txt, release_1_1.rst

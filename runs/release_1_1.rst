@@ -70,4 +70,4 @@ One command from a clean checkout
 
 The command ended with no failed step. So at version 1.1 the partition is signed off, and the top is not: its sign-off is OPEN on the command's own undecided mutant analysis, and its release run fails on that item.
 
-The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 4d92481 in 11 min 38 s (run ``ci-6``), before the release runs, and at commit 6c12bc8, which records them, in 13 min 3 s (run ``ci-7``).
+The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 4d92481 in 11 min 38 s (run ``ci-6``), before the release runs, and at commit 6c12bc8, which records them, in 13 min 3 s (run ``ci-7``). ``make signoff`` from a clean clone of commit 71f9d09, the release record with that landing check, ended with no failed step in 94 minutes, with the same verdicts and the same DEF of both levels (run ``clean-5``, ``runs/clean_5.txt``).
