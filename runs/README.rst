@@ -358,6 +358,28 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - long nets (500 um and more) at 0.97 (top) and 1.01 (partition) of sign-off's capacitance, against 0.74 and 0.72 with the stock values
      - rc_correlation.rst
+   * - pb-1 (trial)
+     - b6b4c02, uncommitted stock wire values
+     - both
+     - the port buffer step, the final report's hook and the ECO's new parasitics script, with the platform's stock wire values in place of the fitted ones
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 460 port buffers moved to their pins, the farthest first cell 44 um away; partition DEF identical to route-3's; not kept
+     - route4.rst
+   * - route-4 (quick)
+     - 4d92481
+     - both
+     - signoff run --only parasitics,slack,clocks,electrical,sdc and the views check on the first build of route-4
+     - +0.684 partition, +0.963 top
+     - 0
+     - +0.064 partition, +0.053 top
+     - -
+     - -
+     - both views checks pass at every corner, before the whole runs were started
+     - route4.rst
    * - route-4
      - f09e088
      - fcm_partition
@@ -390,6 +412,17 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - -
      - passed in 11 min 38 s
+     - release_1_1.rst
+   * - clean-4a (stopped)
+     - b8fe1ab
+     - both
+     - make signoff from a clean clone, every variable of the shell cleared
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped after a minute, before any sign-off: with the kit's folder unset the views check cannot run, so the Makefile now exports PDK_ROOT (ee883f5)
      - release_1_1.rst
    * - clean-4
      - ee883f5

@@ -200,6 +200,11 @@ The top's sign-off and views
 
 The top's whole sign-off run on route-4 says SIGNOFF OPEN with 29 checks passed, DRC without the extra rules and LVS among them, and ``mutants`` open on its ``tool:`` row at 25 of 30 caught, as on route-3. Its setup is +0.963 ns, hold +0.053 ns and power 98.002 mW (``runs/horst_fcm/signoff_route4.txt``, figures recorded). The views check passed every item of both levels at all three corners. The top's largest setup gap is -0.007 ns at ``presetn`` (16% of the allowance), where route-3 had +0.162 ns at ``scan_in[6]``, and its largest clock-to-output gap is +0.010 ns.
 
+Runs along the way
+------------------
+
+Run ``pb-1`` tried the port buffer step, the final report's hook and the ECO's new parasitics script in the working build, with a level file that sourced the platform's stock wire values. The partition came out with the same DEF as route-3, and the top's 460 port buffers stood within 44 um of their pins. Its layout was not kept. Run ``route-4 (quick)`` ran the sign-off command's parasitics, slack, clocks, electrical and sdc checks on both levels of the first build of route-4, with its own output folders, and the views check against them. Both views checks passed at every corner, and the slacks were those of the whole runs above, which were started after it.
+
 Not checked
 -----------
 
