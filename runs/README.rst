@@ -422,7 +422,7 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - -
      - -
-     - stopped after a minute, before any sign-off: with the kit's folder unset the views check cannot run, so the Makefile now exports PDK_ROOT (ee883f5)
+     - stopped within seconds, before any step: the views check stops without PDK_ROOT, which that shell lacked and make did not pass on, so the Makefile now exports it (ee883f5)
      - release_1_1.rst
    * - clean-4
      - ee883f5

@@ -40,7 +40,7 @@ A release admits no pending row, so the top's ``mutants`` row, which keeps its o
 One command from a clean checkout
 ---------------------------------
 
-A first attempt at commit b8fe1ab (run ``clean-4a``) cleared every variable of the shell along with HOME and was stopped after a minute, before any sign-off ran, because the views check reads the kit's folder from ``PDK_ROOT``, which make did not pass on. The Makefile now exports it (commit ee883f5), and clean-4 kept the shell's other variables.
+A first attempt at commit b8fe1ab (run ``clean-4a``) cleared every variable of the shell along with HOME and was stopped within seconds of its start, before any step ran, once its command was read again: the views check reads the kit's folder from ``PDK_ROOT`` and stops without it (``scripts/check_views.py``), and make did not pass it on. The run itself showed no failure. The Makefile now exports it (commit ee883f5), and clean-4 kept the shell's other variables.
 
 ``make signoff NUM_CORES=8`` in the clean clone of commit ee883f5 (run ``clean-4``, ``runs/clean_4.txt``) took 90 minutes beside the release runs. It built both levels with the same DEF, netlists, LEF and Liberty views as the working build of route-4, and GDS that differ only in their dates, ran the sign-off command on the partition and then on the top, and then the project's own checks.
 
