@@ -146,7 +146,7 @@ Each delay is the part of the cycle that lies outside the block, counted from th
 
 .. include:: integration_ports.inc
 
-For each port group the table gives the range of its pin capacitance and of its arcs in the Liberty views, the setup and hold requirements and the latest and earliest clock-to-output. A negative setup means that the data may arrive after the clock edge at the pin, since the block's registers see the clock later. In the project's timing of ``route-4`` at sign-off's capacitance, within 0.04 ns of sign-off's own, every path from an input port keeps at least +1.156 ns of setup and +0.073 ns of hold inside the block at its budget, and every path to an output port +1.634 and +0.159 ns.
+For each port group the table gives the range of its pin capacitance and of its arcs in the Liberty views, the setup and hold requirements and the latest and earliest clock-to-output. A negative setup means that the data may arrive after the clock edge at the pin, since the block's registers see the clock later. In a timing session on the final layout of ``route-4`` at sign-off's capacitance, which reads it as the project's timing report does (within 0.04 ns of sign-off's own worst slacks, run record Fourth route of both levels), every path from an input port keeps at least +1.156 ns of setup and +0.073 ns of hold inside the block at its budget, and every path to an output port +1.634 and +0.159 ns.
 
 A chip path to or from the block must fit in its budget at the slow corner. A weaker driver than sg13g2_buf_4 or a load above 20 fF slows the block's side of the path beyond what the block was closed for, and must be timed at chip level. ``trigger_out`` is a ``clk`` register output and must be synchronized where the chip uses it in another clock. The partition's own budgets are derived in Timing budgets.
 

@@ -115,7 +115,7 @@ The new values put more capacitance on the top's long wires, so the tree and the
 Limits before and after
 -----------------------
 
-Every limit of the specification that the layout moves holds on both runs. Flat timing reads both levels' sign-off netlists and parasitics together (``runs/horst_fcm/flat_signoff_route3.txt``, ``runs/horst_fcm/flat_signoff_route4.txt``), and the port paths come from the project's timing report on each top's final layout at sign-off's capacitance.
+Every limit of the specification that the layout moves holds on both runs. Flat timing reads both levels' sign-off netlists and parasitics together (``runs/horst_fcm/flat_signoff_route3.txt``, ``runs/horst_fcm/flat_signoff_route4.txt``), and the port paths come from a session that reads each top's final layout as ``flow/common/report_timing.tcl`` does (extraction scaled per corner, the main mode's constraints) and asks for the worst path from any input and to any output. That session's script was written for this record and is not in the repository, so these four figures are not rebuilt by a committed command.
 
 .. list-table::
    :header-rows: 1
