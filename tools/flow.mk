@@ -82,6 +82,16 @@ ORFS = $(SCAN_FREE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 hooks = $(PRE_$(1)_TCL) $(POST_$(1)_TCL)
+
+# A level that names WIRE_ESTIMATE_RULES has the router's estimates foretell
+# extraction by those rules from the clock tree stage on, after its own wire
+# values (wire_estimates.tcl): the clock tree, its balance, the repairs after
+# it and after global routing, and the reports of those stages.
+ifneq ($(WIRE_ESTIMATE_RULES),)
+ESTIMATES = LAYER_PARASITICS_FILE=$(ROOT)/tools/wire_estimates.tcl LEVEL_LAYER_PARASITICS_FILE=$(LAYER_PARASITICS_FILE) \
+  WIRE_ESTIMATE_RULES=$(WIRE_ESTIMATE_RULES)
+ESTIMATE_FILES = $(ROOT)/tools/wire_estimates.tcl $(WIRE_ESTIMATE_RULES)
+endif
 WRITE_DEF = ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 RUN_STAGE = $(ORFS) do-$(notdir $(basename $@)) && $(WRITE_DEF)
 
@@ -134,8 +144,9 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	$(WRITE_DEF)
 
 # later stages, each from the one before
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call hooks,CTS)
-	$(ORFS) do-cts
+# the clock tree stage also follows the scripts that its hook sources (CTS_SOURCES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call hooks,CTS) $(CTS_SOURCES) $(ESTIMATE_FILES)
+	$(ORFS) $(ESTIMATES) do-cts
 	$(WRITE_DEF)
 
 # A level whose clock tree reads a hardened block's clock report
@@ -153,12 +164,12 @@ $(PARTITION_CLOCK_REPORT): partition-clock-report
 	  LEVEL=$(notdir $(patsubst %/reports/,%,$(dir $@))) $@
 endif
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE)
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE) $(ESTIMATE_FILES)
+	$(ORFS) $(ESTIMATES) do-route
 	$(WRITE_DEF)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call hooks,FINAL_REPORT) $(ROOT)/flow/common/corner_parasitics.tcl
-	$(ORFS) do-finish do-gds
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call hooks,FINAL_REPORT) $(ROOT)/flow/common/corner_parasitics.tcl $(ESTIMATE_FILES)
+	$(ORFS) $(ESTIMATES) do-finish do-gds
 	$(WRITE_DEF)
 
 # An ECO on the routed database (ECO_TCL in the level's settings) runs as a
@@ -171,7 +182,9 @@ ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl
+# the ECO also follows the scripts that it sources (ECO_SOURCES) and the partition's clock report
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl $(ECO_SOURCES) \
+  $(PARTITION_CLOCK_REPORT) $(ESTIMATE_FILES)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
@@ -179,12 +192,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL) $(ROOT)/flow/comm
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_SPEF=$(RESULTS)/6_final.spef \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
+	  $(ECO_ORFS) $(ESTIMATES) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
 	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
 	test -f $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) $(ESTIMATES) do-6_report do-gds
 	$(WRITE_DEF)
 endif
 
@@ -195,16 +208,16 @@ stage_parasitics = $(if $(filter 1_% 2_% 3_%,$(1)),ideal,$(if $(filter 4_%,$(1))
 
 define timing_report
 mkdir -p $(BUILD)/reports
-ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) \
+ODB_FILE=$< TIMING_SDC=$(SDC_FILE) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call stage_parasitics,$*) $(ESTIMATES) \
   RC_CORNER=$(CORNER_NAME_$(1)) TIMING_REPORT=$@.tmp PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -no_init -threads $(NUM_CORES) -exit \
   $(ROOT)/flow/common/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
 mv $@.tmp $@
 endef
 
-$(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE)
+$(BUILD)/reports/%.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE) $(ESTIMATE_FILES)
 	$(call timing_report,SLOW)
 
-$(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE)
+$(BUILD)/reports/%.fast.timing.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_timing.tcl $(LAYER_PARASITICS_FILE) $(ESTIMATE_FILES)
 	$(call timing_report,FAST)
 
 # clock latency, skew and slew at the slow, typical and fast corners
@@ -220,7 +233,7 @@ CORNER_NAME_FAST := fast
 
 define clock_report
 echo "corner $(1)" >> $@.tmp
-ODB_FILE=$< TIMING_SDC=$(call clock_sdc,$(2)) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call clock_parasitics,$(1),$(2)) \
+ODB_FILE=$< TIMING_SDC=$(call clock_sdc,$(2)) TIMING_LIBS="$(call corner_libs,$(1))" PARASITICS=$(call clock_parasitics,$(1),$(2)) $(ESTIMATES) \
   SPEF_FILE="$(call clock_spef,$(1),$(2))" RC_CORNER=$(CORNER_NAME_$(1)) CLOCK_REPORT=$@.corner PLATFORM_DIR=$(PLATFORM_DIR) \
   $(LAYPNR) -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/common/report_clock.tcl > $@.log 2>&1 \
   || { tail -20 $@.log; false; }
@@ -236,7 +249,7 @@ rm $@.corner
 mv $@.tmp $@
 endef
 
-$(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl $(LAYER_PARASITICS_FILE)
+$(BUILD)/reports/%.clock.rpt: $(RESULTS)/%.odb $(SDC_FILE) $(ROOT)/flow/common/report_clock.tcl $(LAYER_PARASITICS_FILE) $(ESTIMATE_FILES)
 	$(call clock_reports,$*)
 
 # The abstract's constraints and parasitics are named further on (CORNER_SPEFS in the Makefile).
