@@ -182,16 +182,26 @@ ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
+# The ECO times the routed layout on OpenROAD's extraction by the kit's rules, as sign-off
+# and the hand-off views do. laypnr's own extraction (6_final.spef) read the top's registers
+# 0.07 ns earlier at the slow corner than sign-off on route-5's layout.
+ECO_SPEF_FILE := $(RESULTS)/6_final.rcx.spef
+$(ECO_SPEF_FILE): $(RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
+	EXTRACT_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$(RESULTS)/6_final.def \
+	  RCX_RULES=$(RCX_RULES_FILE) SPEF_FILE=$@.tmp openroad -no_init -threads $(NUM_CORES) -exit \
+	  $(ROOT)/flow/common/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+	mv $@.tmp $@
+
 # the ECO also follows the scripts that it sources (ECO_SOURCES) and the partition's clock report
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl $(ECO_SOURCES) \
-  $(PARTITION_CLOCK_REPORT) $(ESTIMATE_FILES)
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SPEF_FILE) $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl \
+  $(ECO_SOURCES) $(PARTITION_CLOCK_REPORT) $(ESTIMATE_FILES)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_SPEF=$(RESULTS)/6_final.spef \
+	ECO_SPEF=$(ECO_SPEF_FILE) \
 	  $(ECO_ORFS) $(ESTIMATES) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
 	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
 	test -f $@
