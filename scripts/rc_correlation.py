@@ -27,21 +27,37 @@ def libraries(level, corner, run_dir):
     return libs
 
 
-def estimate(tool, level, variant, rc_file, run_dir, work_dir):
+STAGES = {"5_1_grt": "global", "4_cts": "placement"}
+# the flow's forecast of extraction by the platform's rules, after the level's values
+FORECAST = ROOT / "tools" / "wire_estimates.tcl"
+RULES = PLATFORM / "rcx_patterns.rules"
+
+
+def variants(level):
+    values = ROOT / "flow" / level / "layer_rc.tcl"
+    return {
+        "stock": (PLATFORM / "setRC.tcl", {}),
+        "new": (values, {}),
+        "forecast": (FORECAST, {"LEVEL_LAYER_PARASITICS_FILE": str(values), "WIRE_ESTIMATE_RULES": str(RULES)}),
+    }
+
+
+def estimate(tool, level, variant, rc_file, run_dir, work_dir, stage="5_1_grt", extra=None):
     base = run_dir / level / "results" / "ihp-sg13g2" / level / "base"
     env = dict(os.environ)
+    env.update(extra or {})
     for corner in ("slow", "fast"):
         libs = libraries(level, corner, run_dir)
         env[f"RC_{corner.upper()}_LIBS"] = " ".join(str(lib) for lib in libs)
     inputs = libraries(level, "slow", run_dir) + libraries(level, "fast", run_dir) + [
-        base / "5_1_grt.odb", base / "5_1_grt.sdc", rc_file]
+        base / f"{stage}.odb", base / f"{stage}.sdc", rc_file] + [Path(value) for value in (extra or {}).values()]
     for path in inputs:
         if not Path(path).is_file():
             raise Failure(f"{path}: no such file")
-    spef = work_dir / f"{level}_{variant}.spef"
-    env.update(RC_ODB=str(base / "5_1_grt.odb"), RC_SDC=str(base / "5_1_grt.sdc"),
-               RC_FILE=str(rc_file), RC_SPEF=str(spef))
-    log = work_dir / f"{level}_{variant}.log"
+    spef = work_dir / f"{level}_{stage}_{variant}.spef"
+    env.update(RC_ODB=str(base / f"{stage}.odb"), RC_SDC=str(base / f"{stage}.sdc"),
+               RC_FILE=str(rc_file), RC_SPEF=str(spef), RC_PARASITICS=STAGES[stage])
+    log = work_dir / f"{level}_{stage}_{variant}.log"
     for corner in ("slow", "fast"):
         spef.with_name(f"{spef.stem}_{corner}.spef").unlink(missing_ok=True)
     with log.open("w") as stream:
@@ -65,10 +81,8 @@ def compare(level, run_dir, work_dir, tool):
     length = {plain(name): sum(route["length"].values()) for name, route in layout.routes.items()}
     spef_dir = run_dir / "signoff" / level / "parasitics"
     signoff = {corner: read_spef(spef_dir / f"{CORNERS[corner]}.spef") for corner in ("slow", "fast")}
-    estimates = {
-        "stock": estimate(tool, level, "stock", PLATFORM / "setRC.tcl", run_dir, work_dir),
-        "new": estimate(tool, level, "new", ROOT / "flow" / level / "layer_rc.tcl", run_dir, work_dir),
-    }
+    estimates = {variant: estimate(tool, level, variant, rc_file, run_dir, work_dir, extra=extra)
+                 for variant, (rc_file, extra) in variants(level).items()}
 
     print(f"{level}: final DEF {def_path}, sign-off {spef_dir}, estimates from 5_1_grt.odb in {work_dir}")
     for corner in ("slow", "fast"):
@@ -99,7 +113,30 @@ def compare(level, run_dir, work_dir, tool):
                     total = estimated.sum() / reference.sum()
                     print(f"  {corner:6} {quantity:5} {shortest:>7} {variant:8} {len(names):6d} {median:7.3f} "
                           f"{low:6.3f} {high:6.3f} {total:6.3f}")
+    by_kind(level, layout, length, signoff, run_dir, work_dir, tool)
     return length, signoff, estimates, matched
+
+
+def by_kind(level, layout, length, signoff, run_dir, work_dir, tool):
+    """Summed capacitance of the clock nets (USE CLOCK in the final DEF) and of the signal nets, each
+    against sign-off's, estimated after the clock tree and after global routing."""
+    kind = {plain(name): ("clock" if net["use"] == "CLOCK" else "signal") for name, net in layout.nets.items()}
+    print("  capacitance by kind of net, summed estimate over summed sign-off, nets in both")
+    print(f"  {'stage':8} {'corner':6} {'estimate':8} {'clock nets':>10} {'ratio':>6} {'signal nets':>11} {'ratio':>6}")
+    for stage in STAGES:
+        estimates = {variant: estimate(tool, level, variant, rc_file, run_dir, work_dir, stage, extra)
+                     for variant, (rc_file, extra) in variants(level).items() if variant != "stock"}
+        for corner in ("slow", "fast"):
+            for variant, values in estimates.items():
+                cells = []
+                for wanted in ("clock", "signal"):
+                    names = [name for name in signoff[corner] if kind.get(name) == wanted and length.get(name, 0) > 0
+                             and name in values[corner] and signoff[corner][name][0] > 0]
+                    if not names:
+                        raise Failure(f"{level} {stage} {corner}: no {wanted} net in both")
+                    ratio = sum(values[corner][name][0] for name in names) / sum(signoff[corner][name][0] for name in names)
+                    cells.append(f"{len(names):>{10 if wanted == 'clock' else 11}d} {ratio:6.3f}")
+                print(f"  {stage:8} {corner:6} {variant:8} {' '.join(cells)}")
 
 
 def table(length, signoff, estimates, matched):
