@@ -56,17 +56,17 @@ The architecture and the interface were reviewed before design work by working c
      - A TopMetal2 strap at y = 900 um drawn from x = 0, or a TopMetal1 strap in the west margin, crosses the fuse bank keep-out.
      - minor
      - TopMetal2 straps above y = 810 um start east of the keep-out, and TopMetal1 straps west of its edge end at y = 810 um.
-     - The keep-out item of the floorplan check (Layout checks) on the final top layout. It has been seen to fail on a TopMetal2 and a TopMetal1 strap drawn into the keep-out, and it passes on the final top layouts of runs route-3 (Third route of both levels) and route-4 (Fourth route of both levels), with no cell, pin, wire, via, strap or fill in the keep-out.
+     - The keep-out item of the floorplan check (Layout checks) on the final top layout. It has been seen to fail on a TopMetal2 and a TopMetal1 strap drawn into the keep-out, and it passes on the final top layouts of runs route-3 (Third route of both levels), route-4 (Fourth route of both levels) and route-5 (Fifth route of the top), with no cell, pin, wire, via, strap or fill in the keep-out.
    * - R10
      - A register between the ``freeze`` pin register and A_WEN and A_MEN stops writes one cycle later, 7 in the plain case and 8 with the pair rule.
      - minor
      - The write enables come from the ``freeze`` pin register through logic alone, and the long write paths get hold buffers at the fast corner.
-     - ``test=latency`` as for R3, and fast-corner hold in the partition's sign-off, which passes on its final layouts of runs route-1 to route-4. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route4.txt``, run route-4) gives the hold into each of the ten SRAMs at the fast corner: 0.064 ns (even SRAM) and 0.085 ns (odd) in each partition, 0.098 and 0.053 ns at the top. On route-3 these were 0.042, 0.045, 0.080 and 0.134 ns.
+     - ``test=latency`` as for R3, and fast-corner hold in the partition's sign-off, which passes on its final layouts of runs route-1 to route-4. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route5.txt``, the top of run route-5 on the partition of route-4) gives the hold into each of the ten SRAMs at the fast corner: 0.064 ns (even SRAM) and 0.085 ns (odd) in each partition, 0.051 and 0.094 ns at the top. On route-4 these were 0.064, 0.085, 0.098 and 0.053 ns, and on route-3 0.042, 0.045, 0.080 and 0.134 ns.
    * - R11
      - The SRAM read-path margin was taken as 1.3 ns. It is about 1.16 ns before clock OCV, and the Liberty model's clock-to-output of 6.42 to 6.6 ns takes it lower (specification, SRAM read path).
      - minor
      - The figure is corrected. The read register stays within about 100 um of the SRAM pins with no multiplexer ahead of it, for the 512x32 SRAMs too.
-     - Slow-corner setup on each SRAM read path in sign-off. It passes on the partition's final layouts of runs route-1 to route-4 and in the top's runs on its first to fourth routes. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route4.txt``, run route-4) gives each SRAM's read path at the slow corner: 0.860 ns (even SRAM) and 0.889 ns (odd) in the partitions, 0.963 and 1.069 ns for the top's 512x32 SRAMs. On route-3 these were 0.786, 0.832, 1.218 and 1.074 ns.
+     - Slow-corner setup on each SRAM read path in sign-off. It passes on the partition's final layouts of runs route-1 to route-4 and in the top's runs on its first to fifth routes. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route5.txt``, the top of run route-5 on the partition of route-4) gives each SRAM's read path at the slow corner: 0.859 ns (even SRAM) and 0.888 ns (odd) in the partitions, 1.140 and 1.069 ns for the top's 512x32 SRAMs. On route-4 these were 0.860, 0.889, 0.963 and 1.069 ns, and on route-3 0.786, 0.832, 1.218 and 1.074 ns.
    * - S1
      - A reset of one domain alone corrupts an access that is crossing between the clocks. ``presetn`` clears the request, address and data while the ``clk`` side still samples them, and ``rst_n`` clears the read data just before the ``pclk`` edge that takes it.
      - serious

@@ -468,3 +468,25 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 (partition with, top without the extra rules)
      - partition SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row); no failed step; the same DEF as route-4
      - clean_5.txt, release_1_1.rst
+   * - route-5a to route-5c
+     - 9b8c51a and the working tree before 15f6fba
+     - horst_fcm
+     - GDS through the ECO stage, trials of the ECO's hold margin and extraction; route-5c's sign-off stopped after 8 min with no check failed
+     - +1.057 (ECO, router's extraction)
+     - 0
+     - ECO hold repair 299, 241 and 48 buffers
+     - 8 tracks on 8 edges short at global route, none after detailed routing
+     - -
+     - the margin for estimated wires and the padding of met ends cost the ECO's buffers; the router's extraction read the top's registers 0.08 ns early
+     - route5.rst
+   * - route-5
+     - 15f6fba
+     - horst_fcm
+     - GDS through the ECO stage, whole sign-off with --record, flat timing on its outputs, IR maps, views check and the layout checks; the partition is route-4's
+     - +1.069 (slow); flat +0.859
+     - 0
+     - +0.051 (fast); flat +0.051, ports +0.065
+     - 8 tracks on 8 edges short at global route, none after detailed routing
+     - 0 without the extra rules
+     - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 12,775 cells, 97.165 mW; skew 0.268 / 0.190 ns; partitions' registers -0.022 to +0.063 ns from the top's; ECO 18 hold buffers
+     - route5.rst, horst_fcm/signoff_route5.txt, horst_fcm/flat_signoff_route5.txt, ../tools/excerpts/route5.txt

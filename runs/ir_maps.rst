@@ -1,12 +1,38 @@
 IR drop maps at 1.25 times the power-virus power
 ================================================
 
-The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. The final layouts of run ``route-4`` give the current figures: every rail of both levels is within its share, and the drop through both levels is 0.712% of the supply on VDD and 0.687% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. Run ``route-3``, run ``ir-3`` (commit 0887734, the layouts of route-2) and the earlier runs are kept below.
+The static drop of both levels is mapped by ``scripts/ir_map.py`` from the voltage files of the sign-off command's drop analysis, scaled to 1.25 times the power. The final layouts of run ``route-5`` (the top) and ``route-4`` (the partition) give the current figures: every rail of both levels is within its share, and the drop through both levels is 0.711% of the supply on VDD and 0.685% on VSS, against 2%. No peak and none of the places where the specification expects a hot spot reaches the threshold, so no fix was made. Runs ``route-4``, ``route-3``, ``ir-3`` (commit 0887734, the layouts of route-2) and the earlier runs are kept below.
+
+Run route-5
+-----------
+
+Run ``route-5`` changed the top's clock tree and ECO alone (commit 15f6fba, ``runs/route5.rst``); the partition is route-4's. ``python3 scripts/ir_map.py horst_fcm --images doc/images`` read the top's whole sign-off run of 18:09 in the working build, at 97.165 mW with each partition at its run's 21.595 mW. The top's pictures ``doc/images/ir_horst_fcm_*.png`` are of this run, the partition's of route-4.
+
+.. list-table:: Worst drop per rail of the top at 1.25 times the power, route-5
+   :header-rows: 1
+
+   * - Rail
+     - Worst, mV
+     - Share
+     - Place (um)
+     - Through both levels
+   * - VDD
+     - 7.898 (0.658%)
+     - 1.5%
+     - 898.7, 391.2, at ``u_part0``'s VDD
+     - 8.526 mV (0.711%)
+   * - VSS
+     - 7.838 (0.653%)
+     - 1.5%
+     - 890.7, 391.0, at ``u_part0``'s VSS
+     - 8.223 mV (0.685%)
+
+No peak of either rail reaches the hot spot threshold of 0.750%.
 
 Run route-4
 -----------
 
-The final layouts are those of run ``route-4`` (both levels at commit f09e088, ``runs/route4.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 11:31, the top's of 12:32, at 98.002 mW with each partition at its run's 21.595 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The pictures ``doc/images/ir_*.png`` are of this run.
+The final layouts are those of run ``route-4`` (both levels at commit f09e088, ``runs/route4.rst``). The maps and the lines below come from the whole sign-off runs of both levels in the working build (the partition's of 11:31, the top's of 12:32, at 98.002 mW with each partition at its run's 21.595 mW), read by ``python3 scripts/ir_map.py fcm_partition --images doc/images`` and ``python3 scripts/ir_map.py horst_fcm --images doc/images``. The partition's pictures ``doc/images/ir_fcm_partition_*.png`` are of this run; the top's were until route-5's replaced them.
 
 .. list-table:: Worst drop per rail at 1.25 times the power, route-4
    :header-rows: 1

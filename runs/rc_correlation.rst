@@ -117,3 +117,8 @@ Not checked
 -----------
 
 This record compares wires, not paths. The flow's slack with the new values against sign-off's is in the record of run ``route-4``. The typical corner was not correlated, because the flow's sessions define only slow and fast. The layer values come from signal nets, but global-route estimates apply them to the clock tree too. The tree's nets are routed with the wider spacing of ``CTS_NDR_0``, so the estimates give the three clock nets in the table 43 % to 51 % more capacitance than sign-off. The ``-clock`` wire pair (0.124 fF/um at typ at the top, from the 688 nets that the DEF marks ``USE CLOCK``) applies only to placement estimates, and was not correlated.
+
+Route-5
+-------
+
+Run ``route-5`` estimates the top's wires from the clock tree stage on by the router's forecast of extraction, after finding that the level's values read clock nets at 1.27 times sign-off's capacitance after the tree and 1.44 times after global routing. The script now compares that forecast too, and the clock and signal nets apart after the tree and after global routing (commit 1917fed); its figures on route-5 are in ``runs/route5.rst``, Wire correlation on route-5.

@@ -23,16 +23,16 @@ horst_fcm,bench_power_start_ns,12948
 horst_fcm,bench_record_rate_pct,100
 horst_fcm,bench_unload_beats,4608
 horst_fcm,bench_unload_cycles,4608
-horst_fcm,cell_area_um2,291678
+horst_fcm,cell_area_um2,281562
 horst_fcm,core_area_um2,7.63794e+06
 horst_fcm,die_area_um2,7.7112e+06
 horst_fcm,excepted_endpoints,3462
 horst_fcm,exceptions,16
-horst_fcm,hold_slack_ns,0.05349
+horst_fcm,hold_slack_ns,0.05095
 horst_fcm,max_delays_ns,78.51
 horst_fcm,period_ns,8.51
-horst_fcm,power_mw,98.0018
-horst_fcm,setup_slack_ns,0.962605
+horst_fcm,power_mw,97.165
+horst_fcm,setup_slack_ns,1.06877
 horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
-horst_fcm,wire_length_um,2.08401e+06
+horst_fcm,wire_length_um,2.09154e+06
