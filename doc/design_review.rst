@@ -66,7 +66,7 @@ The architecture and the interface were reviewed before design work by working c
      - The SRAM read-path margin was taken as 1.3 ns. It is about 1.16 ns before clock OCV, and the Liberty model's clock-to-output of 6.42 to 6.6 ns takes it lower (specification, SRAM read path).
      - minor
      - The figure is corrected. The read register stays within about 100 um of the SRAM pins with no multiplexer ahead of it, for the 512x32 SRAMs too.
-     - Slow-corner setup on each SRAM read path in sign-off. It passes on the partition's final layouts of runs route-1 to route-4 and in the top's runs on its first to fifth routes. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route5.txt``, the top of run route-5 on the partition of route-4) gives each SRAM's read path at the slow corner: 0.859 ns (even SRAM) and 0.888 ns (odd) in the partitions, 1.140 and 1.069 ns for the top's 512x32 SRAMs. On route-4 these were 0.860, 0.889, 0.963 and 1.069 ns, and on route-3 0.786, 0.832, 1.218 and 1.074 ns.
+     - Slow-corner setup on each SRAM read path in sign-off. It passes on the partition's final layouts of runs route-1 to route-4 and in the top's runs on its first to fifth routes. Flat timing on the sign-off outputs of both levels' final layouts (``runs/horst_fcm/flat_signoff_route5.txt``, the top of run route-5 on the partition of route-4) gives each SRAM's read path at the slow corner: 0.860 ns (even SRAM) and 0.889 ns (odd) in the partitions, 1.140 and 1.070 ns for the top's 512x32 SRAMs. On route-4 these were 0.860, 0.889, 0.963 and 1.069 ns, and on route-3 0.786, 0.832, 1.218 and 1.074 ns.
    * - S1
      - A reset of one domain alone corrupts an access that is crossing between the clocks. ``presetn`` clears the request, address and data while the ``clk`` side still samples them, and ``rst_n`` clears the read data just before the ``pclk`` edge that takes it.
      - serious

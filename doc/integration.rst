@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Run ``route-5`` is the top's layout at commit 15f6fba, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
 
 Pins
 ----
@@ -45,16 +45,16 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - the top's 3,034 registers of both clocks, mean
-     - 1.751
-     - 1.159
-     - 0.823
+     - 1.752
+     - 1.160
+     - 0.824
    * - ``u_part0/clk`` to ``u_part3/clk``, early
-     - 0.712 to 0.770
-     - 0.494 to 0.522
-     - 0.367 to 0.397
+     - 0.681 to 0.770
+     - 0.479 to 0.522
+     - 0.367 to 0.383
    * - vector SRAMs' ``A_CLK``, early
-     - 1.606 and 1.659
-     - 1.035 and 1.100
+     - 1.606 and 1.661
+     - 1.036 and 1.101
      - 0.711 and 0.788
 
 .. list-table:: Insertion delay of ``fcm_partition`` from its ``clk`` pin, in its clock report of ``route-4``, at each corner's own parasitics
@@ -85,15 +85,15 @@ The insertion delay from the block's ``clk`` pin is given by the Liberty views a
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``horst_fcm``, earliest to latest register
-     - 1.639 to 1.959
-     - 1.087 to 1.319
-     - 0.773 to 0.961
+     - 1.640 to 1.960
+     - 1.087 to 1.311
+     - 0.773 to 0.960
    * - ``fcm_partition``, earliest to latest register
      - 0.833 to 1.080
      - 0.549 to 0.708
      - 0.384 to 0.491
 
-In flat timing of ``route-5`` over both levels, on sign-off's outputs, the 18,996 registers of ``clk`` meet within 0.268 ns at the slow corner and 0.190 ns at the fast one, against the limit of 0.7 ns. On the mean, the partitions' registers arrive -0.022 to +0.063 ns from the top's at the slow corner and -0.020 to +0.061 ns at the fast one, the latest being ``u_part0``'s. On ``route-4`` the skew was 0.569 and 0.272 ns, and on ``route-3`` 0.289 and 0.154 ns.
+In flat timing of ``route-5`` over both levels, on sign-off's outputs, the 18,996 registers of ``clk`` meet within 0.269 ns at the slow corner and 0.187 ns at the fast one, against the limit of 0.7 ns. On the mean, the partitions' registers arrive -0.023 to +0.017 ns from the top's at the slow corner and -0.020 to +0.011 ns at the fast one. On ``route-4`` the skew was 0.569 and 0.272 ns, and on ``route-3`` 0.289 and 0.154 ns.
 
 Port timing budgets
 -------------------
@@ -208,7 +208,7 @@ The chip feeds each rail at the five TopMetal2 taps below, on the lowest or the 
 
 The LEF abstract gives every TopMetal2 strap of a rail as a shape of that rail's pin, and the ends of the top's Metal1 rails at the east edge as further shapes of 0.16 x 0.44 um, which are not meant as feeds. Above y = 810 um the straps start at x = 894.5 um, east of the keep-out.
 
-The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). On ``route-5`` the top dropped 7.898 mV (0.658%) on VDD and 7.838 mV (0.653%) on VSS, and a partition of ``route-4`` 0.629 mV (0.052%) and 0.385 mV (0.032%), with each partition at its own run's 21.60 mW. Through both levels the drop was 0.711% on VDD and 0.685% on VSS, at ``u_part0``, and neither level showed a hot spot. The block drew 97.165 mW in the top's sign-off power run of ``route-5`` (98.002 mW on ``route-4``). The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
+The block's static drop budget counts from its taps to its cells: 1.5% for the top and 0.5% for a partition at 1.25 times the power-virus power (specification, Power grid and IR budget). On ``route-5`` the top dropped 7.898 mV (0.658%) on VDD and 7.838 mV (0.653%) on VSS, and a partition of ``route-4`` 0.629 mV (0.052%) and 0.385 mV (0.032%), with each partition at its own run's 21.60 mW. Through both levels the drop was 0.711% on VDD and 0.685% on VSS, at ``u_part0``, and neither level showed a hot spot. The block drew 97.162 mW in the top's sign-off power run of ``route-5`` (98.002 mW on ``route-4``). The chip's drop up to the taps comes on top and must be budgeted by the chip, as must any feed at other points than the taps. The chip's TopMetal2 lines beside the block's straps keep the kit's TM2.bR spacing, 5 um where a line is wider than 5 um and the two run side by side for more than 50 um.
 
 Fuse bank keep-out
 ------------------
@@ -278,7 +278,7 @@ The kit has no SRAM view at -40 C, so the fast views are built with the SRAMs' f
 
 The Liberty views' clock-to-output arcs carry no derate, because the chip's timing applies its own, while their setup arcs hold the block's 5% derates. In run ``views-1`` every view agreed with sign-off's timing of the same layout within the tolerances of the views check, and every LEF pin and obstruction agreed with the GDS (Checks, Hand-off views).
 
-On ``route-5`` the top's views check passed every item at all three corners again (largest gaps: setup -0.044 ns at ``rst_n`` at the slow corner, clock-to-output +0.049 ns at ``scan_out[6]``, at most 73% of the allowance). On ``route-4`` the views check passed every item of both levels at all three corners: every LEF pin and obstruction agreed with the GDS, and every Liberty arc agreed with sign-off's timing of the same layout within the check's allowance (Fourth route of both levels, in the run records). On ``route-3`` the top's views had been up to 0.162 ns more pessimistic than sign-off at ``scan_in[6]`` and ``scan_in[5]``, whose long wires to their first cells now stand behind buffers at the pins.
+On ``route-5`` the top's views check passed every item at all three corners again (largest gaps: setup -0.043 ns at ``rst_n`` at the slow corner, clock-to-output +0.048 ns at ``scan_out[6]``, at most 74% of the allowance). On ``route-4`` the views check passed every item of both levels at all three corners: every LEF pin and obstruction agreed with the GDS, and every Liberty arc agreed with sign-off's timing of the same layout within the check's allowance (Fourth route of both levels, in the run records). On ``route-3`` the top's views had been up to 0.162 ns more pessimistic than sign-off at ``scan_in[6]`` and ``scan_in[5]``, whose long wires to their first cells now stand behind buffers at the pins.
 
 .. list-table:: Largest gap between the Liberty views and sign-off in the views check on ``route-4``, in ns, view less sign-off
    :header-rows: 1
@@ -307,9 +307,9 @@ On ``route-5`` the top's views check passed every item at all three corners agai
 Sign-off status
 ---------------
 
-Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.069 ns, hold +0.051 ns and a power of 97.165 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
+Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.070 ns, hold +0.051 ns and a power of 97.162 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 
-In flat timing of both levels on the sign-off outputs of ``route-5`` setup is +0.859 ns, on the read path of a partition's even SRAM, and hold +0.051 ns, into the top's even vector SRAM, where the top's sign-off gives the same +0.051 ns. Through the partitions' ports the worst hold at the fast corner is +0.065 ns and the worst setup at the slow corner +1.962 ns, both through ``u_part0``'s ports.
+In flat timing of both levels on the sign-off outputs of ``route-5`` setup is +0.860 ns, on the read path of a partition's even SRAM, and hold +0.051 ns, into the top's even vector SRAM, where the top's sign-off gives the same +0.051 ns. Through the partitions' ports the worst hold at the fast corner is +0.099 ns, through ``u_part2``'s ports, and the worst setup at the slow corner +2.011 ns, through ``u_part0``'s ports.
 
 The top of ``route-5`` is timed in its sign-off on the partition's Liberty views of ``route-4``, which read each corner's own parasitics and the constraints without their driving cells. Its layout ends in an ECO stage on the routed database, which balances the partitions' clock pins again and repairs hold into the partitions.
 

@@ -193,7 +193,7 @@ The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shi
 Clock tree
 ~~~~~~~~~~
 
-The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay, so the registers of both levels meet within the 0.7 ns skew limit. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
+The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay at the pin's slew, so that on the mean the partitions' registers arrive with the top's at the slow and at the fast corner, and the registers of both levels meet within the 0.7 ns skew limit. The clock tree stage and the ECO on the routed layout each choose the delay buffer and the buffer sizes at every partition pin for this. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -407,4 +407,4 @@ The utilization is that of the partition's final layout of its fourth route (run
 Release
 -------
 
-This specification is version 1.1, released with the design at commit ee883f5, the layout of run route-4. The release runs of both levels are given in the run record "Release 1.1". Version 1.0 was released at commit f670632, the layout of run route-3. Version 1.1 buffers every switching port of the top at its pin and lays out both levels with wire values fitted to sign-off's extraction, on the same RTL.
+This specification is version 1.2, released with the design at commit b4b0578, the partition's layout of run route-4 and the top's of run route-5. The release runs of both levels are given in the run record "Release 1.2". Version 1.2 balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, on wire estimates that foretell sign-off's extraction, on the same RTL and partition. Version 1.1 was released at commit ee883f5, the layout of run route-4, and buffered every switching port of the top at its pin and laid out both levels with wire values fitted to sign-off's extraction. Version 1.0 was released at commit f670632, the layout of run route-3.

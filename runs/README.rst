@@ -479,7 +479,7 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - the margin for estimated wires and the padding of met ends cost the ECO's buffers; the router's extraction read the top's registers 0.08 ns early
      - route5.rst
-   * - route-5
+   * - route-5d
      - 15f6fba
      - horst_fcm
      - GDS through the ECO stage, whole sign-off with --record, flat timing on its outputs, IR maps, views check and the layout checks; the partition is route-4's
@@ -489,4 +489,15 @@ Each run that decided something has a record in this folder. Figures come from t
      - 8 tracks on 8 edges short at global route, none after detailed routing
      - 0 without the extra rules
      - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 12,775 cells, 97.165 mW; skew 0.268 / 0.190 ns; partitions' registers -0.022 to +0.063 ns from the top's; ECO 18 hold buffers
+     - route5.rst, horst_fcm/signoff_route5d.txt, horst_fcm/flat_signoff_route5d.txt, ../tools/excerpts/route5d.txt
+   * - route-5
+     - ae2975c
+     - horst_fcm
+     - as route-5d, with the ECO keeping the wires of nets whose cells it resized; whole sign-off with --record, flat timing, IR map, views check and the layout checks
+     - +1.070 (slow); flat +0.860
+     - 0
+     - +0.051 (fast); flat +0.051, ports +0.099
+     - 8 tracks on 8 edges short at global route, none after detailed routing
+     - 0 without the extra rules
+     - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 12,775 cells, 97.162 mW; skew 0.269 / 0.187 ns; partitions' registers -0.023 to +0.017 ns from the top's; ECO 18 hold buffers
      - route5.rst, horst_fcm/signoff_route5.txt, horst_fcm/flat_signoff_route5.txt, ../tools/excerpts/route5.txt

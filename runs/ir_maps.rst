@@ -6,7 +6,7 @@ The static drop of both levels is mapped by ``scripts/ir_map.py`` from the volta
 Run route-5
 -----------
 
-Run ``route-5`` changed the top's clock tree and ECO alone (commit 15f6fba, ``runs/route5.rst``); the partition is route-4's. ``python3 scripts/ir_map.py horst_fcm --images doc/images`` read the top's whole sign-off run of 18:09 in the working build, at 97.165 mW with each partition at its run's 21.595 mW. The top's pictures ``doc/images/ir_horst_fcm_*.png`` are of this run, the partition's of route-4.
+Run ``route-5`` changed the top's clock tree and ECO alone (commit ae2975c, ``runs/route5.rst``); the partition is route-4's. ``python3 scripts/ir_map.py horst_fcm --images doc/images`` read the top's whole sign-off run of 18:57 in the working build, at 97.162 mW with each partition at its run's 21.595 mW. The top's pictures ``doc/images/ir_horst_fcm_*.png`` are of this run, the partition's of route-4.
 
 .. list-table:: Worst drop per rail of the top at 1.25 times the power, route-5
    :header-rows: 1
@@ -27,7 +27,7 @@ Run ``route-5`` changed the top's clock tree and ECO alone (commit 15f6fba, ``ru
      - 890.7, 391.0, at ``u_part0``'s VSS
      - 8.223 mV (0.685%)
 
-No peak of either rail reaches the hot spot threshold of 0.750%.
+No peak of either rail reaches the hot spot threshold of 0.750%. The trial route-5d (commit 15f6fba) gave the same figures.
 
 Run route-4
 -----------

@@ -1,7 +1,7 @@
 Fifth route of the top: the clock balanced on the arrivals that sign-off sees
 ===========================================================================
 
-Run ``route-5`` lays out the top again, on the frozen RTL and on the partition of route-4, whose layout is unchanged (commit f09e088). It changes the layout only: the top's clock tree stage and ECO. The top is the layout of commit 15f6fba. The router's log lines are kept in ``tools/excerpts/route5.txt``, the sign-off excerpt in ``runs/horst_fcm/signoff_route5.txt`` and the flat timing in ``runs/horst_fcm/flat_signoff_route5.txt``.
+Run ``route-5`` lays out the top again, on the frozen RTL and on the partition of route-4, whose layout is unchanged (commit f09e088). It changes the layout only: the top's clock tree stage and ECO. The top is the layout of commit ae2975c. The router's log lines are kept in ``tools/excerpts/route5.txt``, the sign-off excerpt in ``runs/horst_fcm/signoff_route5.txt`` and the flat timing in ``runs/horst_fcm/flat_signoff_route5.txt``; those of the trial route-5d carry its name.
 
 Why the partitions' clocks came late on route-4
 -----------------------------------------------
@@ -63,9 +63,13 @@ Trials on the way, each from the same routed layout
      - router's own, 0.14 ns, -0.001
      - 23 failing ends, 48 buffers
      - its sign-off was stopped after 8 minutes, before any check failed, when the ECO's top mean was seen to lie 0.08 ns under sign-off's; the ECO now reads OpenROAD's extraction. A first run of this trial let a variable of the balance overwrite the ECO's list of wired nets, so that no net was routed again; that was mended before the commit
-   * - route-5
+   * - route-5d (commit 15f6fba)
      - OpenROAD's, 0.14 ns, -0.001
      - 6 failing ends, 18 buffers, from -0.007 ns
+     - whole sign-off (SIGNOFF OPEN on its ``tool:`` row, record renewed) and flat timing: three partitions within 0.03 ns of the top's mean, ``u_part0`` +0.063 ns slow and +0.061 ns fast, since the resized cells' nets were routed afresh (below)
+   * - route-5 (commit ae2975c)
+     - as route-5d; nets whose cells were only resized keep their wires
+     - as route-5d
      - kept
 
 Moving the ECO's balance ahead of its incremental global routing was tried and gave the same layout byte for byte, so it was not kept.
@@ -85,15 +89,15 @@ Flat timing of both levels on sign-off's outputs (``make flat``), and the top's 
    * - partitions' registers against the top's, mean, slow (ns)
      - within 0.05
      - +0.272, +0.150, +0.185, +0.281
-     - +0.063, +0.021, +0.017, -0.022
+     - -0.004, -0.011, +0.017, -0.023
    * - the same at fast (ns)
      - within 0.05
      - +0.154, +0.087, +0.117, +0.183
-     - +0.061, +0.029, -0.006, -0.020
+     - +0.011, +0.005, -0.005, -0.020
    * - skew through the hierarchy, slow and fast (limit 0.7 ns)
      - at most 0.30 and 0.20
      - 0.569, 0.272
-     - 0.268, 0.190
+     - 0.269, 0.187
    * - hold buffers after the tree, global routing and the ECO
      - ECO at most 122 (route-3)
      - 505, 141, 355 (1,001)
@@ -101,7 +105,7 @@ Flat timing of both levels on sign-off's outputs (``make flat``), and the top's 
    * - top power, workload window 12,948 to 30,376 ns
      - below 98.002 mW
      - 98.002 mW
-     - 97.165 mW
+     - 97.162 mW
    * - top placed cells, cell area
      - below 13,319
      - 13,319, 291,678 um2
@@ -113,25 +117,25 @@ Flat timing of both levels on sign-off's outputs (``make flat``), and the top's 
    * - top sign-off setup and hold
      - at least 0
      - +0.963, +0.053
-     - +1.069, +0.051
+     - +1.070, +0.051
    * - flat setup, hold; shift setup, hold
      - at least 0
      - +0.860, +0.053; +24.058, +0.089
-     - +0.859, +0.051; +24.216, +0.065
+     - +0.860, +0.051; +24.174, +0.090
    * - flat hold through the partitions' ports, fast
      - at least 0
      - at least +0.184
-     - at least +0.065
+     - at least +0.099
    * - clock latency of the top's registers, slow (sign-off)
      -
      - 1.887 ns
-     - 1.974 ns
+     - 1.975 ns
    * - port skew, clock slew (sign-off)
      -
      - 0.237 ns, 128.5 ps
-     - 0.151 ns, 129.1 ps
+     - 0.152 ns, 129.1 ps
 
-Three partitions meet the 0.05 ns target at both corners, and the skew targets are met. ``u_part0`` misses it, by 0.013 ns at slow and 0.011 ns at fast. Its pin has no delay buffer: the tree stage read it 0.040 ns early with none and later than that with any. The ECO then changed the leaf buffer that drives the pin over its long wire from sg13g2_buf_16 to sg13g2_buf_8 and foretold -0.006 and +0.007 ns. But a resized cell's nets are routed again, and the new route of that net (``clknet_leaf_0_clk``) has 890 ohm where the old one had 492, and 0.086 pF where it had 0.077 (nominal). The pin's slew rose from the foretold 0.19 ns to 0.25 ns at the slow corner, and the partition's latency with it. The other partitions' nets were routed again too and came within 0.022 ns of the ECO's forecast. A balance after the ECO's routing, on a fresh extraction, or a delay buffer beside ``u_part0``'s pin that takes the long wire's slew off it, would close this, and neither was done.
+Every partition meets the 0.05 ns target at both corners, and the skew targets are met. On the trial route-5d ``u_part0`` missed it, at +0.063 ns slow and +0.061 ns fast. Its pin has no delay buffer: the tree stage read it 0.040 ns early with none and later than that with any. The ECO changed the leaf buffer that drives the pin over its long wire from sg13g2_buf_16 to sg13g2_buf_8 and foretold -0.006 and +0.007 ns. But route-5d's ECO routed every net of a resized cell afresh, and the new route of that net (``clknet_leaf_0_clk``) had 890 ohm where the timed one had 492, and 0.086 pF where it had 0.077 (nominal). The pin's slew rose from the foretold 0.19 ns to 0.25 ns at the slow corner, and the partition's latency with it. Route-5's ECO keeps the wires of a net whose cells were only resized where they stand, seven nets here, and detailed routing joins them to the new pins with no violation; the router's wiring check found no open, dead end or ring, and sign-off's LVS passed. ``u_part0`` then came to -0.004 and +0.011 ns. ``u_part1``, whose delay buffer the ECO resized too, came from +0.021 and +0.029 ns to -0.011 and +0.005 ns, and ``u_part2`` and ``u_part3`` moved by 0.001 ns at most. The cell count and the hold buffers are route-5d's, and the power is 97.162 mW against route-5d's 97.165 mW.
 
 Flow against sign-off
 ---------------------
@@ -161,7 +165,7 @@ Worst setup slack at the slow corner, main mode, with the scan enable held. The 
      - -
      - 1.108
      - 1.058 (router's extraction)
-     - 1.069
+     - 1.070
    * - partition, route-4 (unchanged)
      - 0.616
      - 0.709
@@ -170,12 +174,12 @@ Worst setup slack at the slow corner, main mode, with the scan enable held. The 
      - 0.676
      - 0.684
 
-At global routing the flow now reads the top's setup 0.039 ns above sign-off's, where route-4 read it 0.062 ns below. In the partition the forecast would close the gap from 0.098 to 0.023 ns, but the partition's layout was to stay as it is, so its flow keeps its own values, and its gap stays. The router's forecast has one set of values for every corner, so at the fast corner it reads capacitance 1.21 to 1.25 times sign-off's (below), where the level's values read 1.08 to 1.44 times. The ECO, on sign-off's way of extraction, then found six failing hold ends.
+At global routing the flow now reads the top's setup 0.038 ns above sign-off's, where route-4 read it 0.062 ns below. In the partition the forecast would close the gap from 0.098 to 0.023 ns, but the partition's layout was to stay as it is, so its flow keeps its own values, and its gap stays. The router's forecast has one set of values for every corner, so at the fast corner it reads capacitance 1.21 to 1.25 times sign-off's (below), where the level's values read 1.08 to 1.44 times. The ECO, on sign-off's way of extraction, then found six failing hold ends.
 
 Wire correlation on route-5
 ---------------------------
 
-``scripts/rc_correlation.py --run-dir build --work-dir WORK`` with ``LAYOUT_TOOL`` naming the router (commit 1917fed), on route-5's databases and sign-off extraction; the partition's lines are on its route-4 layout. Summed estimate over summed sign-off, nets in both:
+``scripts/rc_correlation.py --run-dir build --work-dir WORK`` with ``LAYOUT_TOOL`` naming the router (commit 1917fed), on route-5d's databases and sign-off extraction, whose stages before the ECO are route-5's; the partition's lines are on its route-4 layout. Summed estimate over summed sign-off, nets in both:
 
 .. list-table::
    :header-rows: 1

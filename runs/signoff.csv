@@ -31,8 +31,8 @@ horst_fcm,exceptions,16
 horst_fcm,hold_slack_ns,0.05095
 horst_fcm,max_delays_ns,78.51
 horst_fcm,period_ns,8.51
-horst_fcm,power_mw,97.165
-horst_fcm,setup_slack_ns,1.06877
+horst_fcm,power_mw,97.1622
+horst_fcm,setup_slack_ns,1.06991
 horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
-horst_fcm,wire_length_um,2.09154e+06
+horst_fcm,wire_length_um,2.09134e+06
