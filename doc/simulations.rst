@@ -129,6 +129,11 @@ From the release on, every output of the top (``unload_data``, ``unload_valid``,
      - 6,934 to 6,941
      - pass
      -
+   * - final netlists of route-4 and route-5 (run clean-7)
+     - 1, 2, 3
+     - 6,934 to 6,941
+     - pass
+     -
 
 Each ``scan_out`` shows the last register of its chain in functional operation too. On the final netlists of route-2, chains 0 to 2 and 4 to 7 ended on the partitions' SRAM read-data registers, which have no reset, and ``scan_out`` was unknown in 6,545 of the 6,934 samples. Since route-3 every chain ends on a register with a reset, and ``make signoff`` runs the reset simulation on the RTL, the synthesized netlists and the final netlists (``RESET_NETLISTS="rtl synth layout"``).
 

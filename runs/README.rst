@@ -501,3 +501,47 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 without the extra rules
      - SIGNOFF OPEN, 29 passed, mutants open (tool: row); 12,775 cells, 97.162 mW; skew 0.269 / 0.187 ns; partitions' registers -0.023 to +0.017 ns from the top's; ECO 18 hold buffers
      - route5.rst, horst_fcm/signoff_route5.txt, horst_fcm/flat_signoff_route5.txt, ../tools/excerpts/route5.txt
+   * - clean-6
+     - b4b0578
+     - both
+     - make signoff from a clean clone; stopped within ten minutes, with the partition's release run beside it, when route-5d was replaced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no check had failed; made again as clean-7
+     - release_1_2.rst
+   * - ci-8
+     - 485a429
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 11 min 55 s
+     - release_1_2.rst
+   * - clean-7
+     - ae2975c
+     - both
+     - make signoff from a clean clone of release 1.2
+     - +0.684 partition, +1.070 top
+     - 0
+     - +0.064 partition, +0.051 top
+     - -
+     - 0 (partition with, top without the extra rules)
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row); no failed step; the same DEF as route-4 and route-5
+     - clean_7.txt, release_1_2.rst
+   * - release-3
+     - ae2975c
+     - both
+     - signoff run --release on each level, in the clone of clean-7
+     - as clean-7
+     - 0
+     - as clean-7
+     - -
+     - 0 without the extra rules
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30), 29 checks passed
+     - fcm_partition/release_3.txt, horst_fcm/release_3.txt, release_1_2.rst
