@@ -35,7 +35,7 @@ At global routing the level's values read the clock nets at 1.44 times and the s
 What changed
 ------------
 
-- From the clock tree stage on, the top's wire estimates foretell extraction by the rules that the final extraction and sign-off use (``WIRE_ESTIMATE_RULES`` in ``flow/horst_fcm/config.mk``; the hook is in ``tools/``, commit a9946f9). The tree is built, balanced and repaired on them, and so is the repair after global routing. Placement is as before, and so is the partition.
+- From the clock tree stage on, the top's wire estimates foretell extraction by the rules that the final extraction and sign-off use (``WIRE_ESTIMATE_RULES`` in ``flow/horst_fcm/config.mk``; the hook is in ``tools/``, commit a9946f9). The tree is built, balanced and repaired on them, and so is the repair after global routing. Placement is as before (route-5's placed DEF is route-4's, byte for byte), and so is the partition.
 - The partition's clock report gives its registers' mean latency, late and early, at eight slews of its ``clk`` port at each corner (``CLOCK_REPORT_SLEWS``). The latency rises by 0.55 ns per ns of slew at the slow corner and 0.28 at the fast one, so a pin's slew counts.
 - ``flow/horst_fcm/clock_balance.tcl`` holds the balance that both stages use: for each partition, found by query, how late its registers come against the top's registers of ``clk``, as late arrivals at the slow corner and early ones at the fast corner, each from the pin's arrival and slew and the partition's latency at that slew. The tree stage (``cts.tcl``) times each pin with no delay buffer and with one of five buffer sizes beside it and keeps the choice whose larger error of the two corners is smallest. The ECO (``eco.tcl``) times every pair of sizes of the cell that drives the pin and the one ahead of it, where that drives nothing else, on the routed layout's extraction, and keeps the best pair. Only sizes change there.
 - The ECO times the routed layout on OpenROAD's extraction by the kit's rules, as sign-off and the hand-off views do (commit 15f6fba). The router's own extraction read the top's registers 0.083 ns earlier at the slow corner (late mean 1.995 against 2.078 ns) on the same layout.
