@@ -545,3 +545,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 without the extra rules
      - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants alone (25 of 30), 29 checks passed
      - fcm_partition/release_3.txt, horst_fcm/release_3.txt, release_1_2.rst
+   * - ci-9
+     - 08a1115
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 13 min 7 s
+     - release_1_2.rst
