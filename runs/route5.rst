@@ -72,6 +72,8 @@ Trials on the way, each from the same routed layout
      - as route-5d
      - kept
 
+The message of commit 15f6fba says that the ECO's balance then foretold flat timing within 0.015 ns. On route-5d that held for three partitions, within 0.022 ns, but not for ``u_part0``, which was 0.069 ns later than foretold, until the wires of the resized cells were kept (commit ae2975c).
+
 Moving the ECO's balance ahead of its incremental global routing was tried and gave the same layout byte for byte, so it was not kept.
 
 Results against route-4
