@@ -118,12 +118,18 @@ CAPACITANCE_SCALE_fast := 0.88
 export CAPACITANCE_SCALES := slow $(CAPACITANCE_SCALE_slow) typ $(CAPACITANCE_SCALE_typ) fast $(CAPACITANCE_SCALE_fast)
 CORNER_SPEFS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
+# OpenROAD's extraction of a DEF ($(1)) by the kit's nominal rules into the target, as sign-off
+# extracts; the ECO reads the routed layout's extraction made the same way.
+define rcx_extract
+EXTRACT_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$(1) \
+  RCX_RULES=$(RCX_RULES_FILE) SPEF_FILE=$@.tmp openroad -no_init -threads $(NUM_CORES) -exit \
+  $(ROOT)/flow/common/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
+mv $@.tmp $@
+endef
+
 $(NOMINAL_SPEF): $(LAYOUT_RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
 	mkdir -p $(ABSTRACT_DIR)
-	EXTRACT_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$(LAYOUT_RESULTS)/6_final.def \
-	  RCX_RULES=$(RCX_RULES_FILE) SPEF_FILE=$@.tmp openroad -no_init -threads $(NUM_CORES) -exit \
-	  $(ROOT)/flow/common/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
-	mv $@.tmp $@
+	$(call rcx_extract,$(LAYOUT_RESULTS)/6_final.def)
 
 $(CORNER_SPEFS): $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.spef: $(NOMINAL_SPEF)
 	grep -q '^\*C_UNIT 1 PF$$' $<
