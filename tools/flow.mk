@@ -183,14 +183,12 @@ LAYOUT_RESULTS = $(ECO_RESULTS)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 # The ECO times the routed layout on OpenROAD's extraction by the kit's rules, as sign-off
-# and the hand-off views do. laypnr's own extraction (6_final.spef) read the top's registers
-# 0.07 ns earlier at the slow corner than sign-off on route-5's layout.
+# and the hand-off views do (rcx_extract in the Makefile). laypnr's own extraction
+# (6_final.spef) read the top's registers 0.07 ns earlier at the slow corner than sign-off
+# on route-5's layout.
 ECO_SPEF_FILE := $(RESULTS)/6_final.rcx.spef
 $(ECO_SPEF_FILE): $(RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
-	EXTRACT_LEFS="$(TECH_LEF) $(STD_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$(RESULTS)/6_final.def \
-	  RCX_RULES=$(RCX_RULES_FILE) SPEF_FILE=$@.tmp openroad -no_init -threads $(NUM_CORES) -exit \
-	  $(ROOT)/flow/common/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
-	mv $@.tmp $@
+	$(call rcx_extract,$(RESULTS)/6_final.def)
 
 # the ECO also follows the scripts that it sources (ECO_SOURCES) and the partition's clock report
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SPEF_FILE) $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl \
