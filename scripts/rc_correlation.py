@@ -113,19 +113,23 @@ def compare(level, run_dir, work_dir, tool):
                     total = estimated.sum() / reference.sum()
                     print(f"  {corner:6} {quantity:5} {shortest:>7} {variant:8} {len(names):6d} {median:7.3f} "
                           f"{low:6.3f} {high:6.3f} {total:6.3f}")
-    by_kind(level, layout, length, signoff, run_dir, work_dir, tool)
+    by_kind(level, layout, length, signoff, estimates, run_dir, work_dir, tool)
     return length, signoff, estimates, matched
 
 
-def by_kind(level, layout, length, signoff, run_dir, work_dir, tool):
+def by_kind(level, layout, length, signoff, routed, run_dir, work_dir, tool):
     """Summed capacitance of the clock nets (USE CLOCK in the final DEF) and of the signal nets, each
-    against sign-off's, estimated after the clock tree and after global routing."""
+    against sign-off's, estimated after the clock tree and after global routing. The estimates from
+    global routing are those that compare() made (routed); the clock tree stage's are made here."""
     kind = {plain(name): ("clock" if net["use"] == "CLOCK" else "signal") for name, net in layout.nets.items()}
     print("  capacitance by kind of net, summed estimate over summed sign-off, nets in both")
     print(f"  {'stage':8} {'corner':6} {'estimate':8} {'clock nets':>10} {'ratio':>6} {'signal nets':>11} {'ratio':>6}")
     for stage in STAGES:
-        estimates = {variant: estimate(tool, level, variant, rc_file, run_dir, work_dir, stage, extra)
-                     for variant, (rc_file, extra) in variants(level).items() if variant != "stock"}
+        if stage == "5_1_grt":
+            estimates = {variant: values for variant, values in routed.items() if variant != "stock"}
+        else:
+            estimates = {variant: estimate(tool, level, variant, rc_file, run_dir, work_dir, stage, extra)
+                         for variant, (rc_file, extra) in variants(level).items() if variant != "stock"}
         for corner in ("slow", "fast"):
             for variant, values in estimates.items():
                 cells = []
