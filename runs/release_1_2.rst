@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Version 1.2 of HORST-FCM is commit ae2975c: the partition's layout of run ``route-4`` (``runs/route4.rst``), unchanged, and the top's layout of run ``route-5`` (``runs/route5.rst``). Against version 1.1 it balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, in the clock tree stage on wire estimates that foretell sign-off's extraction and again in the ECO on the routed layout's extraction, and it repairs hold into the partitions without the flow's margin for estimated wires. The RTL, the bench and the partition are those of version 1.1. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-7``) and ``signoff run --release`` on both levels (run ``release-3``), each release run with its own output folder. The commits after ae2975c change documents and run records only.
+Version 1.2 of HORST-FCM is commit ae2975c: the partition's layout of run ``route-4`` (``runs/route4.rst``), unchanged, and the top's layout of run ``route-5`` (``runs/route5.rst``). Against version 1.1 it balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, in the clock tree stage on wire estimates that foretell sign-off's extraction and again in the ECO on the routed layout's extraction, and it repairs hold into the partitions without the flow's margin for estimated wires. The RTL, the bench and the partition are those of version 1.1. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-7``) and ``signoff run --release`` on both levels (run ``release-3``), each release run with its own output folder. The commits after ae2975c change documents and run records, the wire correlation script, which now makes each estimate once, the text of the make recipe that extracts the routed layout, which the views and the ECO now share, and a comment of the ECO script. The top rebuilt from commit 0936d48 in the working build gave the same DEF, LEF, Liberty views and netlist as the clean run of ae2975c, and its SPEF differed only in its date.
 
 A first clean run at commit b4b0578 (run ``clean-6``), whose top was the trial route-5d, and the partition's release run beside it were stopped within ten minutes of their start, with no check failed, once the ECO's fix for ``u_part0``'s balance was found; both were made again at ae2975c.
 

@@ -74,6 +74,8 @@ Trials on the way, each from the same routed layout
 
 The message of commit 15f6fba says that the ECO's balance then foretold flat timing within 0.015 ns. On route-5d that held for three partitions, within 0.022 ns, but not for ``u_part0``, which was 0.069 ns later than foretold, until the wires of the resized cells were kept (commit ae2975c).
 
+Route-5d's first whole sign-off, without ``--record``, failed on ``record`` alone, since the top's cell area had fallen 3.5% below route-4's recorded figure; the run with ``--record`` that followed renewed ``runs/signoff.csv``. A second run with ``--record`` into a folder of its own was stopped after a few minutes, with no check failed, once route-5d's ``u_part0`` was found late. Keeping the resized cells' wires was tried first in a scratch copy of the working build, whose ECO gave the same DEF that route-5 then gave in the working build and in clean-7; its flat timing, on extraction made as sign-off makes it, put every partition within 0.024 ns of the top's mean.
+
 Moving the ECO's balance ahead of its incremental global routing was tried and gave the same layout byte for byte, so it was not kept.
 
 Results against route-4
