@@ -556,3 +556,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 13 min 7 s
      - release_1_2.rst
+   * - ci-10
+     - 612e681
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, after the shared extraction recipe
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 13 min 12 s
+     - release_1_2.rst

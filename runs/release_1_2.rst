@@ -70,4 +70,4 @@ One command from a clean checkout
 
 The command ended with no failed step. So at version 1.2 the partition is signed off, and the top is not: its sign-off is OPEN on the command's own undecided mutant analysis, and its release run fails on that item.
 
-The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 485a429, the route-5 record after ae2975c, in 11 min 55 s (run ``ci-8``), and at commit 08a1115, which records the release runs, in 13 min 7 s (run ``ci-9``).
+The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 485a429, the route-5 record after ae2975c, in 11 min 55 s (run ``ci-8``), and at commit 08a1115, which records the release runs, in 13 min 7 s (run ``ci-9``), and at commit 612e681, after the shared extraction recipe, in 13 min 12 s (run ``ci-10``).
