@@ -308,6 +308,8 @@ Registers
 
 The APB3 address is a byte address. Bits 1:0 are ignored, and every access is a whole 32-bit word.
 
+Every access completes, with or without ``pslverr``, at most 12 ``pclk`` cycles after the start of its setup phase, in functional operation and in test mode, with ``clk`` and ``pclk`` at their periods of 8.51 and 20 ns. Only an access that ``presetn`` cuts short ends otherwise. The longest is a partition register access: 2 ``pclk`` cycles of setup and first access cycle, the request's synchronizer and 8 ``clk`` cycles in the register block (11 ``clk`` cycles in all), the acknowledge's synchronizer and the response in 3 ``pclk`` cycles, one more ``pclk`` cycle when the access starts just after ``presetn`` rises, and one cycle in each clock for a synchronizer that resolves late.
+
 .. list-table::
    :header-rows: 1
 
@@ -477,4 +479,22 @@ A reset of one domain alone creates, repeats or loses no access:
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
 - After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time, including one that starts before the ``clk`` domain itself leaves reset, either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
 
-In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers. Which record has cycle number 0 after a reset in test mode is not defined.
+In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers, so that each domain leaves reset as its reset input rises. Which record has cycle number 0 after a reset in test mode is not defined. The APB bridge's view of the ``clk`` domain's reset is still released through its own two ``pclk`` stages, so the APB answers as in functional operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset in test mode
+     - While it is low
+     - After it rises
+   * - ``rst_n`` alone
+     - every access completes with ``pslverr`` and has no effect
+     - the ``pclk`` side sees the ``clk`` domain out of reset within 3 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
+   * - ``presetn`` alone
+     - an access cut short takes effect once, with its own address and data, or not at all
+     - the first access is served normally, also when it starts in the first ``pclk`` cycle
+   * - both
+     - as for each alone
+     - as for ``rst_n`` alone, counted from the later of the two rising
+
+An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 12 ``pclk`` cycles given under Registers.
