@@ -9,9 +9,11 @@ include $(DESIGN_CONFIG)
 RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LAYOUT_RESULTS = $(RESULTS)
 LOGS := $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-SYNTH_DIR := $(BUILD)/synth
+# An ECO synthesizes its patched copy of the RTL, named by its own design file, into a folder of its own.
+SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/$(LEVEL).json'))['files']))")
+DESIGN_FILE ?= $(ROOT)/designs/$(LEVEL).json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STD_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -207,6 +209,50 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SPEF_FILE) $(ECO_TCL) 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
 	$(ECO_ORFS) $(ESTIMATES) do-6_report do-gds
 	$(WRITE_DEF)
+endif
+
+# A functional ECO (FUNCTIONAL_ECO_TCL, set by the Makefile) runs on the routed layout as a flow
+# variant of its own, after the hold ECO where there is one, and its layout is then the level's.
+# It reads the patched RTL's netlist (ECO_NETLIST, made by the Makefile's eco-synth) through the
+# endpoints that read the changed register (FUNCTIONAL_ECO_REGISTER) there (eco/netlist_support.py).
+ifneq ($(FUNCTIONAL_ECO_TCL),)
+FUNCTIONAL_ECO_INPUT := $(LAYOUT_RESULTS)
+FUNCTIONAL_ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/functional_eco
+FUNCTIONAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=functional_eco
+FUNCTIONAL_ECO_SUPPORT := $(FUNCTIONAL_ECO_RESULTS).support.tcl
+LAYOUT_RESULTS = $(FUNCTIONAL_ECO_RESULTS)
+
+.PHONY: functional-eco-netlist
+$(ECO_NETLIST): functional-eco-netlist
+functional-eco-netlist:
+	$(SUBMAKE) -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) eco-synth
+
+$(FUNCTIONAL_ECO_SUPPORT): $(ECO_NETLIST) $(ROOT)/eco/netlist_support.py $(STD_LEF) $(ADDITIONAL_LEFS)
+	python3 $(ROOT)/eco/netlist_support.py $(ECO_NETLIST) '$(FUNCTIONAL_ECO_REGISTER)' \
+	  $(addprefix --lef ,$(STD_LEF) $(ADDITIONAL_LEFS)) > $@.tmp
+	mv $@.tmp $@
+
+$(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb: $(FUNCTIONAL_ECO_INPUT)/6_final.odb $(FUNCTIONAL_ECO_SUPPORT) $(FUNCTIONAL_ECO_TCL)
+	rm -rf $(FUNCTIONAL_ECO_RESULTS)
+	mkdir -p $(FUNCTIONAL_ECO_RESULTS)
+	cp $(FUNCTIONAL_ECO_INPUT)/6_final.odb $(FUNCTIONAL_ECO_RESULTS)/6_eco_input.odb
+	cp $(FUNCTIONAL_ECO_INPUT)/6_1_fill.sdc $(FUNCTIONAL_ECO_RESULTS)/6_eco_input.sdc
+	cp $(FUNCTIONAL_ECO_INPUT)/6_1_fill.sdc $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FUNCTIONAL_ECO_INPUT)/5_route.sdc $(FUNCTIONAL_ECO_RESULTS)/5_route.sdc
+	ECO_SUPPORT=$(FUNCTIONAL_ECO_SUPPORT) \
+	  $(FUNCTIONAL_ECO_ORFS) run RUN_SCRIPT=$(FUNCTIONAL_ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
+	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/functional_eco/6_eco.log
+	test -f $@
+
+$(FUNCTIONAL_ECO_RESULTS)/6_final.odb: $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
+	$(FUNCTIONAL_ECO_ORFS) $(ESTIMATES) do-6_report do-gds
+	$(WRITE_DEF)
+
+# the layout before the functional ECO, which keeps its own sign-off
+BASE_FINAL_DIR := $(BUILD)/base_final
+$(BASE_FINAL_DIR)/$(DESIGN_NAME).%: $(FUNCTIONAL_ECO_INPUT)/6_final.odb
+	mkdir -p $(BASE_FINAL_DIR)
+	cp $(FUNCTIONAL_ECO_INPUT)/6_final.$* $@
 endif
 
 # timing, clock, constraint and placement checks on a stage's database

@@ -31,9 +31,10 @@ endef
 # netlists of the layout stages, from the router's databases
 PARTITION_RESULTS := $(ROOT)/build/fcm_partition/results/ihp-sg13g2/fcm_partition/base
 TOP_FLOW_RESULTS := $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm
-# the top's final layout is the ECO variant's, where there is one
+# the top's final layout is the functional ECO's, else the hold ECO's, where there is one
 TOP_RESULTS := $(TOP_FLOW_RESULTS)/$(if $(filter-out 6_final,$(SIM_STAGE) $(SIM_TOP_STAGE)),base,$(if \
-  $(wildcard $(TOP_FLOW_RESULTS)/eco/6_final.odb),eco,base))
+  $(wildcard $(TOP_FLOW_RESULTS)/functional_eco/6_final.odb),functional_eco,$(if \
+  $(wildcard $(TOP_FLOW_RESULTS)/eco/6_final.odb),eco,base)))
 SIM_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
 latest_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 SIM_PARTITION_STAGE ?= $(or $(SIM_STAGE),$(call latest_stage,$(PARTITION_RESULTS)))
@@ -70,9 +71,14 @@ scan-sim: sim-stages $(SCAN_NETLISTS)
 	$(call run_sim,$(SCAN_LOG).log,$(if $(filter horst_fcm,$(LEVEL)),-DHORST_FCM) $(SIM_MODELS) $(SCAN_NETLISTS) \
 	  $(ROOT)/tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) $$(cat $(SCAN_LOG).args),scan: )
 
-# the top from unknown registers and memories through both resets, on each kind of netlist
-TOP_RTL := $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/horst_fcm.json'))['files']))"))
-SYNTH_NETLISTS := $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(ROOT)/build/horst_fcm/synth/horst_fcm.v
+# the top from unknown registers and memories through both resets, on each kind of netlist; the
+# ECO's RTL and netlist with SIM_TOP_DESIGN=$(ECO_DESIGN) SIM_TOP_SYNTH=$(ECO_NETLIST) SIM_TOP_GOAL=eco-synth
+design_files = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+SIM_TOP_DESIGN ?= $(ROOT)/designs/horst_fcm.json
+SIM_TOP_SYNTH ?= $(ROOT)/build/horst_fcm/synth/horst_fcm.v
+SIM_TOP_GOAL ?= LEVEL=horst_fcm synth
+TOP_RTL := $(call design_files,$(SIM_TOP_DESIGN))
+SYNTH_NETLISTS := $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(SIM_TOP_SYNTH)
 reset_files.rtl = $(TOP_RTL)
 reset_files.synth = $(SYNTH_NETLISTS)
 reset_files.layout = $(PARTITION_NETLIST) $(TOP_NETLIST)
@@ -83,7 +89,7 @@ reset-sim-synth: sim-synth-netlists
 
 sim-synth-netlists:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=fcm_partition synth
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=horst_fcm synth
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(SIM_TOP_GOAL)
 
 reset-sim-layout: sim-stages $(PARTITION_NETLIST) $(TOP_NETLIST)
 
@@ -122,3 +128,36 @@ mutant-shadow:
 	mkdir -p $(SIM_DIR)/mutants
 	python3 $(ROOT)/scripts/mutant_shadow.py --jobs $(NUM_CORES) --simulator '$(MUTANT_SIM)' $(MUTANT_CASES) \
 	  > $(SIM_DIR)/mutants/summary.txt; status=$$?; cat $(SIM_DIR)/mutants/summary.txt; exit $$status
+
+# The ECO's test-mode run, with the patched bench: it must end in BENCH FAIL through the bench's
+# wait limit on the released RTL, and pass on the patched RTL, its netlist and its layout's netlists.
+ECO_RUN ?= +test=reset_test_mode +seed=13
+ECO_BENCH := $(ECO_SRC)/tb/horst_fcm_tb.sv
+eco_files.released = $(call design_files,$(ROOT)/designs/horst_fcm.json)
+eco_files.rtl = $(call design_files,$(ECO_DESIGN))
+eco_files.synth = $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(ECO_NETLIST)
+eco_files.layout = $(PARTITION_NETLIST) $(TOP_NETLIST)
+ECO_SIM_DIR := $(SIM_DIR)/eco
+
+.PHONY: eco-bench-sim eco-bench-sources
+eco-bench-sim: eco-bench-released eco-bench-rtl eco-bench-synth eco-bench-layout
+
+eco-bench-sources:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-synth
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=fcm_partition synth
+
+eco-bench-released eco-bench-rtl eco-bench-synth: eco-bench-sources
+eco-bench-layout: eco-bench-sources sim-stages $(PARTITION_NETLIST) $(TOP_NETLIST)
+
+eco-bench-released:
+	mkdir -p $(ECO_SIM_DIR)
+	cd $(ROOT) && $(POPPY_SIM) $(SIM_MODELS) $(eco_files.released) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN) \
+	  > $(ECO_SIM_DIR)/released.log 2>&1; tail -3 $(ECO_SIM_DIR)/released.log
+	grep -q "never completes" $(ECO_SIM_DIR)/released.log && grep "BENCH" $(ECO_SIM_DIR)/released.log | tail -1 | grep -q "^BENCH FAIL" \
+	  && echo "released RTL: BENCH FAIL through the wait limit, as it must"
+
+eco-bench-rtl eco-bench-synth eco-bench-layout: eco-bench-%:
+	mkdir -p $(ECO_SIM_DIR)
+	cd $(ROOT) && $(POPPY_SIM) $(SIM_MODELS) $(eco_files.$*) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN) \
+	  > $(ECO_SIM_DIR)/$*.log 2>&1; tail -3 $(ECO_SIM_DIR)/$*.log
+	grep "BENCH" $(ECO_SIM_DIR)/$*.log | tail -1 | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(ECO_SIM_DIR)/$*.log
