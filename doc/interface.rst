@@ -308,7 +308,7 @@ Registers
 
 The APB3 address is a byte address. Bits 1:0 are ignored, and every access is a whole 32-bit word.
 
-Every access completes, with or without ``pslverr``, at most 12 ``pclk`` cycles after the start of its setup phase, in functional operation and in test mode, with ``clk`` and ``pclk`` at their periods of 8.51 and 20 ns. Only an access that ``presetn`` cuts short ends otherwise. The longest is a partition register access: 2 ``pclk`` cycles of setup and first access cycle, the request's synchronizer and 8 ``clk`` cycles in the register block (11 ``clk`` cycles in all), the acknowledge's synchronizer and the response in 3 ``pclk`` cycles, one more ``pclk`` cycle when the access starts just after ``presetn`` rises, and one cycle in each clock for a synchronizer that resolves late.
+Every access completes, with or without ``pslverr``, at most 16 ``pclk`` cycles after the start of its setup phase, counted from the ``pclk`` edge that starts the setup phase to the edge at which ``pready`` is sampled high, in functional operation and in test mode, with ``clk`` and ``pclk`` at their periods of 8.51 and 20 ns. Only an access that ``presetn`` cuts short ends otherwise. The longest is a partition register access, which takes 10 cycles alone: the setup and first access cycle, the request's synchronizer and 8 ``clk`` cycles in the register block (11 ``clk`` cycles in all), and the acknowledge's synchronizer and the response in 3 ``pclk`` cycles. The first access after ``presetn`` rises waits up to 3 more cycles in functional operation, while the ``pclk`` reset synchronizer and the acknowledge's synchronizer release the bridge, and an access that follows another back to back waits up to 2 more cycles for the handshake's return to idle. That makes 13 cycles, and each of the three synchronizers on the way can add a cycle when it resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -497,4 +497,4 @@ In test mode (``test_mode`` high) the registers take their reset straight from `
      - as for each alone
      - as for ``rst_n`` alone, counted from the later of the two rising
 
-An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 12 ``pclk`` cycles given under Registers.
+An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 16 ``pclk`` cycles given under Registers. This needs the first ``clk`` edge after ``rst_n`` rises to come before the third ``pclk`` edge, which holds with ``clk`` at its period of 8.51 ns. With ``clk`` slower than ``pclk`` (at the shift period of 50 ns, for example), the APB must not be used in test mode until 3 ``clk`` cycles after ``rst_n`` rises, or an access that starts in that time can wait forever.

@@ -66,7 +66,7 @@ Partition *k* serves ``compare_record[64k+63:64k]``. The four instances share on
      - top
      - oldest-first read sequence over all ten SRAMs, 16-entry FIFO of 64-bit words, valid/ready stream
 
-The SRAMs, clock gates and synchronizers sit behind wrappers. ``fcm_sram_512x64`` and ``fcm_sram_512x32`` hold RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist with the BIST inputs tied off, the bit mask tied high and A_DLY tied to 1 as the datasheet recommends. ``fcm_clock_gate`` holds sg13g2_slgcp_1. ``fcm_sync`` is a two-stage synchronizer and ``fcm_reset_sync`` a reset synchronizer that is bypassed in test mode.
+The SRAMs, clock gates and synchronizers sit behind wrappers. ``fcm_sram_512x64`` and ``fcm_sram_512x32`` hold RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_512x32_c2_bm_bist with the BIST inputs tied off, the bit mask tied high and A_DLY tied to 1 as the datasheet recommends. ``fcm_clock_gate`` holds sg13g2_slgcp_1. ``fcm_sync`` is a two-stage synchronizer and ``fcm_reset_sync`` a reset synchronizer that is bypassed in test mode, except where its test input is tied low.
 
 The parameter ``FIRST_FAIL_SLOTS`` sets the number of first-fail tags per pin, from 1 to 3. Each slot adds a 24-bit tag and its filled bit to each of 32 pins, 800 registers a partition, which makes it the parameter that moves the size most. It is set to 3, the number that came nearest the planned size in the first synthesis (First synthesis and the number of first-fail slots, in the run records).
 
@@ -188,7 +188,7 @@ Clocks, modes and resets
 
 The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shift mode ``shift`` has both at 1. Timing is closed at slow_1p08V_125C with maximum RC and 5% OCV, and hold also at fast_1p32V_m40C with minimum RC. The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. The skew between ``clk`` registers is at most 0.7 ns across the hierarchy.
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port.
+``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port. The APB bridge's view of the ``clk`` reset (``u_apb_bridge.u_alive_sync``) is the exception from release 1.3 on: it is data, not a reset, and is released through its two ``pclk`` stages in test mode too, so that a request cannot rise before the ``clk`` side has seen it low.
 
 Clock tree
 ~~~~~~~~~~
