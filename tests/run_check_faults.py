@@ -67,6 +67,16 @@ PORT_CASES = [
      "says": ["port scan_in[6] has no pin shape"]},
 ]
 
+# A sign-off run folder of empty stand-ins, less the case's missing file. The port paths check
+# must name the missing file and stop before it opens any of the others.
+PORT_PATHS_RUN = ["layout/final.odb", "report.json", "parasitics/slow_1p08V_125C.spef",
+                  "timing/func/slow_1p08V_125C/effective.sdc"]
+PORT_PATHS_CASES = [
+    {"name": "port_paths_no_parasitics", "check": "port_paths", "fail": [], "exit": 2,
+     "missing": "parasitics/slow_1p08V_125C.spef",
+     "says": ["port_paths_no_parasitics/signoff/parasitics/slow_1p08V_125C.spef", "port paths: cannot run"]},
+]
+
 
 def edited(source, edits, name):
     text = source.read_text()
@@ -155,8 +165,22 @@ def run_ir(case):
     return command
 
 
+def run_port_paths(case):
+    name = case["name"]
+    folder = OUT / name / "signoff"
+    shutil.rmtree(OUT / name, ignore_errors=True)
+    for path in PORT_PATHS_RUN:
+        if path != case["missing"]:
+            (folder / path).parent.mkdir(parents=True, exist_ok=True)
+            (folder / path).write_text("")
+    return [sys.executable, "scripts/port_paths.py", "--signoff", str(folder), "--modes", "func",
+            "--corners", "slow", "--out", str(OUT / name)]
+
+
 def run(case):
     name = case["name"]
+    if case["check"] == "port_paths":
+        return judge(case, run_port_paths(case))
     if case["check"] == "views":
         return judge(case, run_views(case))
     if case["check"] == "ir":
@@ -202,7 +226,7 @@ def main():
     OUT.mkdir(parents=True, exist_ok=True)
     (OUT / "ports_base.def").write_text(PORT_DEF)
     cases = [case for folder in (CASES, VIEW_CASES, IR_CASES)
-             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]] + PORT_CASES
+             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]] + PORT_CASES + PORT_PATHS_CASES
     chosen = [case for case in cases if not sys.argv[1:] or case["name"] in sys.argv[1:]]
     results = [run(case) for case in chosen]
     print(f"check faults: {results.count(True)} passed, {results.count(False)} failed")
