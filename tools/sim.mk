@@ -118,7 +118,8 @@ sim-faults: sim-stages $(PARTITION_NETLIST)
 	$(call expect_fail,$(FAULT_DIR)/reset_rtl.log,$(SIM_MODELS) $(subst $(ROOT)/rtl/,$(FAULT_DIR)/rtl/rtl/,$(TOP_RTL)) \
 	  $(ROOT)/tb/reset_x_tb.sv --top reset_x_tb --seed 1 +seed=1,RESET FAIL)
 
-# the top's mutant survivors beside the design in every bench run, and the bench checks' bad inputs
+# the top's mutant survivors beside the design in every bench run, and the bench checks' bad inputs; an
+# ECO's RTL and bench with MUTANT_DESIGN=$(ECO_DESIGN)
 MUTANT_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 1 --cache $(SIM_DIR)/mutants/cache \
   $(SIM_MODELS) -f {files} --top {top} {args}
 
@@ -126,7 +127,8 @@ MUTANT_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 1 
 
 mutant-shadow:
 	mkdir -p $(SIM_DIR)/mutants
-	python3 $(ROOT)/scripts/mutant_shadow.py --jobs $(NUM_CORES) --simulator '$(MUTANT_SIM)' $(MUTANT_CASES) \
+	python3 $(ROOT)/scripts/mutant_shadow.py --jobs $(NUM_CORES) --simulator '$(MUTANT_SIM)' \
+	  $(if $(MUTANT_DESIGN),--design $(MUTANT_DESIGN)) $(MUTANT_CASES) \
 	  > $(SIM_DIR)/mutants/summary.txt; status=$$?; cat $(SIM_DIR)/mutants/summary.txt; exit $$status
 
 # The ECO's test-mode run, with the patched bench: it must end in BENCH FAIL through the bench's
