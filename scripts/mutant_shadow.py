@@ -57,20 +57,26 @@ def instance_type(text, instance):
     return text[position + 1:end], position + 1
 
 
+# a design file's RTL path as the mutant patches name it, from rtl/ on, so that they also apply to an
+# ECO's patched copy of the RTL
+def patch_path(name):
+    return name[name.index("rtl/"):] if "rtl/" in name else name
+
+
 def patched_copy(files, patch, work):
     copy = work / "patched"
     shutil.rmtree(copy, ignore_errors=True)
     (copy / "rtl").mkdir(parents=True)
     for name in files:
-        shutil.copy(ROOT / name, copy / name)
+        shutil.copy(ROOT / name, copy / patch_path(name))
     result = subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(ROOT / patch)],
                             capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"{patch} does not apply: {result.stdout}{result.stderr}")
-    changed = [name for name in files if (copy / name).read_text() != (ROOT / name).read_text()]
+    changed = [name for name in files if (copy / patch_path(name)).read_text() != (ROOT / name).read_text()]
     if len(changed) != 1:
         sys.exit(f"{patch} must change exactly one RTL file, changes {changed}")
-    return changed[0], (copy / changed[0]).read_text()
+    return changed[0], (copy / patch_path(changed[0])).read_text()
 
 
 # The patched module replaces the one at the instance path alone. Every module on the way down gets a
@@ -205,10 +211,12 @@ def main():
                         help="command with {files}, {top} and {args}, run from the repository's root")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--design", type=Path, default=ROOT / "designs/horst_fcm.json",
+                        help="design file of the RTL and bench (default designs/horst_fcm.json)")
     parser.add_argument("names", nargs="*")
     options = parser.parse_args()
 
-    design = json.loads((ROOT / "designs/horst_fcm.json").read_text())
+    design = json.loads(options.design.read_text())
     cases = tomllib.loads(CASES.read_text())
     selected = [(kind, case) for kind in ("shadow", "bench_fault") for case in cases.get(kind, [])
                 if not options.names or case["name"] in options.names]
