@@ -10,6 +10,18 @@ export PDK_ROOT ?= /opt/pdk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# The top's functional ECO of release 1.3 on the routed top (eco/). Its RTL and bench are the
+# frozen ones with eco/'s patches applied, in copies under build/eco/src.
+ECO_DIR := $(ROOT)/build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(ROOT)/eco/apb_test_mode_rtl.patch $(ROOT)/eco/apb_test_mode_bench.patch
+ECO_DESIGN := $(ROOT)/eco/horst_fcm_eco.json
+ECO_NETLIST := $(ECO_DIR)/synth/horst_fcm.v
+ifeq ($(LEVEL),horst_fcm)
+FUNCTIONAL_ECO_TCL := $(ROOT)/eco/apb_test_mode.tcl
+FUNCTIONAL_ECO_REGISTER := u_apb_bridge.u_alive_sync.stage2$$_DFF_PN0_
+endif
+
 include $(ROOT)/tools/flow.mk
 
 # A level's settings are exported to the flow, so a make of another level starts without them.
@@ -17,8 +29,8 @@ LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(DESIGN_CO
 SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
-.PHONY: all views help synth counts floorplan gpl place cts route finish final image timing checks lef abstract equivalence \
-  ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views port-wires flat flat-flow signoff clean
+.PHONY: all views help synth counts floorplan gpl place cts route finish final base-final image timing checks lef abstract equivalence \
+  ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views port-paths port-wires flat flat-flow signoff clean
 
 # every hand-off view of both levels, the partition's first, since the top is built on it
 all:
@@ -49,8 +61,15 @@ help:
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
 	@echo "  mutant-shadow  the top's mutant survivors beside the design in every bench run, every port"
 	@echo "             compared, and the bench checks' bad inputs (MUTANT_CASES=)"
-	@echo "  signoff    every level to GDS and hand-off views, the sign-off command on both, and the own checks"
+	@echo "  signoff    every level to GDS and hand-off views, the top's functional ECO, the sign-off command on"
+	@echo "             the partition and on the top before and after the ECO, and the own checks on the ECO's layout"
+	@echo "  eco-src    the RTL and bench with eco/'s patches, in build/eco/src"
+	@echo "  eco-synth  the patched RTL's netlist in build/eco/synth"
+	@echo "  base-final the top's layout before its functional ECO, in build/horst_fcm/base_final"
+	@echo "  eco-bench-sim  the ECO's test-mode run: BENCH FAIL on the released RTL, BENCH PASS on the patched"
+	@echo "             RTL, its netlist and its layout's netlists"
 	@echo "  check-views  views against their GDS and sign-off's timing (VIEWS_SIGNOFF=build/signoff/LEVEL)"
+	@echo "  port-paths the top's port paths at their budgets, on its sign-off's netlist and parasitics"
 	@echo "  port-wires the buffer at each switching port's pin on the top's final layout"
 	@echo "  flat       flat timing and clock skew of both levels on sign-off's netlists and parasitics"
 	@echo "  flat-flow  the same on the flow's latest stages, with the flow's parasitics"
@@ -83,6 +102,9 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FINAL_DIR)/$(DESIGN_NAME).%: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.$* $@
+
+# the top's layout before its functional ECO, for its own sign-off and the ECO's frozen check
+base-final: $(addprefix $(BASE_FINAL_DIR)/$(DESIGN_NAME).,def gds)
 
 # a picture of the final layout, drawn by OpenROAD without a display
 IMAGE_PNG ?= $(ROOT)/build/images/$(LEVEL)_routed.png
@@ -161,6 +183,8 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 ci-bench:
 	cd $(ROOT) && signoff run signoff/horst_fcm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/horst_fcm.bench
 	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
+	$(MAKE) --no-print-directory eco-src
+	cd $(ROOT) && signoff run signoff/horst_fcm_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/horst_fcm_eco.bench
 
 # flat timing and clock skew through the hierarchy, on sign-off's outputs or the flow's latest stages
 flat:
@@ -169,18 +193,22 @@ flat:
 flat-flow:
 	python3 $(ROOT)/scripts/flat_timing.py --flow --threads $(NUM_CORES)
 
-# Every level from a clean checkout to GDS and hand-off views, the sign-off command on the
-# partition and then on the top, and the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# Every level from a clean checkout to GDS and hand-off views, the top's functional ECO, the
+# sign-off command on the partition, the top before the ECO and the top after it, and the project's
+# own checks on the ECO's layout. The ECO's sign-off writes to the top's own folder, which the own
+# checks read, and the top before the ECO to horst_fcm_base. Every step runs, and the target fails
+# at the end if any of them failed.
 SIGNOFF_STEPS = \
   "$(SUBMAKE) LEVEL=fcm_partition views" \
   "signoff run signoff/fcm_partition.toml -j $(NUM_CORES)" \
-  "$(SUBMAKE) LEVEL=horst_fcm views" \
-  "signoff run signoff/horst_fcm.toml -j $(NUM_CORES)" \
+  "$(SUBMAKE) LEVEL=horst_fcm views base-final" \
+  "signoff run signoff/horst_fcm.toml -j $(NUM_CORES) --out build/signoff/horst_fcm_base" \
+  "signoff run signoff/horst_fcm_eco.toml -j $(NUM_CORES) --out build/signoff/horst_fcm" \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/check_tm2_spacing.py build/horst_fcm/final/horst_fcm.def" \
   "python3 scripts/port_wires.py build/horst_fcm/final/horst_fcm.def" \
+  "python3 scripts/port_paths.py --threads $(NUM_CORES)" \
   "python3 scripts/ir_map.py fcm_partition" \
   "python3 scripts/ir_map.py horst_fcm" \
   "$(SUBMAKE) LEVEL=fcm_partition check-views" \
@@ -188,9 +216,12 @@ SIGNOFF_STEPS = \
   "$(SUBMAKE) flat" \
   "$(SUBMAKE) LEVEL=fcm_partition scan-sim" \
   "$(SUBMAKE) LEVEL=horst_fcm scan-sim" \
-  "$(SUBMAKE) reset-sim RESET_NETLISTS='rtl synth layout'" \
+  "$(SUBMAKE) reset-sim RESET_NETLISTS='rtl synth layout' SIM_TOP_DESIGN=$(ECO_DESIGN) SIM_TOP_SYNTH=$(ECO_NETLIST) \
+    SIM_TOP_GOAL=eco-synth" \
+  "$(SUBMAKE) eco-bench-sim" \
   "$(SUBMAKE) sim-faults" \
   "$(SUBMAKE) mutant-shadow" \
+  "$(SUBMAKE) mutant-shadow MUTANT_DESIGN=$(ECO_DESIGN)" \
   "$(SUBMAKE) ci-check-faults"
 
 signoff:
@@ -206,6 +237,10 @@ signoff:
 VIEWS_SIGNOFF ?= build/signoff/$(LEVEL)
 check-views:
 	cd $(ROOT) && python3 scripts/check_views.py $(LEVEL) --signoff $(VIEWS_SIGNOFF) --threads $(NUM_CORES)
+
+# the top's port paths at their budgets, on its sign-off's netlist and parasitics
+port-paths:
+	cd $(ROOT) && python3 scripts/port_paths.py --threads $(NUM_CORES)
 
 # the buffer at each switching port's pin, on the top's final layout
 port-wires:
@@ -226,3 +261,23 @@ ci: ci-bench ci-check-faults
 
 clean:
 	rm -rf $(BUILD)
+
+# The ECO's patched copies of the RTL and the bench. A patch that does not apply exactly fails, and
+# a copy is replaced only when its content changes, so that an unchanged copy keeps its date.
+.PHONY: eco-src eco-synth
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -rp $(ROOT)/rtl $(ROOT)/tb $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC).new && for file in $$(find . -type f); do \
+	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
+	  cmp -s $$file $(ECO_SRC)/$$file || cp -p $$file $(ECO_SRC)/$$file || exit 1; \
+	done
+	rm -rf $(ECO_SRC).new
+
+# the patched RTL synthesized as the top is, into a folder of its own
+eco-synth: eco-src
+	$(SUBMAKE) LEVEL=horst_fcm FUNCTIONAL_ECO_TCL= DESIGN_FILE=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth synth

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/horst_fcm/synth/horst_fcm.v"
-def = "build/horst_fcm/final/horst_fcm.def"
-gds = "build/horst_fcm/final/horst_fcm.gds"
+def = "build/horst_fcm/base_final/horst_fcm.def"
+gds = "build/horst_fcm/base_final/horst_fcm.gds"
 
 [[macro]]
 name = "fcm_partition"
