@@ -36,3 +36,22 @@ horst_fcm,setup_slack_ns,1.06991
 horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
 horst_fcm,wire_length_um,2.09134e+06
+horst_fcm_eco,bench_freeze_latency_cycles,7
+horst_fcm_eco,bench_power_end_ns,30376
+horst_fcm_eco,bench_power_start_ns,12948
+horst_fcm_eco,bench_record_rate_pct,100
+horst_fcm_eco,bench_unload_beats,4608
+horst_fcm_eco,bench_unload_cycles,4608
+horst_fcm_eco,cell_area_um2,281562
+horst_fcm_eco,core_area_um2,7.63794e+06
+horst_fcm_eco,die_area_um2,7.7112e+06
+horst_fcm_eco,excepted_endpoints,3452
+horst_fcm_eco,exceptions,16
+horst_fcm_eco,hold_slack_ns,0.05095
+horst_fcm_eco,max_delays_ns,78.51
+horst_fcm_eco,period_ns,8.51
+horst_fcm_eco,power_mw,97.1622
+horst_fcm_eco,setup_slack_ns,1.06991
+horst_fcm_eco,synth_cells,7558
+horst_fcm_eco,timed_endpoints,16808
+horst_fcm_eco,wire_length_um,2.09133e+06
