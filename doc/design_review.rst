@@ -97,5 +97,32 @@ The architecture and the interface were reviewed before design work by working c
      - minor
      - Arming clears them, and they cover the records written to the history and no others (interface specification, Capture).
      - ``test=stats``, two captures with the first one's three tag slots filled and then cleared by arming, and the counters equal to the fails in the unloaded history. ``test=sequencer``, case ``three_tags``, fills all three slots of three pins and fails two of them twice more.
+   * - E1
+     - Release 1.3 ECO, read against the requirements. The interface specification's first bound of 12 ``pclk`` cycles for every access is short. The first access after ``presetn`` takes 13 cycles in functional operation, because the ``pclk`` reset synchronizer and the acknowledge's synchronizer hold the bridge for 3 cycles more, and an access that follows another back to back takes up to 12 while the handshake returns to idle. A synchronizer that resolves late adds a cycle each, up to 16.
+     - minor
+     - The bound is 16 ``pclk`` cycles, 13 without a late synchronizer, counted from the edge that starts the setup phase to the edge that samples ``pready`` high (interface specification, Registers).
+     - Every bench run checks every access not cut short by ``presetn`` against 13 cycles, the bound without a late synchronizer, which simulation never shows. The longest raced access in the test-mode race is 11 cycles (run eco-1). The bench's master always leaves an idle cycle between accesses, so the back-to-back case is covered by the derivation alone, not by a run.
+   * - E2
+     - Release 1.3 ECO. In test mode with ``clk`` slower than ``pclk`` (at the shift period of 50 ns), an access that starts in the first ``pclk`` cycle after ``rst_n`` rises still waits forever when the first ``clk`` edge comes after the third ``pclk`` edge (8 of 51 phases in a scratch simulation).
+     - minor
+     - None in metal. The interface specification states that the test-mode answer needs ``clk`` at its own period, and that with a slower ``clk`` the APB must not be used until 3 ``clk`` cycles after ``rst_n`` rises. A fix for every clock rate would release the alive view from the ``clk`` side and needs new cells.
+     - Not run. The bench runs ``clk`` at 8.51 ns only.
+   * - E3
+     - Release 1.3 ECO. Without its own test the change rests on equivalence alone, which holds ``test_mode`` at 0 and so does not see the test-mode path at all.
+     - serious
+     - A bench patch adds the test-mode race (``reset_test_mode``), run by ``test=reset_both`` after its own steps.
+     - ``test=reset_both`` with the patched bench: BENCH FAIL through the wait limit on the released RTL (run eco-1, ``apb access to 012c never completes``), BENCH PASS on the patched RTL. ``make eco-bench-sim`` runs ``test=reset_test_mode`` alone in the simulator: BENCH FAIL on the released RTL and on route-5's layout netlist, BENCH PASS on the patched RTL, its synthesized netlist and the ECO's layout netlist.
+   * - E4
+     - Release 1.3 ECO. The metal-only change leaves four cells with nothing to drive: the joining gate ``_05226_`` (o21ai), the nand3 ``_05225_`` and the inverter ``_05224_`` ahead of it, and the buffer ``load_slew5099``, whose 2.27 mm wire from ``rst_n``'s input buffer now ends at the dead nand3. Their stuck-at faults cannot be tested.
+     - minor
+     - None in a metal-only ECO. Every input of them is driven, so nothing floats. They are named in the ECO's record and go away at the next full layout.
+     - The ECO's sign-off: structure, equivalence, LVS and the frozen check pass with them in place (run eco-1).
+   * - E5
+     - Release 1.3 ECO. The specification still said that every ``fcm_reset_sync`` is bypassed in test mode.
+     - minor
+     - The specification names the alive view as the exception.
+     - Read in review only.
+
+Rows E1 to E5 come from a review of release 1.3's ECO (the APB bridge's view of the ``clk`` reset kept synchronized in test mode) against the requirements, which worked crossings, scan and reset control of the changed path and the resets alone and together through the RTL in a scratch simulation. It found no fault in these cases: functional operation is unchanged, since the joining gate passes the alive register's output with ``test_mode`` at 0; the crossings of the alive stages are the ones that the sign-off configuration lists; both alive stages are scan flops whose reset ``rst_n & presetn`` the ports control in test mode; after ``rst_n`` alone, ``presetn`` alone or both, at any phase to either clock, the ``pclk`` side sees the ``clk`` domain out of reset within 3 ``pclk`` cycles and the first access after ``presetn`` is served; an acknowledge left by an access that ``presetn`` cut short only lengthens the bridge's release; and an access waiting when ``rst_n`` falls in test mode completes with ``pslverr`` at the next edge.
 
 Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. Every run also checks, in every cycle, that ``unload_valid`` is high only during an unload and ``unload_data`` holds while a beat waits, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.
