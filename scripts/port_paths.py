@@ -72,7 +72,7 @@ def read_config(path):
     if not path.exists():
         raise CannotRun(f"{path} is missing")
     main = tomllib.loads(path.read_text())
-    found = {"mode": [], "macro": [], "port": [], "crossing": [], "allow": []}
+    found = {"mode": [], "macro": [], "port": [], "crossing": [], "allow": [], "files": main.get("files", {})}
     for name in main.get("include", []) + [None]:
         if name is None:
             data = main
@@ -293,6 +293,18 @@ def run(command, env, log, timeout):
 
 def prepare(args, signoff, report):
     """The sessions' inputs, every one of them checked before any session starts."""
+    if not (signoff / "report.json").exists():
+        raise CannotRun(f"missing: {relative(signoff / 'report.json')}")
+    try:
+        signoff_report = json.loads((signoff / "report.json").read_text())
+    except json.JSONDecodeError as error:
+        if args.config is None:
+            raise CannotRun(f"{relative(signoff / 'report.json')} cannot be read: {error}")
+        signoff_report = {}
+    if args.config is None:
+        args.config = ROOT / "signoff" / f"{signoff_report.get('name')}.toml"
+    if not args.config.exists():
+        raise CannotRun(f"missing: {relative(args.config)}")
     config = read_config(pathlib.Path(os.path.abspath(args.config)))
     modes = {mode["name"]: [ROOT / path for path in mode["sdc"]] for mode in config["mode"]}
     for choice in args.sdc:
@@ -322,10 +334,10 @@ def prepare(args, signoff, report):
     if missing:
         raise CannotRun("missing: " + ", ".join(missing))
 
-    signoff_report = json.loads((signoff / "report.json").read_text())
     inputs = signoff_report.get("inputs", {})
-    layout = next((path for path in inputs if path.endswith(".def")), "not named in its report")
-    report.say(f"port paths of horst_fcm on the sign-off run {relative(signoff)}, layout {layout}")
+    layout = config.get("files", {}).get("def", "not named in its configuration")
+    report.say(f"port paths of horst_fcm on the sign-off run {relative(signoff)} of {relative(args.config)}, "
+               f"layout {layout}")
     for path in sorted({str(relative(path)) for path in needed}):
         if path in inputs and inputs[path] != digest(ROOT / path):
             report.note(f"{path} has changed since the sign-off run, so figures may differ from sign-off's")
@@ -457,8 +469,9 @@ def main():
                                                  "budgets, timed on sign-off's outputs as sign-off times them.")
     parser.add_argument("--signoff", type=pathlib.Path, default=ROOT / "build" / "signoff" / "horst_fcm",
                         help="sign-off's run folder of the top (default build/signoff/horst_fcm)")
-    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "horst_fcm.toml",
-                        help="sign-off's configuration of the top: modes, macros' views, port limits")
+    parser.add_argument("--config", type=pathlib.Path,
+                        help="sign-off's configuration of the top: modes, macros' views, port limits "
+                             "(default the one that the run names, signoff/NAME.toml)")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="time MODE with FILE in place of the configuration's constraints")
     parser.add_argument("--modes", nargs="+", help="default: every mode of the configuration")

@@ -173,7 +173,8 @@ def run_port_paths(case):
         if path != case["missing"]:
             (folder / path).parent.mkdir(parents=True, exist_ok=True)
             (folder / path).write_text("")
-    return [sys.executable, "scripts/port_paths.py", "--signoff", str(folder), "--modes", "func",
+    return [sys.executable, "scripts/port_paths.py", "--signoff", str(folder), "--config", "signoff/horst_fcm.toml",
+            "--modes", "func",
             "--corners", "slow", "--out", str(OUT / name)]
 
 
