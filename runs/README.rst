@@ -567,3 +567,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 13 min 12 s
      - release_1_2.rst
+   * - eco-1
+     - 379b635
+     - horst_fcm
+     - functional ECO on route-5's routed top, GDS, whole sign-off with --record, own checks
+     - +1.070 (slow)
+     - 0
+     - +0.051 (fast)
+     - -
+     - 0 without the extra rules
+     - 12,775 top cells, 0 added, removed, resized or moved, 2 nets rerouted; SIGNOFF OPEN (mutants, tool: row); the test-mode run fails on the released RTL and passes on the patched RTL and both netlists
+     - eco_1.rst, horst_fcm/signoff_eco1.txt
