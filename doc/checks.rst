@@ -208,10 +208,19 @@ Port wire check
 
 The distances are Manhattan, from centre to centre, and the check traces no route, so a net whose wire wanders between two close pins reads short. The partition's ports are not held to the rule, because a partition port's wire lies inside the arcs of the partition's timing views, which the views check compares with sign-off.
 
+Port path check
+---------------
+
+``scripts/port_paths.py`` times the top's port paths against their budgets on the netlist and the parasitics of the top's sign-off run (``build/signoff/horst_fcm``), with the partition's and the SRAMs' Liberty views as that run names them, one OpenROAD session a mode and corner, as sign-off times them (propagated clocks, on-chip variation, the run's own constraints). It groups the ports by name and by clock and budget, and gives each group's worst setup and hold slack with the port and the register at the other end. A group fails on negative slack, on a port whose limits name no port, on a port that the limits time but the constraints leave without a budget or with a looser one, and on a group with no timed path, where the configuration does not list its ports as unread. Where its figures overlap the sign-off report's own port items it prints both, and a gap of more than 0.01 ns as a mismatch line. The exit codes are those of the floorplan check.
+
+.. code-block:: sh
+
+   python3 scripts/port_paths.py --threads 4
+
 Bad inputs
 ----------
 
-``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 47 cases give the expected result. The cases of the views check below are run by the same script. The port wire check has five cases of its own, on a small top DEF that ``tests/run_check_faults.py`` holds: the good layout passes, a buffer 500 um from its pin and an inverter at the pin fail their item, and an unrouted port net and a pin without a shape end with exit code 2.
+``tests/cases/layout`` holds a good partition DEF, the same partition before its chains are stitched, a good top DEF, a stand-in abstract of the partition for the top and a config.mk for each level. The DEFs are written by hand with a few cells and the ports that the checks look at, at the real die and SRAM sizes. Each case in ``cases.toml`` names a good input and the text edits that break exactly one rule, and lists the items that must fail. ``tests/run_check_faults.py`` writes each edited input to ``build/checks/cases``, runs the check and passes the case only when the exit code is the expected one and the failing items are exactly those listed. Two cases must end with exit code 2, a DEF line that cannot be read and a missing partition abstract, and the good inputs, the unstitched partition with ``--before-scan`` and the passing TopMetal2 cases must pass. All 47 cases give the expected result. The cases of the views check below are run by the same script. The port wire check has five cases of its own, on a small top DEF that ``tests/run_check_faults.py`` holds: the good layout passes, a buffer 500 um from its pin and an inverter at the pin fail their item, and an unrouted port net and a pin without a shape end with exit code 2. The port path check has one case: a sign-off folder without the slow corner's parasitics must end with exit code 2 and name the file.
 
 Runs on the layouts
 -------------------

@@ -257,6 +257,13 @@ The mutant shadow simulation has its bad input among its cases, ``sram_read_enab
      - ``STATUS`` read first after ``rst_n`` during a capture is 0
      - ``STATUS`` reads 0x00000001 in the served reads, ``BENCH FAIL``
 
+ECO test-mode run
+-----------------
+
+Release 1.3's ECO has a simulation of its own, ``make eco-bench-sim``, with the testbench as ``eco/apb_test_mode_bench.patch`` patches it and the run ``+test=reset_test_mode`` (which the sign-off runs inside ``test=reset_both``). It must end in ``BENCH FAIL`` through the testbench's wait limit (``apb access ... never completes``) on the released RTL, and in ``BENCH PASS`` on the patched RTL, on its synthesized netlist with the partition's and on the layout netlists of the partition and of the ECO's top. The simulator's exit status is the same either way, so the target reads the testbench's last verdict line. In run eco-1 the released RTL failed in 0.6 s and the three passing runs took 3.8 s or more each. The same run on route-5's layout netlist, made by hand with the same command, failed as the released RTL does.
+
+``make mutant-shadow MUTANT_DESIGN=eco/horst_fcm_eco.json`` runs the mutant shadow simulation on the ECO's patched RTL and bench. The survivors' patches apply to the patched copies by their path from ``rtl/`` on. All 11 cases came out as expected in run eco-1 (84 s on 6 threads).
+
 What is not covered
 -------------------
 

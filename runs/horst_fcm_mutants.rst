@@ -49,7 +49,7 @@ Survivors
 
 Survivor 10 changes only what the SRAM's output holds after a write. The history data register loads that output one cycle after a read, and a read always comes after the last write, because the unload reads only a frozen history and arming is refused during an unload (interface specification, Registers and Order of events). A read of an odd word also loads the even data register, but the read-back multiplexer does not select it.
 
-Survivor 14 lets the first stage follow the request during the ``clk`` reset, so the ``clk`` side leaves its release state one cycle earlier. It is seen only when the request rises between the release edge of the ``clk`` reset and the next ``clk`` edge. The ``pclk`` side raises the request only once its view of the ``clk`` reset has been released through two ``pclk`` stages, and it raises it at the ``pclk`` edge after that, two ``pclk`` periods (40 ns) or more after the release. During the reset of at least 4 ``pclk`` cycles the request has already fallen (interface specification, Resets). In test mode that view is not synchronized, and run testmode-1 (Open points) showed the difference: with the release 0.5 to 4 ns before the ``pclk`` edge that takes an access, the RTL never completes the access and the mutant serves it. The interface specification defines the APB in functional operation only, with ``test_mode`` at 0, so this is not an allowed sequence. It is listed under Open points below, because the RTL hangs there.
+Survivor 14 lets the first stage follow the request during the ``clk`` reset, so the ``clk`` side leaves its release state one cycle earlier. It is seen only when the request rises between the release edge of the ``clk`` reset and the next ``clk`` edge. The ``pclk`` side raises the request only once its view of the ``clk`` reset has been released through two ``pclk`` stages, and it raises it at the ``pclk`` edge after that, two ``pclk`` periods (40 ns) or more after the release. During the reset of at least 4 ``pclk`` cycles the request has already fallen (interface specification, Resets). In test mode that view is not synchronized, and run testmode-1 (Open points) showed the difference: with the release 0.5 to 4 ns before the ``pclk`` edge that takes an access, the RTL never completes the access and the mutant serves it. The interface specification defines the APB in functional operation only, with ``test_mode`` at 0, so this is not an allowed sequence. It is listed under Open points below, because the RTL hangs there. Release 1.3's ECO synchronizes the view in test mode too (``runs/eco_1.rst``), and the interface specification now defines the APB in test mode, so the argument holds in both modes there. The draw made again on the patched RTL keeps survivor 14.
 
 Survivor 16 reads the vector SRAMs for pairs that the unload sends as zero words. The return path replaces the data by zeros for those beats, and the data register at the arrays is loaded again by the vector read of the next written pair before that pair's vector beat.
 
@@ -172,5 +172,5 @@ Open points
 -----------
 
 - The score stays at 25 of 30 against 26, open on the pending list.
-- In test mode the APB bridge hangs an access whose request rises before the first ``clk`` edge after ``rst_n`` rises. The ``clk`` side waits in its release state to see the request low, and the request synchronizer shows its reset level until the request has already risen. Functional operation is not affected, and the interface specification does not say whether the APB must work in test mode. This was seen in run testmode-1, a directed simulation of the top's RTL that is not kept, with the release 0.5, 1, 2 and 4 ns before the ``pclk`` edge that takes the access (hang) and 6 to 12 ns before it (served).
+- In test mode the APB bridge hangs an access whose request rises before the first ``clk`` edge after ``rst_n`` rises. The ``clk`` side waits in its release state to see the request low, and the request synchronizer shows its reset level until the request has already risen. Functional operation is not affected, and the interface specification does not say whether the APB must work in test mode. This was seen in run testmode-1, a directed simulation of the top's RTL that is not kept, with the release 0.5, 1, 2 and 4 ns before the ``pclk`` edge that takes the access (hang) and 6 to 12 ns before it (served). Release 1.3 removes the hang by an ECO, and its test-mode run, which fails on the released RTL at offsets of 0.5 to 7 ns, is kept in the bench patch (``runs/eco_1.rst``).
 - The shadow simulation shows the survivors only on the inputs of the twelve runs. That no allowed input exposes them rests on the reasons above, not on a proof.

@@ -71,3 +71,8 @@ One command from a clean checkout
 The command ended with no failed step. So at version 1.2 the partition is signed off, and the top is not: its sign-off is OPEN on the command's own undecided mutant analysis, and its release run fails on that item.
 
 The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 485a429, the route-5 record after ae2975c, in 11 min 55 s (run ``ci-8``), and at commit 08a1115, which records the release runs, in 13 min 7 s (run ``ci-9``), and at commit 612e681, after the shared extraction recipe, in 13 min 12 s (run ``ci-10``).
+
+Hold figures below route-4's
+----------------------------
+
+This record did not say that two hold figures of route-5 were below route-4's, which release 1.3's record states. Flat hold at the fast corner fell from +0.053 ns to +0.051 ns, and its worst path moved from the path into the top's odd vector SRAM to the one from ``u_vector_history.record_vector[0]`` into the even SRAM. Hold through the partitions' ports fell from +0.184 ns to +0.099 ns, both at ``u_part2``, on route-5 from ``compare_record[140]`` into ``u_part2/u_record_input.record[12]``. Route-5's ECO repaired hold into the partitions at 0.14 ns of uncertainty where route-4's used 0.21 ns, and added 18 hold buffers where route-4's added 355. Both figures meet their limit of 0.
