@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Release 1.3 delivers the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
 
 Pins
 ----
@@ -171,7 +171,7 @@ Resets
      - asserted asynchronously, active low, released through a ``pclk`` reset synchronizer
      - held high
 
-The chip needs no reset synchronizer for the block. Both resets may be asserted at any time and released in either order, and a reset of one domain alone creates, repeats or loses no APB access. The minimum lengths of the resets and what an access meets during one are given in the interface specification, Resets. The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises, and the synchronized reset then reaches every partition register through the partition's own tree within the cycle. In test mode the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold both resets high while it shifts.
+The chip needs no reset synchronizer for the block. Both resets may be asserted at any time and released in either order, and a reset of one domain alone creates, repeats or loses no APB access. The minimum lengths of the resets and what an access meets during one are given in the interface specification, Resets. The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises, and the synchronized reset then reaches every partition register through the partition's own tree within the cycle. In test mode the synchronizers are bypassed and the registers take their reset straight from the ports, so the tester must hold both resets high while it shifts. From release 1.3 the APB answers in test mode as in functional operation, with ``clk`` at its own period. With a slower ``clk`` the tester must not use the APB until 3 ``clk`` cycles after ``rst_n`` rises (interface specification, Resets).
 
 Supply
 ------
@@ -307,7 +307,7 @@ On ``route-5`` the top's views check passed every item at all three corners agai
 Sign-off status
 ---------------
 
-Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.070 ns, hold +0.051 ns and a power of 97.162 mW. It says SIGNOFF OPEN, so the top is not signed off. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
+Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.070 ns, hold +0.051 ns and a power of 97.162 mW. It says SIGNOFF OPEN, so the top is not signed off. The sign-off of release 1.3's top, ``eco-1``, under its own configuration (``signoff/horst_fcm_eco.toml``), passed 30 checks with the same figures, its frozen table and its goals among them, and is SIGNOFF OPEN on the same row. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 
 In flat timing of both levels on the sign-off outputs of ``route-5`` setup is +0.860 ns, on the read path of a partition's even SRAM, and hold +0.051 ns, into the top's even vector SRAM, where the top's sign-off gives the same +0.051 ns. Through the partitions' ports the worst hold at the fast corner is +0.099 ns, through ``u_part2``'s ports, and the worst setup at the slow corner +2.011 ns, through ``u_part0``'s ports.
 

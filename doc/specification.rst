@@ -407,4 +407,4 @@ The utilization is that of the partition's final layout of its fourth route (run
 Release
 -------
 
-This specification is version 1.2, released with the design at commit ae2975c, the partition's layout of run route-4 and the top's of run route-5. The release runs of both levels are given in the run record "Release 1.2". Version 1.2 balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, on wire estimates that foretell sign-off's extraction, on the same RTL and partition. Version 1.1 was released at commit ee883f5, the layout of run route-4, and buffered every switching port of the top at its pin and laid out both levels with wire values fitted to sign-off's extraction. Version 1.0 was released at commit f670632, the layout of run route-3.
+This specification is version 1.3, released with the partition's layout of run route-4 and the top's layout of run route-5 changed by the functional ECO of run eco-1, which keeps the APB bridge's view of the ``clk`` reset synchronized in test mode. The ECO's RTL and testbench changes are patches to the frozen files, and its release runs are given in the run record "Release 1.3". Version 1.2 was released at commit ae2975c, the partition's layout of run route-4 and the top's of run route-5 (run record "Release 1.2"). Version 1.2 balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, on wire estimates that foretell sign-off's extraction, on the same RTL and partition. Version 1.1 was released at commit ee883f5, the layout of run route-4, and buffered every switching port of the top at its pin and laid out both levels with wire values fitted to sign-off's extraction. Version 1.0 was released at commit f670632, the layout of run route-3.
