@@ -49,7 +49,7 @@ The change on the routed top
 
 The ECO reads route-5's final database and the patched RTL's netlist, synthesized as the top is. From the netlist, ``eco/netlist_support.py`` lists the 38 endpoints behind the alive register (``apb_state``, ``request``, ``pready``, ``pslverr``, the 32 ``prdata`` registers and the hold gate's enable) with the registers and ports that each reads. In the layout all 38 also read ``test_mode``, ``rst_n`` and ``presetn``. The script finds by query the gate that joins the alive register's output, through an inverter, with ``test_mode``: ``_05226_``, an sg13g2_o21ai_1 driving net ``_00764_``. It moves that net's four loads (``_05333_/A2``, ``_05331_/C``, ``_05328_/A``, ``_05227_/B_N``) to the register's output net ``u_apb_bridge.u_alive_sync.stage2``, checks that every endpoint now reads the same registers and ports as in the patched netlist, and routes the two nets again. The fix is in metal alone: the joining gate, the nand3 ``_05225_`` and the inverter ``_05224_`` ahead of it, and the buffer ``load_slew5099`` that fed the nand3 from ``rst_n`` stay in place with nothing to drive, so that every cell and filler keeps its place. Their stuck-at faults cannot be tested (design review, E4).
 
-Detailed routing of the two nets took under a second with no violation and no antenna fault, and the whole stage with the final report and GDS took 30 s. The rerouted net runs on Metal1 to Metal3 with Via1 and Via2.
+The same endpoint check runs on the layout before the edit, which is its bad input: there it finds all 38 endpoints reading otherwise than the patched netlist, and the script stops if it finds none, or if any still differs after the edit. An early form of the check compared instance names with and without the escapes that the database writes in bus indices, and so stopped after the edit on all 38 endpoints. Detailed routing of the two nets took under a second with no violation and no antenna fault, and the whole stage with the final report and GDS took 30 s. The rerouted net runs on Metal1 to Metal3 with Via1 and Via2.
 
 .. list-table:: Frozen figures against route-5's final DEF (sign-off ``frozen``, ``[[goal]]`` bounds in ``signoff/horst_fcm_eco.toml``)
    :header-rows: 1
