@@ -578,3 +578,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 without the extra rules
      - 12,775 top cells, 0 added, removed, resized or moved, 2 nets rerouted; SIGNOFF OPEN (mutants, tool: row); the test-mode run fails on the released RTL and passes on the patched RTL and both netlists
      - eco_1.rst, horst_fcm/signoff_eco1.txt
+   * - ci-11
+     - 165eb88
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, with the ECO's bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 14 min 47 s, beside clean-8
+     - release_1_3.rst
