@@ -479,7 +479,7 @@ A reset of one domain alone creates, repeats or loses no access:
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
 - After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time, including one that starts before the ``clk`` domain itself leaves reset, either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
 
-In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers, so that each domain leaves reset as its reset input rises. Which record has cycle number 0 after a reset in test mode is not defined. The APB bridge's view of the ``clk`` domain's reset is still released through its own two ``pclk`` stages, so the APB answers as in functional operation:
+In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers, so that each domain leaves reset as its reset input rises. Which record has cycle number 0 after a reset in test mode is not defined. From release 1.3 on, the APB bridge's view of the ``clk`` domain's reset is still released through its own two ``pclk`` stages, so the APB answers as in functional operation (releases 1.0 to 1.2 could leave an access that started right after ``rst_n`` waiting forever):
 
 .. list-table::
    :header-rows: 1

@@ -67,6 +67,8 @@ The same endpoint check runs on the layout before the edit, which is its bad inp
      - ports, pins, pin order, outline, clock tree, placement, base layers (every cell and filler), and Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged
      - all kept
 
+The frozen check starts from route-5's final DEF, ``build/horst_fcm/base_final/horst_fcm.def``, a copy of the hold ECO's layout that ``make base-final`` writes. Sign-off's OpenROAD could not read the router's database itself (``incompatible database schema revision 0.139 > 0.129``), and the DEF holds the same cells, wires and fill.
+
 Sign-off and own checks
 -----------------------
 
