@@ -589,3 +589,25 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 14 min 47 s, beside clean-8
      - release_1_3.rst
+   * - clean-8
+     - 0cbf0b4
+     - both
+     - make signoff from a clean clone of release 1.3, with the top's functional ECO
+     - +0.684 partition, +1.070 top
+     - 0
+     - +0.064 partition, +0.051 top
+     - -
+     - 0 (partition with, top without the extra rules)
+     - partition SIGNOFF PASS, top before and after the ECO SIGNOFF OPEN (mutants, tool: row); no failed step; the same DEF as route-4 and eco-1
+     - clean_8.txt, release_1_3.rst
+   * - release-4
+     - 0cbf0b4
+     - horst_fcm
+     - signoff run --release on the ECO's top, in the clone of clean-8
+     - as clean-8
+     - 0
+     - as clean-8
+     - -
+     - 0 without the extra rules
+     - SIGNOFF FAIL on mutants alone (25 of 30), 30 checks passed, record within 2%
+     - horst_fcm/release_4.txt, release_1_3.rst

@@ -27,7 +27,7 @@ Each release is one commit whose layout of both levels was rebuilt by ``make sig
      - the top's clock balanced at each partition's ``clk`` pin at the slow and the fast corner, in the clock tree stage on wire estimates that foretell sign-off's extraction and again in the ECO on the routed layout's extraction: skew through the hierarchy from 0.569 to 0.269 ns, every partition's registers within 0.023 ns of the top's on the mean, and the ECO's hold buffers from 355 to 18 (``route5.rst``)
      - ``release_1_2.rst``
    * - 1.3
-     - see ``release_1_3.rst``
+     - 0cbf0b4
      - partition of ``route-4``, top of ``route-5`` with the functional ECO of run ``eco-1``
      - an APB access in test mode right after ``rst_n`` completes instead of hanging, by a metal-only ECO on route-5's routed top (``eco_1.rst``)
      - ``release_1_3.rst``
@@ -58,6 +58,10 @@ Clean runs of ``make signoff``
      - ae2975c (version 1.2)
      - both levels with the same DEF as the working build, partition SIGNOFF PASS, top SIGNOFF OPEN on its ``tool:`` row, no failed step
      - ``clean_7.txt``
+   * - clean-8
+     - 0cbf0b4 (version 1.3)
+     - both levels and the top's ECO with the same DEF as the working build, partition SIGNOFF PASS, top SIGNOFF OPEN before and after the ECO on its ``tool:`` row, no failed step
+     - ``clean_8.txt``
 
 Earlier weaknesses that later releases removed
 ----------------------------------------------
