@@ -36,7 +36,7 @@ A release admits no pending row, so the top's ``mutants`` row, which keeps its o
 One command from a clean checkout
 ---------------------------------
 
-``make signoff NUM_CORES=8`` in the clean clone of commit 0cbf0b4 (run ``clean-8``, ``runs/clean_8.txt``) took 146 minutes beside the release run and a landing check. It built both levels, the top's hold ECO and then its functional ECO, with the same DEF, LEF, Liberty views and routed netlist at both levels as the working build's route-4 and eco-1, and the same DEF before the functional ECO as route-5's. It ran the sign-off command on the partition, on the top before the ECO and on the ECO's top, and then the project's own checks on the ECO's layout.
+``make signoff NUM_CORES=8`` in the clean clone of commit 0cbf0b4 (run ``clean-8``, ``runs/clean_8.txt``) took 146 minutes beside the release run and a landing check. It built both levels, the top's hold ECO and then its functional ECO, with the same DEF at both levels as the working build's route-4 and eco-1, the same LEF, slow and fast Liberty views and routed netlist of the top as eco-1's, and the same DEF before the functional ECO as route-5's (compared apart from their dates). It ran the sign-off command on the partition, on the top before the ECO and on the ECO's top, and then the project's own checks on the ECO's layout.
 
 .. list-table::
    :header-rows: 1
