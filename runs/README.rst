@@ -611,3 +611,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - 0 without the extra rules
      - SIGNOFF FAIL on mutants alone (25 of 30), 30 checks passed, record within 2%
      - horst_fcm/release_4.txt, release_1_3.rst
+   * - ci-12
+     - 64e117b
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, after the release 1.3 records
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 14 min 49 s
+     - release_1_3.rst
