@@ -622,3 +622,58 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 14 min 49 s
      - release_1_3.rst
+   * - eco-0a
+     - 379b635 (working tree before it)
+     - horst_fcm
+     - sign-off frozen check with route-5's final database as its start
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ERROR: sign-off's OpenROAD cannot read the router's database (schema 0.139 > 0.129); the start became route-5's final DEF
+     - eco_1.rst
+   * - eco-0b
+     - 379b635 (working tree before it)
+     - horst_fcm
+     - ECO layout's sign-off without the bench checks, before the bench patch
+     - +1.070 (slow)
+     - 0
+     - +0.051 (fast)
+     - -
+     - 0 without the extra rules
+     - SIGNOFF PARTIAL, 21 checks passed (frozen, DRC, LVS among them)
+     - eco_1.rst
+   * - bench-13
+     - 379b635 (working tree before it)
+     - horst_fcm
+     - patched bench with a 13th run in the design file, design and bench checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - design FAIL: 13 runs (at most 12); the race moved into the reset_both run
+     - eco_1.rst
+   * - testmode-2
+     - 379b635 (working tree before it)
+     - horst_fcm
+     - patched bench on the released RTL, design and bench checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench FAIL in test=reset_both: apb access to 012c never completes, as it must
+     - eco_1.rst
+   * - mutants-eco
+     - 379b635 (working tree before it)
+     - horst_fcm
+     - coverage and mutants drawn again on the patched RTL with the patched bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 30 caught, the same five survivors as the frozen RTL; coverage passed
+     - eco_1.rst

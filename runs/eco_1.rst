@@ -128,3 +128,14 @@ What was not checked or stays open
 - The mutant score stays at 25 of 30 on the draw made again on the patched RTL, with the same five survivors as the frozen RTL, so the ECO's sign-off is SIGNOFF OPEN on its ``tool:`` row alone (``horst_fcm_eco:mutants:all``). None of the 30 drawn mutants lies in the changed synchronizer, so the draw does not show what the new test adds. The mutant shadow simulation stands in, on the ECO's RTL and bench as on the frozen ones: 11 of 11 cases as expected.
 - The bench runs ``clk`` at 8.51 ns only. With ``clk`` slower than ``pclk`` the test-mode hang can still occur, as the interface specification now states (design review, E2).
 - The bench's master always leaves an idle cycle between accesses, so back-to-back accesses are bounded by the derivation alone (design review, E1).
+
+Other runs of the ECO
+---------------------
+
+These runs were made in the working build with the files that commit 379b635 then committed, each with its own output folder.
+
+- ``eco-0a``: the first frozen check named route-5's final database as its start and ended in ERROR, since sign-off's OpenROAD cannot read the router's database (``incompatible database schema revision 0.139 > 0.129``). The start became route-5's final DEF.
+- ``eco-0b``: the ECO layout's sign-off without the bench, coverage, mutant, gatesim, power and drop checks, made while the bench patch was written. 21 checks passed, DRC (1,711 s) and LVS among them, with setup +1.0699 ns and hold +0.05095 ns.
+- ``bench-13``: the patched bench with ``+test=reset_test_mode`` as a 13th run of the design file. The design check failed (``13 runs (at most 12)``), while the bench check ran all 13 and passed them on the patched RTL. An extra bench, which the configuration allows, is not run by the bench check, so the race went into the ``reset_both`` run.
+- ``testmode-2``: the patched bench on the released RTL (``signoff run --only design,bench`` on a scratch configuration). The bench failed in ``test=reset_both`` through the wait limit, as above.
+- ``mutants-eco``: coverage and mutants drawn again on the patched RTL with the patched bench, 25 of 30 caught, with the same five survivors at the same places as the frozen RTL's draw; coverage passed.
