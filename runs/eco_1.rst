@@ -132,7 +132,7 @@ What was not checked or stays open
 Other runs of the ECO
 ---------------------
 
-These runs were made in the working build with the files that commit 379b635 then committed, each with its own output folder.
+These runs were made in the working build before commit 379b635, each with its own output folder. ``bench-13`` and ``mutants-eco`` ran with an earlier form of the bench patch, which checked every access against 16 ``pclk`` cycles rather than 13; the others ran with the committed files.
 
 - ``eco-0a``: the first frozen check named route-5's final database as its start and ended in ERROR, since sign-off's OpenROAD cannot read the router's database (``incompatible database schema revision 0.139 > 0.129``). The start became route-5's final DEF.
 - ``eco-0b``: the ECO layout's sign-off without the bench, coverage, mutant, gatesim, power and drop checks, made while the bench patch was written. 21 checks passed, DRC (1,711 s) and LVS among them, with setup +1.0699 ns and hold +0.05095 ns.
