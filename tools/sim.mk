@@ -140,6 +140,7 @@ eco_files.rtl = $(call design_files,$(ECO_DESIGN))
 eco_files.synth = $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(ECO_NETLIST)
 eco_files.layout = $(PARTITION_NETLIST) $(TOP_NETLIST)
 ECO_SIM_DIR := $(SIM_DIR)/eco
+comma := ,
 
 .PHONY: eco-bench-sim eco-bench-sources
 eco-bench-sim: eco-bench-released eco-bench-rtl eco-bench-synth eco-bench-layout
@@ -151,15 +152,9 @@ eco-bench-sources:
 eco-bench-released eco-bench-rtl eco-bench-synth: eco-bench-sources
 eco-bench-layout: eco-bench-sources sim-stages $(PARTITION_NETLIST) $(TOP_NETLIST)
 
-eco-bench-released:
+eco-bench-released eco-bench-rtl eco-bench-synth eco-bench-layout: eco-bench-%:
 	mkdir -p $(ECO_SIM_DIR)
-	cd $(ROOT) && $(POPPY_SIM) $(SIM_MODELS) $(eco_files.released) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN) \
-	  > $(ECO_SIM_DIR)/released.log 2>&1; tail -3 $(ECO_SIM_DIR)/released.log
-	grep -q "never completes" $(ECO_SIM_DIR)/released.log && grep "BENCH" $(ECO_SIM_DIR)/released.log | tail -1 | grep -q "^BENCH FAIL" \
-	  && echo "released RTL: BENCH FAIL through the wait limit, as it must"
-
-eco-bench-rtl eco-bench-synth eco-bench-layout: eco-bench-%:
-	mkdir -p $(ECO_SIM_DIR)
-	cd $(ROOT) && $(POPPY_SIM) $(SIM_MODELS) $(eco_files.$*) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN) \
-	  > $(ECO_SIM_DIR)/$*.log 2>&1; tail -3 $(ECO_SIM_DIR)/$*.log
-	grep "BENCH" $(ECO_SIM_DIR)/$*.log | tail -1 | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(ECO_SIM_DIR)/$*.log
+	cd $(ROOT) && $(call run_sim,$(ECO_SIM_DIR)/$*.log,$(SIM_MODELS) $(eco_files.$*) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN),BENCH)
+	grep "BENCH" $(ECO_SIM_DIR)/$*.log | tail -1 | grep -q "^BENCH $(if $(filter released,$*),FAIL,PASS)"
+	$(if $(filter released,$*),grep -q "never completes" $(ECO_SIM_DIR)/$*.log \
+	  && echo "released RTL: BENCH FAIL through the wait limit$(comma) as it must",! grep -q "BENCH FAIL" $(ECO_SIM_DIR)/$*.log)
