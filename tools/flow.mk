@@ -174,11 +174,24 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call hooks,FINAL_REPORT) $(ROOT
 	$(ORFS) $(ESTIMATES) do-finish do-gds
 	$(WRITE_DEF)
 
+# An ECO script (6) in a flow variant (3) of its own, on copies of a routed layout's database and
+# constraints (1, 2), with the script's settings (4) and the flow's (5). The flow's run target does
+# not pass on the script's status, so the database that the script writes is the proof that it ended.
+define eco_run
+rm -rf $(@D)
+mkdir -p $(@D)
+cp $(1)/6_final.odb $(@D)/6_eco_input.odb
+cp $(1)/$(2) $(@D)/6_eco_input.sdc
+cp $(1)/$(2) $(@D)/6_1_fill.sdc
+cp $(1)/5_route.sdc $(@D)/5_route.sdc
+$(4) $(ORFS) FLOW_VARIANT=$(3) $(5) run RUN_SCRIPT=$(6) RUN_LOG_NAME_STEM=6_eco > /dev/null
+grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(3)/6_eco.log
+test -f $@
+endef
+
 # An ECO on the routed database (ECO_TCL in the level's settings) runs as a
-# flow variant of its own, whose final report and GDS are then the level's
-# layout. The variant starts from copies of the routed stage, and the flow's
-# run target does not pass on the script's status, so the database that the
-# script writes is the proof that it ended.
+# flow variant of its own (eco_run), whose final report and GDS are then the
+# level's layout.
 ifneq ($(ECO_TCL),)
 ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
@@ -195,16 +208,7 @@ $(ECO_SPEF_FILE): $(RESULTS)/6_final.odb $(ROOT)/flow/common/extract.tcl
 # the ECO also follows the scripts that it sources (ECO_SOURCES) and the partition's clock report
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SPEF_FILE) $(ECO_TCL) $(ROOT)/flow/common/corner_parasitics.tcl \
   $(ECO_SOURCES) $(PARTITION_CLOCK_REPORT) $(ESTIMATE_FILES)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_SPEF=$(ECO_SPEF_FILE) \
-	  $(ECO_ORFS) $(ESTIMATES) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
-	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/6_eco.log
-	test -f $@
+	$(call eco_run,$(RESULTS),6_final.sdc,eco,ECO_SPEF=$(ECO_SPEF_FILE),$(ESTIMATES),$(ECO_TCL))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
 	$(ECO_ORFS) $(ESTIMATES) do-6_report do-gds
@@ -233,16 +237,7 @@ $(FUNCTIONAL_ECO_SUPPORT): $(ECO_NETLIST) $(ROOT)/eco/netlist_support.py $(STD_L
 	mv $@.tmp $@
 
 $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb: $(FUNCTIONAL_ECO_INPUT)/6_final.odb $(FUNCTIONAL_ECO_SUPPORT) $(FUNCTIONAL_ECO_TCL)
-	rm -rf $(FUNCTIONAL_ECO_RESULTS)
-	mkdir -p $(FUNCTIONAL_ECO_RESULTS)
-	cp $(FUNCTIONAL_ECO_INPUT)/6_final.odb $(FUNCTIONAL_ECO_RESULTS)/6_eco_input.odb
-	cp $(FUNCTIONAL_ECO_INPUT)/6_1_fill.sdc $(FUNCTIONAL_ECO_RESULTS)/6_eco_input.sdc
-	cp $(FUNCTIONAL_ECO_INPUT)/6_1_fill.sdc $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.sdc
-	cp $(FUNCTIONAL_ECO_INPUT)/5_route.sdc $(FUNCTIONAL_ECO_RESULTS)/5_route.sdc
-	ECO_SUPPORT=$(FUNCTIONAL_ECO_SUPPORT) \
-	  $(FUNCTIONAL_ECO_ORFS) run RUN_SCRIPT=$(FUNCTIONAL_ECO_TCL) RUN_LOG_NAME_STEM=6_eco > /dev/null
-	grep "^eco" $(BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/functional_eco/6_eco.log
-	test -f $@
+	$(call eco_run,$(FUNCTIONAL_ECO_INPUT),6_1_fill.sdc,functional_eco,ECO_SUPPORT=$(FUNCTIONAL_ECO_SUPPORT),,$(FUNCTIONAL_ECO_TCL))
 
 $(FUNCTIONAL_ECO_RESULTS)/6_final.odb: $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
 	$(FUNCTIONAL_ECO_ORFS) $(ESTIMATES) do-6_report do-gds
