@@ -320,7 +320,7 @@ def prepare(args, signoff, report):
     flow_home = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     pdk_root = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     odb = signoff / "layout" / "final.odb"
-    sessions, needed = {}, [odb, signoff / "report.json"]
+    sessions, needed = {}, [odb]
     for mode, files in modes.items():
         needed += files
         for corner in args.corners:
