@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Version 1.3 of HORST-FCM is commit 0cbf0b4: the partition's layout of run ``route-4`` and the top's layout of run ``route-5``, both unchanged, with the functional ECO of run ``eco-1`` on the routed top (``runs/eco_1.rst``), which makes an APB access in test mode right after ``rst_n`` complete instead of hanging. The frozen RTL, testbench and scripts are release 1.2's; the ECO's changes to the RTL and the testbench are patches in ``eco/``, which ``make`` applies to copies. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-8``) and ``signoff run --release`` on the ECO's top (run ``release-4``). The commits after 0cbf0b4 change documents and run records, and the port-path check, which now names the layout of the sign-off run that it reads (in clean-8 its header named the frozen start DEF, while its figures are the ECO's).
+Version 1.3 of HORST-FCM is commit 0cbf0b4: the partition's layout of run ``route-4`` and the top's layout of run ``route-5``, both unchanged, with the functional ECO of run ``eco-1`` on the routed top (``runs/eco_1.rst``), which makes an APB access in test mode right after ``rst_n`` complete instead of hanging. The frozen RTL, testbench and scripts are release 1.2's; the ECO's changes to the RTL and the testbench are patches in ``eco/``, which ``make`` applies to copies. Its release runs were made in a clean clone of that commit with an empty HOME and an empty build folder: ``make signoff NUM_CORES=8`` (run ``clean-8``) and ``signoff run --release`` on the ECO's top (run ``release-4``). The commits after 0cbf0b4 change documents and run records, and the port-path check, which now names the layout of the sign-off run that it reads (in clean-8 its header named the frozen start DEF, while its figures are the ECO's). A reading of the change after the release then replaced repeated work without changing what it does: one make recipe for both ECO stages, the project's own LEF reader in ``eco/netlist_support.py`` (its endpoint file is the same byte for byte), the include's own simulation recipe for the ECO's test-mode runs, and ``patch`` and ``diffutils`` among the packages that ``.ci/run`` installs, since ``make ci`` now applies the ECO's patches. Both ECO stages run again in the working build through the shared recipe, at commit e533065, gave the same DEF before and after the functional ECO and the same LEF, Liberty views and netlist as clean-8, and the port-path table and the ECO's simulations came out as before.
 
 Release run
 -----------
