@@ -677,3 +677,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - 25 of 30 caught, the same five survivors as the frozen RTL; coverage passed
      - eco_1.rst
+   * - ci-13
+     - e533065
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, after the ECO's recipes were shared and patch and diffutils added to its packages
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 15 min 25 s
+     - release_1_3.rst

@@ -68,4 +68,4 @@ One command from a clean checkout
 
 The command ended with no failed step. So at version 1.3 the partition is signed off, and the top is not: its sign-off, before and after the ECO, is OPEN on the command's own undecided mutant analysis, and its release run fails on that item.
 
-The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 165eb88, with the ECO's bench added, in 14 min 47 s beside clean-8 (run ``ci-11``), and at commit 64e117b, after the release records, in 14 min 49 s (run ``ci-12``).
+The landing check, ``.ci/run`` from a clean clone with an empty HOME, passed at commit 165eb88, with the ECO's bench added, in 14 min 47 s beside clean-8 (run ``ci-11``), and at commit 64e117b, after the release records, in 14 min 49 s (run ``ci-12``), and at commit e533065, after the shared recipes, in 15 min 25 s (run ``ci-13``).
