@@ -353,7 +353,13 @@ $(ABSTRACT_DIR)/$(DESIGN_NAME).v: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(ABSTRACT_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.v $@
 
-$(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc $(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc: $(ABSTRACT_DIR)/%: $(ROOT)/constraints/%
+# the mode constraints under the module's name, from the level's own files
+SHIFT_SDC_FILE ?= $(ROOT)/constraints/$(DESIGN_NAME)_shift.sdc
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_func.sdc: $(SDC_FILE)
+	mkdir -p $(ABSTRACT_DIR)
+	cp $< $@
+
+$(ABSTRACT_DIR)/$(DESIGN_NAME)_shift.sdc: $(SHIFT_SDC_FILE)
 	mkdir -p $(ABSTRACT_DIR)
 	cp $< $@
 
@@ -375,5 +381,5 @@ equivalence: $(RESULTS)/$(EQ_STAGE).odb $(NETLIST)
 	ODB_FILE=$< NETLIST=$(EQ_DIR)/in/net.v $(LAYPNR) -no_init -exit $(ROOT)/tools/eq_netlist.tcl > $(EQ_DIR)/net.log 2>&1 \
 	  || { tail $(EQ_DIR)/net.log; false; }
 	python3 $(ROOT)/tools/eq_job.py --top $(DESIGN_NAME) --libs "$(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)" \
-	  --design $(ROOT)/designs/$(LEVEL).json --budget $(EQ_BUDGET) --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
+	  --design $(DESIGN_FILE) --budget $(EQ_BUDGET) --threads $(NUM_CORES) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status

@@ -1,6 +1,10 @@
 POPPY ?= poppy
 PDK_ROOT ?= /opt/pdk
-SIM_DIR := $(ROOT)/build/sims
+# GRADE=_125 runs the simulations on the 125 MHz grade's netlists, in folders of its own
+GRADE ?=
+PARTITION_LEVEL := fcm_partition$(GRADE)
+TOP_LEVEL := horst_fcm$(GRADE)
+SIM_DIR := $(ROOT)/build/sims$(GRADE)
 SIM_SEED ?= 1
 RESET_SEEDS ?= 1 2 3
 RESET_NETLISTS ?= rtl synth
@@ -29,8 +33,8 @@ define expect_fail
 endef
 
 # netlists of the layout stages, from the router's databases
-PARTITION_RESULTS := $(ROOT)/build/fcm_partition/results/ihp-sg13g2/fcm_partition/base
-TOP_FLOW_RESULTS := $(ROOT)/build/horst_fcm/results/ihp-sg13g2/horst_fcm
+PARTITION_RESULTS := $(ROOT)/build/$(PARTITION_LEVEL)/results/ihp-sg13g2/fcm_partition/base
+TOP_FLOW_RESULTS := $(ROOT)/build/$(TOP_LEVEL)/results/ihp-sg13g2/horst_fcm
 # the top's final layout is the functional ECO's, else the hold ECO's, where there is one
 TOP_RESULTS := $(TOP_FLOW_RESULTS)/$(if $(filter-out 6_final,$(SIM_STAGE) $(SIM_TOP_STAGE)),base,$(if \
   $(wildcard $(TOP_FLOW_RESULTS)/functional_eco/6_final.odb),functional_eco,$(if \
@@ -59,26 +63,26 @@ $(SIM_DIR)/netlists/horst_fcm.%.v: $(TOP_RESULTS)/%.odb
 
 sim-stages:
 	@test -n "$(SIM_PARTITION_STAGE)" || { echo "no placed partition in $(PARTITION_RESULTS)"; false; }
-	@test "$(LEVEL)" = fcm_partition -o -n "$(SIM_TOP_STAGE)" || { echo "no placed top in $(TOP_RESULTS)"; false; }
+	@test "$(DESIGN_NAME)" = fcm_partition -o -n "$(SIM_TOP_STAGE)" || { echo "no placed top in $(TOP_RESULTS)"; false; }
 
 # scan shift through every chain of the level, the top with the partitions' netlists inside
-SCAN_NETLISTS := $(PARTITION_NETLIST) $(if $(filter horst_fcm,$(LEVEL)),$(TOP_NETLIST))
-SCAN_LOG := $(SIM_DIR)/scan/$(LEVEL).$(if $(filter horst_fcm,$(LEVEL)),$(SIM_TOP_STAGE),$(SIM_PARTITION_STAGE))
+SCAN_NETLISTS := $(PARTITION_NETLIST) $(if $(filter horst_fcm,$(DESIGN_NAME)),$(TOP_NETLIST))
+SCAN_LOG := $(SIM_DIR)/scan/$(DESIGN_NAME).$(if $(filter horst_fcm,$(DESIGN_NAME)),$(SIM_TOP_STAGE),$(SIM_PARTITION_STAGE))
 
 scan-sim: sim-stages $(SCAN_NETLISTS)
 	mkdir -p $(SIM_DIR)/scan
-	python3 $(ROOT)/tb/scan_chains.py --top $(LEVEL) $(SCAN_NETLISTS) > $(SCAN_LOG).args
-	$(call run_sim,$(SCAN_LOG).log,$(if $(filter horst_fcm,$(LEVEL)),-DHORST_FCM) $(SIM_MODELS) $(SCAN_NETLISTS) \
+	python3 $(ROOT)/tb/scan_chains.py --top $(DESIGN_NAME) $(SCAN_NETLISTS) > $(SCAN_LOG).args
+	$(call run_sim,$(SCAN_LOG).log,$(if $(filter horst_fcm,$(DESIGN_NAME)),-DHORST_FCM) $(SIM_MODELS) $(SCAN_NETLISTS) \
 	  $(ROOT)/tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) $$(cat $(SCAN_LOG).args),scan: )
 
 # the top from unknown registers and memories through both resets, on each kind of netlist; the
 # ECO's RTL and netlist with SIM_TOP_DESIGN=$(ECO_DESIGN) SIM_TOP_SYNTH=$(ECO_NETLIST) SIM_TOP_GOAL=eco-synth
 design_files = $(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
-SIM_TOP_DESIGN ?= $(ROOT)/designs/horst_fcm.json
-SIM_TOP_SYNTH ?= $(ROOT)/build/horst_fcm/synth/horst_fcm.v
-SIM_TOP_GOAL ?= LEVEL=horst_fcm synth
+SIM_TOP_DESIGN ?= $(ROOT)/designs/$(TOP_LEVEL).json
+SIM_TOP_SYNTH ?= $(ROOT)/build/$(TOP_LEVEL)/synth/horst_fcm.v
+SIM_TOP_GOAL ?= LEVEL=$(TOP_LEVEL) synth
 TOP_RTL := $(call design_files,$(SIM_TOP_DESIGN))
-SYNTH_NETLISTS := $(ROOT)/build/fcm_partition/synth/fcm_partition.v $(SIM_TOP_SYNTH)
+SYNTH_NETLISTS := $(ROOT)/build/$(PARTITION_LEVEL)/synth/fcm_partition.v $(SIM_TOP_SYNTH)
 reset_files.rtl = $(TOP_RTL)
 reset_files.synth = $(SYNTH_NETLISTS)
 reset_files.layout = $(PARTITION_NETLIST) $(TOP_NETLIST)
@@ -88,7 +92,7 @@ reset-sim: $(addprefix reset-sim-,$(RESET_NETLISTS))
 reset-sim-synth: sim-synth-netlists
 
 sim-synth-netlists:
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=fcm_partition synth
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile LEVEL=$(PARTITION_LEVEL) synth
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile $(SIM_TOP_GOAL)
 
 reset-sim-layout: sim-stages $(PARTITION_NETLIST) $(TOP_NETLIST)
