@@ -17,6 +17,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(ROOT)/eco/apb_test_mode_rtl.patch $(ROOT)/eco/apb_test_mode_bench.patch
 ECO_DESIGN := $(ROOT)/eco/horst_fcm_eco.json
 ECO_NETLIST := $(ECO_DIR)/synth/horst_fcm.v
+# The 125 MHz grade (levels fcm_partition_125 and horst_fcm_125) is synthesized from the same
+# patched copies, so that it carries the ECO in its netlist.
+GRADE ?= $(if $(filter %_125,$(LEVEL)),_125)
+
 ifeq ($(LEVEL),horst_fcm)
 FUNCTIONAL_ECO_TCL := $(ROOT)/eco/apb_test_mode.tcl
 FUNCTIONAL_ECO_REGISTER := u_apb_bridge.u_alive_sync.stage2$$_DFF_PN0_
@@ -24,22 +28,36 @@ endif
 
 include $(ROOT)/tools/flow.mk
 
-# A level's settings are exported to the flow, so a make of another level starts without them.
-LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(DESIGN_CONFIG))
+# The patched copies are made again when a source or a patch changes. A copy keeps its date where
+# its content stays the same (eco-src).
+ECO_STAMP := $(ECO_SRC)/copies.done
+ECO_COPIES := $(patsubst $(ROOT)/%,$(ECO_SRC)/%,$(wildcard $(ROOT)/rtl/* $(ROOT)/tb/*))
+$(ECO_STAMP): $(wildcard $(ROOT)/rtl/* $(ROOT)/tb/*) $(ECO_PATCHES)
+	$(SUBMAKE) eco-src
+	touch $@
+
+$(ECO_COPIES): $(ECO_STAMP) ;
+
+# A level's settings, with those of a level that it includes, are exported to the flow, so a make
+# of another level starts without them.
+LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(filter $(ROOT)/flow/%/config.mk,$(abspath $(MAKEFILE_LIST))))
 SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
-.PHONY: all views help synth counts floorplan gpl place cts route finish final base-final image timing checks lef abstract equivalence \
+.PHONY: all signoff-125 views help synth counts floorplan gpl place cts route finish final base-final image timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views port-paths port-wires flat flat-flow signoff clean
 
-# every hand-off view of both levels, the partition's first, since the top is built on it
+# every hand-off view of both levels of both grades, the partition's first, since the top is built on it
 all:
 	$(SUBMAKE) LEVEL=fcm_partition views
 	$(SUBMAKE) LEVEL=horst_fcm views
+	$(SUBMAKE) LEVEL=fcm_partition_125 views
+	$(SUBMAKE) LEVEL=horst_fcm_125 views
 
 help:
-	@echo "make [TARGET] [LEVEL=fcm_partition|horst_fcm] [NUM_CORES=4]"
-	@echo "  all        (the default) views of the partition and then of the top"
+	@echo "make [TARGET] [LEVEL=fcm_partition|horst_fcm|fcm_partition_125|horst_fcm_125] [NUM_CORES=4]"
+	@echo "  all        (the default) views of the partition and then of the top, of release 1.3 in"
+	@echo "             build/LEVEL and of the 125 MHz grade in build/LEVEL_125"
 	@echo "  synth      netlist in build/LEVEL/synth"
 	@echo "  counts     partition cell counts at each FIRST_FAIL_SLOTS"
 	@echo "  floorplan  outline, pins, macros and power grid"
@@ -61,7 +79,8 @@ help:
 	@echo "  sim-faults the two simulations on their bad inputs, each of which must fail"
 	@echo "  mutant-shadow  the top's mutant survivors beside the design in every bench run, every port"
 	@echo "             compared, and the bench checks' bad inputs (MUTANT_CASES=)"
-	@echo "  signoff    every level to GDS and hand-off views, the top's functional ECO, the sign-off command on"
+	@echo "  signoff-125  the 125 MHz grade alone: both levels to GDS and views, their sign-off and own checks"
+	@echo "  signoff    both grades side by side, each as signoff-125 does; release 1.3: every level to GDS and hand-off views, the top's functional ECO, the sign-off command on"
 	@echo "             the partition and on the top before and after the ECO, and the own checks on the ECO's layout"
 	@echo "  eco-src    the RTL and bench with eco/'s patches, in build/eco/src"
 	@echo "  eco-synth  the patched RTL's netlist in build/eco/synth"
@@ -185,6 +204,8 @@ ci-bench:
 	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
 	$(MAKE) --no-print-directory eco-src
 	cd $(ROOT) && signoff run signoff/horst_fcm_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/horst_fcm_eco.bench
+	cd $(ROOT) && signoff run signoff/fcm_partition_125.toml --only lock,design --out build/signoff/fcm_partition_125.design
+	cd $(ROOT) && signoff run signoff/horst_fcm_125.toml --only lock,design --out build/signoff/horst_fcm_125.design
 
 # flat timing and clock skew through the hierarchy, on sign-off's outputs or the flow's latest stages
 flat:
@@ -224,14 +245,54 @@ SIGNOFF_STEPS = \
   "$(SUBMAKE) mutant-shadow MUTANT_DESIGN=$(ECO_DESIGN)" \
   "$(SUBMAKE) ci-check-faults"
 
+# The 125 MHz grade from its patched RTL to GDS and hand-off views at both levels, its sign-off and
+# the own checks on its layout, including the drop-in check against release 1.3's views.
+GRADE_SIGNOFF_STEPS = \
+  "$(SUBMAKE) eco-src" \
+  "$(SUBMAKE) LEVEL=fcm_partition_125 views" \
+  "signoff run signoff/fcm_partition_125.toml -j $(NUM_CORES) --out build/signoff/fcm_partition_125" \
+  "$(SUBMAKE) LEVEL=horst_fcm_125 views" \
+  "signoff run signoff/horst_fcm_125.toml -j $(NUM_CORES) --out build/signoff/horst_fcm_125" \
+  "python3 scripts/drop_in.py" \
+  "python3 scripts/check_floorplan.py build/fcm_partition_125/final/fcm_partition.def" \
+  "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition_125/abstract/fcm_partition.lef build/horst_fcm_125/final/horst_fcm.def" \
+  "python3 scripts/check_tm2_spacing.py build/horst_fcm_125/final/horst_fcm.def" \
+  "python3 scripts/port_wires.py build/horst_fcm_125/final/horst_fcm.def" \
+  "python3 scripts/port_paths.py --grade 125 --threads $(NUM_CORES)" \
+  "python3 scripts/ir_map.py fcm_partition --grade 125" \
+  "python3 scripts/ir_map.py horst_fcm --grade 125" \
+  "python3 scripts/check_views.py fcm_partition --grade 125 --threads $(NUM_CORES)" \
+  "python3 scripts/check_views.py horst_fcm --grade 125 --threads $(NUM_CORES)" \
+  "python3 scripts/flat_timing.py --grade 125 --threads $(NUM_CORES)" \
+  "$(SUBMAKE) LEVEL=fcm_partition_125 scan-sim" \
+  "$(SUBMAKE) LEVEL=horst_fcm_125 scan-sim" \
+  "$(SUBMAKE) GRADE=_125 reset-sim RESET_NETLISTS='rtl synth layout'"
+
+# each list of steps runs to its end, and fails at the end if any step failed
+define run_steps
+failed=0; \
+for step in $(1); do \
+  echo "== $$step"; \
+  sh -c "$$step" || { echo "== failed: $$step"; failed=$$((failed + 1)); }; \
+done; \
+echo "== $$failed steps failed"; \
+test $$failed -eq 0
+endef
+
+signoff-125:
+	@cd $(ROOT) && $(call run_steps,$(GRADE_SIGNOFF_STEPS))
+
+# Both grades side by side, each with its own log in build/signoff, shown once both have ended.
+# The patched copies are made first, since both grades read them.
 signoff:
-	@cd $(ROOT) && failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  sh -c "$$step" || { echo "== failed: $$step"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "== $$failed steps failed"; \
-	test $$failed -eq 0
+	@cd $(ROOT) && $(SUBMAKE) eco-src && mkdir -p build/signoff && \
+	{ ( $(call run_steps,$(SIGNOFF_STEPS)) ) > build/signoff/release.log 2>&1 & release=$$!; \
+	  ( $(call run_steps,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff/grade_125.log 2>&1 & grade=$$!; \
+	  wait $$release; release_status=$$?; wait $$grade; grade_status=$$?; \
+	  echo "==== release 1.3"; cat build/signoff/release.log; \
+	  echo "==== 125 MHz grade"; cat build/signoff/grade_125.log; \
+	  echo "==== release 1.3 status $$release_status, 125 MHz grade status $$grade_status"; \
+	  test $$release_status -eq 0 -a $$grade_status -eq 0; }
 
 # a level's hand-off views against their layout and sign-off's timing
 VIEWS_SIGNOFF ?= build/signoff/$(LEVEL)
@@ -266,17 +327,16 @@ clean:
 # a copy is replaced only when its content changes, so that an unchanged copy keeps its date.
 .PHONY: eco-src eco-synth
 eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp -rp $(ROOT)/rtl $(ROOT)/tb $(ECO_SRC).new/
+	scratch=$(ECO_SRC).new.$$$$; rm -rf $$scratch; \
+	mkdir -p $$scratch $(ECO_SRC) && cp -rp $(ROOT)/rtl $(ROOT)/tb $$scratch/ || exit 1; \
 	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(ECO_SRC).new && for file in $$(find . -type f); do \
+	  patch -d $$scratch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done; \
+	cd $$scratch && for file in $$(find . -type f); do \
 	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
-	  cmp -s $$file $(ECO_SRC)/$$file || cp -p $$file $(ECO_SRC)/$$file || exit 1; \
-	done
-	rm -rf $(ECO_SRC).new
+	  cmp -s $$file $(ECO_SRC)/$$file || { cp -p $$file $(ECO_SRC)/$$file.tmp && mv $(ECO_SRC)/$$file.tmp $(ECO_SRC)/$$file; } || exit 1; \
+	done; \
+	rm -rf $$scratch
 
 # the patched RTL synthesized as the top is, into a folder of its own
 eco-synth: eco-src

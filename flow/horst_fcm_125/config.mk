@@ -1,0 +1,16 @@
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../horst_fcm/config.mk
+
+# the 125 MHz grade: the release's floorplan, pins, macros and grid, with clk at 8.0 ns, on the
+# grade's partition
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/horst_fcm_125/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_shift.sdc
+PARTITION_DIR = $(PROJECT_ROOT)/build/fcm_partition_125
+
+# placement: the sequencer in a region at the die's centre, under the gap between the vector SRAMs
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_DIR)/sequencer_region.tcl
+export SEQUENCER_REGION_HALF_WIDTH = 220
+export SEQUENCER_REGION_Y1 = 745
+export SEQUENCER_REGION_Y2 = 868
