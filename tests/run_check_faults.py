@@ -78,6 +78,39 @@ PORT_PATHS_CASES = [
 ]
 
 
+# the partition abstract and the top DEF of the layout cases, each compared with a copy
+# that carries the case's edits, or with a copy that is missing
+DROP_IN_CASES = [
+    {"name": "drop_in_same", "check": "drop_in", "fail": []},
+    {"name": "drop_in_lef_pin_moved", "check": "drop_in", "fail": ["lef pins"],
+     "lef_edit": [["RECT 19.90 0.00 20.10 1.00", "RECT 29.90 0.00 30.10 1.00"]],
+     "says": ["pin compare_record[0]: moved from (19.90, 0.00) to (29.90, 0.00)"]},
+    {"name": "drop_in_lef_pin_layer", "check": "drop_in", "fail": ["lef pins"],
+     "lef_edit": [["LAYER Metal2 ;\n        RECT 46.90 ", "LAYER Metal3 ;\n        RECT 46.90 "]],
+     "says": ["pin compare_record[1]: on Metal3, was Metal2"]},
+    {"name": "drop_in_lef_supply_pin_missing", "check": "drop_in", "fail": ["lef supply pins"],
+     "lef_edit": [["  PIN VSS\n", "  PIN VSS_unused\n"], ["  END VSS\n", "  END VSS_unused\n"]],
+     "says": ["pin VSS: missing", "pin VSS_unused: added"]},
+    {"name": "drop_in_lef_size", "check": "drop_in", "fail": ["lef macro"],
+     "lef_edit": [["SIZE 1750 BY 670 ;", "SIZE 1750 BY 700 ;"]], "says": ["SIZE 1750 BY 700, was 1750 BY 670"]},
+    {"name": "drop_in_def_pin_moved", "check": "drop_in", "fail": ["def pins"],
+     "def_edit": [["PLACED ( 45000 500 )", "PLACED ( 46000 500 )"]],
+     "says": ["pin compare_record[0]: moved from (45000, 500) to (46000, 500)"]},
+    {"name": "drop_in_def_pins_swapped", "check": "drop_in", "fail": ["def pins", "def pin order"],
+     "def_edit": [["PLACED ( 45000 500 )", "PLACED ( swap )"], ["PLACED ( 72000 500 )", "PLACED ( 45000 500 )"],
+                  ["PLACED ( swap )", "PLACED ( 72000 500 )"]],
+     "says": ["south edge: place 1 of ", " holds compare_record[1], was compare_record[0]"]},
+    {"name": "drop_in_def_partition_mirrored", "check": "drop_in", "fail": ["def macros"],
+     "def_edit": [["FIXED ( 1805000 40000 ) N", "FIXED ( 1805000 40000 ) FN"]],
+     "says": ["u_part1: turned from N to FN"]},
+    {"name": "drop_in_def_unread_pin_key", "check": "drop_in", "fail": ["def read"], "exit": 2,
+     "def_edit": [["+ NET compare_record[2] +", "+ NET compare_record[2] + SHIELDNET VSS +"]],
+     "says": ["pin compare_record[2]: '+ SHIELDNET' is not read"]},
+    {"name": "drop_in_lef_missing", "check": "drop_in", "fail": ["lef read"], "exit": 2, "missing": "lef",
+     "says": ["drop_in_lef_missing.lef is missing", "drop-in: FAIL"]},
+]
+
+
 def edited(source, edits, name):
     text = source.read_text()
     for old, new in edits:
@@ -178,8 +211,22 @@ def run_port_paths(case):
             "--corners", "slow", "--out", str(OUT / name)]
 
 
+def run_drop_in(case):
+    name = case["name"]
+    command = [sys.executable, "scripts/drop_in.py"]
+    for kind, source in (("lef", CASES / "partition_abstract.lef"), ("def", CASES / "horst_fcm.def")):
+        copy = OUT / f"{name}.{kind}"
+        copy.unlink(missing_ok=True)
+        if case.get("missing") != kind:
+            copy.write_text(edited(source, case.get(f"{kind}_edit", []), name))
+        command += [f"--{kind}", str(source), str(copy)]
+    return command
+
+
 def run(case):
     name = case["name"]
+    if case["check"] == "drop_in":
+        return judge(case, run_drop_in(case))
     if case["check"] == "port_paths":
         return judge(case, run_port_paths(case))
     if case["check"] == "views":
@@ -227,7 +274,8 @@ def main():
     OUT.mkdir(parents=True, exist_ok=True)
     (OUT / "ports_base.def").write_text(PORT_DEF)
     cases = [case for folder in (CASES, VIEW_CASES, IR_CASES)
-             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]] + PORT_CASES + PORT_PATHS_CASES
+             for case in tomllib.loads((folder / "cases.toml").read_text())["case"]]
+    cases += PORT_CASES + PORT_PATHS_CASES + DROP_IN_CASES
     chosen = [case for case in cases if not sys.argv[1:] or case["name"] in sys.argv[1:]]
     results = [run(case) for case in chosen]
     print(f"check faults: {results.count(True)} passed, {results.count(False)} failed")
