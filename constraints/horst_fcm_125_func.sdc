@@ -44,12 +44,12 @@ set_output_delay {*}$apb -min 0.0 [get_ports {prdata* pready pslverr}]
 
 # scan chains with half a period outside, chain 8 on pclk
 set main_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$main -max 4.0 $main_scan
+set_input_delay {*}$main -max 4.25 $main_scan
 set_input_delay {*}$main -min 0.0 $main_scan
 set_input_delay {*}$apb -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
 set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$main -max 4.0 $main_scan_out
+set_output_delay {*}$main -max 4.25 $main_scan_out
 set_output_delay {*}$main -min 0.0 $main_scan_out
 set_output_delay {*}$apb -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]

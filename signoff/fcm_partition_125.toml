@@ -65,3 +65,8 @@ load_ff = 20.0
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# the grade's own targets: at most 5% more placed cells than release 1.3's 15,509
+[[goal]]
+figure = "placed_cells"
+max = 16284

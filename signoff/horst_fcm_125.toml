@@ -46,12 +46,12 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.25]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.25]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "fcm_partition/scan_in*" = 0 }
@@ -100,3 +100,13 @@ reason = "the synchronized clk reset asserts the APB side's view of the clk doma
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# The grade's own targets. Workload power may rise with the clock rate, 97.162 mW in release 1.3
+# times 8.51/8.0, plus 2%. Placed cells may rise by 5% over release 1.3's 12,775.
+[[goal]]
+figure = "power_mw"
+max = 105.4
+
+[[goal]]
+figure = "placed_cells"
+max = 13414
