@@ -83,6 +83,7 @@ help:
 	@echo "  signoff    both grades side by side, each as signoff-125 does; release 1.3: every level to GDS and hand-off views, the top's functional ECO, the sign-off command on"
 	@echo "             the partition and on the top before and after the ECO, and the own checks on the ECO's layout"
 	@echo "  eco-src    the RTL and bench with eco/'s patches, in build/eco/src"
+	@echo "  grade-src  the 125 MHz grade's bench, the ECO's with the grade's own patch, in build/grade_125/src"
 	@echo "  eco-synth  the patched RTL's netlist in build/eco/synth"
 	@echo "  base-final the top's layout before its functional ECO, in build/horst_fcm/base_final"
 	@echo "  eco-bench-sim  the ECO's test-mode run: BENCH FAIL on the released RTL, BENCH PASS on the patched"
@@ -204,6 +205,7 @@ ci-bench:
 	cd $(ROOT) && signoff run signoff/fcm_partition.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/fcm_partition.bench
 	$(MAKE) --no-print-directory eco-src
 	cd $(ROOT) && signoff run signoff/horst_fcm_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/horst_fcm_eco.bench
+	$(MAKE) --no-print-directory grade-src
 	cd $(ROOT) && signoff run signoff/fcm_partition_125.toml --only lock,design --out build/signoff/fcm_partition_125.design
 	cd $(ROOT) && signoff run signoff/horst_fcm_125.toml --only lock,design --out build/signoff/horst_fcm_125.design
 
@@ -248,7 +250,7 @@ SIGNOFF_STEPS = \
 # The 125 MHz grade from its patched RTL to GDS and hand-off views at both levels, its sign-off and
 # the own checks on its layout, including the drop-in check against release 1.3's views.
 GRADE_SIGNOFF_STEPS = \
-  "$(SUBMAKE) eco-src" \
+  "$(SUBMAKE) grade-src" \
   "$(SUBMAKE) LEVEL=fcm_partition_125 views" \
   "signoff run signoff/fcm_partition_125.toml -j $(NUM_CORES) --out build/signoff/fcm_partition_125" \
   "$(SUBMAKE) LEVEL=horst_fcm_125 views" \
@@ -285,7 +287,7 @@ signoff-125:
 # Both grades side by side, each with its own log in build/signoff, shown once both have ended.
 # The patched copies are made first, since both grades read them.
 signoff:
-	@cd $(ROOT) && $(SUBMAKE) eco-src && mkdir -p build/signoff && \
+	@cd $(ROOT) && $(SUBMAKE) grade-src && mkdir -p build/signoff && \
 	{ ( $(call run_steps,$(SIGNOFF_STEPS)) ) > build/signoff/release.log 2>&1 & release=$$!; \
 	  ( $(call run_steps,$(GRADE_SIGNOFF_STEPS)) ) > build/signoff/grade_125.log 2>&1 & grade=$$!; \
 	  wait $$release; release_status=$$?; wait $$grade; grade_status=$$?; \
@@ -326,17 +328,30 @@ clean:
 # The ECO's patched copies of the RTL and the bench. A patch that does not apply exactly fails, and
 # a copy is replaced only when its content changes, so that an unchanged copy keeps its date.
 .PHONY: eco-src eco-synth
+# copies of folders (1) with patches (2) applied, into (3)
+define patched_copy
+scratch=$(3).new.$$$$; rm -rf $$scratch; \
+mkdir -p $$scratch $(3) && cp -rp $(1) $$scratch/ || exit 1; \
+for patch in $(2); do \
+  patch -d $$scratch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+done; \
+cd $$scratch && for file in $$(find . -type f); do \
+  mkdir -p $(3)/$$(dirname $$file); \
+  cmp -s $$file $(3)/$$file || { cp -p $$file $(3)/$$file.tmp && mv $(3)/$$file.tmp $(3)/$$file; } || exit 1; \
+done; \
+rm -rf $$scratch
+endef
+
 eco-src:
-	scratch=$(ECO_SRC).new.$$$$; rm -rf $$scratch; \
-	mkdir -p $$scratch $(ECO_SRC) && cp -rp $(ROOT)/rtl $(ROOT)/tb $$scratch/ || exit 1; \
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $$scratch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done; \
-	cd $$scratch && for file in $$(find . -type f); do \
-	  mkdir -p $(ECO_SRC)/$$(dirname $$file); \
-	  cmp -s $$file $(ECO_SRC)/$$file || { cp -p $$file $(ECO_SRC)/$$file.tmp && mv $(ECO_SRC)/$$file.tmp $(ECO_SRC)/$$file; } || exit 1; \
-	done; \
-	rm -rf $$scratch
+	$(call patched_copy,$(ROOT)/rtl $(ROOT)/tb,$(ECO_PATCHES),$(ECO_SRC))
+
+# The 125 MHz grade's bench: the ECO's bench with the grade's own patch, which sets the pclk phase
+# of each reset race instead of waiting for it, since at 8.0 ns five clk periods equal two of pclk.
+GRADE_SRC := $(ROOT)/build/grade_125/src
+GRADE_BENCH_PATCH := $(ROOT)/flow/horst_fcm_125/bench_phase.patch
+.PHONY: grade-src
+grade-src: eco-src
+	$(call patched_copy,$(ECO_SRC)/tb,$(GRADE_BENCH_PATCH),$(GRADE_SRC))
 
 # the patched RTL synthesized as the top is, into a folder of its own
 eco-synth: eco-src

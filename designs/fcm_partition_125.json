@@ -36,7 +36,7 @@
       "build/eco/src/rtl/fcm_sequencer.sv",
       "build/eco/src/rtl/fcm_unload.sv",
       "build/eco/src/rtl/horst_fcm.sv",
-      "build/eco/src/tb/horst_fcm_tb.sv"
+      "build/grade_125/src/tb/horst_fcm_tb.sv"
     ],
     "inc": [],
     "data": [

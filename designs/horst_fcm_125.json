@@ -48,7 +48,7 @@
   "bench": {
     "top": "horst_fcm_tb",
     "files": [
-      "build/eco/src/tb/horst_fcm_tb.sv"
+      "build/grade_125/src/tb/horst_fcm_tb.sv"
     ],
     "inc": [],
     "data": [
