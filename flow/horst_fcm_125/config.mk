@@ -5,12 +5,19 @@ include $(GRADE_DIR)/../horst_fcm/config.mk
 # grade's partition
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/horst_fcm_125/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_func.sdc
-export LEVEL_SDC = $(SDC_FILE)
 SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_shift.sdc
 PARTITION_DIR = $(PROJECT_ROOT)/build/fcm_partition_125
+
+# placement: the reset's own inverters kept ahead of the release's reset tree and port buffers
+export RELEASE_LEVEL_DIR = $(LEVEL_DIR)
+export PRE_RESIZE_TCL = $(GRADE_DIR)/pre_resize.tcl
 
 # placement: the sequencer in a region at the die's centre, under the gap between the vector SRAMs
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_DIR)/sequencer_region.tcl
 export SEQUENCER_REGION_HALF_WIDTH = 220
 export SEQUENCER_REGION_Y1 = 745
 export SEQUENCER_REGION_Y2 = 868
+
+# clock tree: timing repair after the tree and after global routing by the grade's repair constraints
+export LEVEL_SDC = $(GRADE_DIR)/repair.sdc
+CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC)
