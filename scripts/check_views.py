@@ -540,9 +540,10 @@ def check_timing(report, level, views, signoff, reports, run, threads, corners, 
 
 def main():
     parser = argparse.ArgumentParser(description="hand-off views against the layout and sign-off timing")
-    parser.add_argument("level")
-    parser.add_argument("--views", type=Path, help="default build/LEVEL/views")
-    parser.add_argument("--signoff", type=Path, help="sign-off's output folder, default build/signoff/LEVEL")
+    parser.add_argument("level", help="design name, fcm_partition or horst_fcm, also for a grade")
+    parser.add_argument("--views", type=Path, help="default build/LEVEL/views, or build/LEVEL_GRADE/views")
+    parser.add_argument("--signoff", type=Path,
+                        help="sign-off's output folder, default build/signoff/LEVEL, or build/signoff/LEVEL_GRADE")
     parser.add_argument("--lef", type=Path)
     parser.add_argument("--gds", type=Path)
     parser.add_argument("--reports", type=Path, help="timing reports of an earlier run, read instead of running")
@@ -551,10 +552,13 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--grade", help="speed grade, such as 125: check the grade's views against its sign-off run")
     args = parser.parse_args()
 
-    views = args.views or ROOT / "build" / args.level / "views"
-    signoff = args.signoff or ROOT / "build" / "signoff" / args.level
+    # a grade's folders carry its name, the views' cells do not
+    suffix = f"_{args.grade}" if args.grade else ""
+    views = args.views or ROOT / "build" / (args.level + suffix) / "views"
+    signoff = args.signoff or ROOT / "build" / "signoff" / (args.level + suffix)
     report = Report()
     lef_pins = None
     try:
@@ -566,7 +570,7 @@ def main():
                     raise CannotRun(f"{path} is missing")
             lef_pins = check_layout(report, lef, gds, args.level)
         if not args.layout_only:
-            reports = args.reports or ROOT / "build" / "checks" / "views" / args.level
+            reports = args.reports or ROOT / "build" / f"checks{suffix}" / "views" / args.level
             reports.mkdir(parents=True, exist_ok=True)
             check_timing(report, args.level, views, signoff, reports, args.reports is None, args.threads,
                          args.corners, args.modes, lef_pins)

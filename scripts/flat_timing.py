@@ -14,9 +14,9 @@ CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 
 
-def latest_stage(level):
+def latest_stage(level, grade):
     """The ECO variant's final layout where there is one, or else the latest stage of the flow."""
-    results = ROOT / "build" / level / "results" / "ihp-sg13g2" / level
+    results = ROOT / "build" / (level + grade) / "results" / "ihp-sg13g2" / level
     eco = results / "eco" / "6_final.def"
     if eco.exists():
         return eco, "6_final"
@@ -48,7 +48,7 @@ def flow_inputs(args, env):
             path = pathlib.Path(os.path.abspath(chosen[level]))
             stage = path.stem
         else:
-            path, stage = latest_stage(level)
+            path, stage = latest_stage(level, args.suffix)
         built.append(stage.startswith(("4_", "5_", "6_")))
         final = (path.with_suffix(".v"), path.with_suffix(".spef"))
         if stage == "6_final" and not chosen[level] and all(item.exists() for item in final):
@@ -61,6 +61,8 @@ def flow_inputs(args, env):
         inputs[level] = (netlist, spef)
         level_env = dict(env, FLAT_DEF=str(path), FLAT_NETLIST=str(netlist), FLAT_SPEF=str(spef))
         if level == "horst_fcm":
+            if not args.partition_lef.exists():
+                raise FileNotFoundError(f"{args.partition_lef} is missing; it is the partition's abstract")
             level_env["FLAT_PARTITION_LEF"] = str(args.partition_lef)
         print(f"{level}: {show(path)}, parasitics estimated from the placement")
         command = ["openroad", "-no_init", "-threads", "1", "-exit", str(SCRIPT)]
@@ -73,14 +75,14 @@ def flow_inputs(args, env):
     return inputs, all(built)
 
 
-def signoff_inputs(folder, corner):
+def signoff_inputs(folder, corner, grade):
     inputs = {}
     for level in LEVELS:
-        netlist = folder / level / "layout" / "final.v"
-        spef = folder / level / "parasitics" / f"{corner}.spef"
+        netlist = folder / (level + grade) / "layout" / "final.v"
+        spef = folder / (level + grade) / "parasitics" / f"{corner}.spef"
         for path in (netlist, spef):
             if not path.exists():
-                raise FileNotFoundError(f"{path} is missing; it is written by a whole sign-off run of {level}")
+                raise FileNotFoundError(f"{path} is missing; it is written by a whole sign-off run of {level + grade}")
         inputs[level] = (netlist, spef)
     return inputs
 
@@ -115,11 +117,11 @@ def main():
     parser.add_argument("--flow", action="store_true",
                         help="time each level's latest stage in the layout flow instead of the sign-off outputs")
     parser.add_argument("--signoff", type=pathlib.Path, default=ROOT / "build" / "signoff",
-                        help="folder of the levels' sign-off runs (default build/signoff)")
+                        help="folder of the levels' sign-off runs, LEVEL or LEVEL_GRADE (default build/signoff)")
     parser.add_argument("--top-def", help="with --flow, this DEF of the top instead of its latest stage")
     parser.add_argument("--partition-def", help="with --flow, this DEF of the partition instead of its latest stage")
     parser.add_argument("--partition-lef", type=pathlib.Path,
-                        default=ROOT / "build" / "fcm_partition" / "abstract" / "fcm_partition.lef")
+                        help="default the partition's abstract, build/fcm_partition/abstract/fcm_partition.lef")
     parser.add_argument("--clocks", choices=("auto", "ideal", "propagated"), default="auto",
                         help="auto: propagated once both levels have a clock tree (stage 4_cts or later); "
                              "with ideal clocks skew is not measured and fails")
@@ -129,9 +131,16 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "flat")
+    parser.add_argument("--out", type=pathlib.Path, help="default build/flat, or build/flat_GRADE")
+    parser.add_argument("--grade", help="speed grade, such as 125: time its builds, sign-off runs and constraints")
     args = parser.parse_args()
-    args.out = pathlib.Path(os.path.abspath(args.out))
+
+    # a grade's folders and constraints carry its name, the modules in them do not
+    args.suffix = f"_{args.grade}" if args.grade else ""
+    if args.partition_lef is None:
+        args.partition_lef = ROOT / "build" / f"fcm_partition{args.suffix}" / "abstract" / "fcm_partition.lef"
+    args.partition_lef = pathlib.Path(os.path.abspath(args.partition_lef))
+    args.out = pathlib.Path(os.path.abspath(args.out or ROOT / "build" / f"flat{args.suffix}"))
     args.out.mkdir(parents=True, exist_ok=True)
 
     env = dict(os.environ)
@@ -144,6 +153,10 @@ def main():
         env["FLAT_CLK_PERIOD"] = str(args.period)
 
     try:
+        constraints = {mode: ROOT / "constraints" / f"horst_fcm{args.suffix}_{mode}.sdc" for mode in args.modes}
+        for path in constraints.values():
+            if not path.exists():
+                raise FileNotFoundError(f"{path} is missing")
         if args.flow:
             found, built = flow_inputs(args, env)
             ideal = args.clocks == "ideal" or (args.clocks == "auto" and not built)
@@ -153,7 +166,7 @@ def main():
         else:
             ideal = args.clocks == "ideal"
             folder = pathlib.Path(os.path.abspath(args.signoff))
-            inputs = {corner: signoff_inputs(folder, corner) for corner in args.corners}
+            inputs = {corner: signoff_inputs(folder, corner, args.suffix) for corner in args.corners}
     except (OSError, RuntimeError) as error:
         print(f"flat timing cannot run: {error}")
         print("flat timing: FAIL")
@@ -165,7 +178,7 @@ def main():
     sessions = {}
     for mode in args.modes:
         for corner in args.corners:
-            session_env = dict(env, FLAT_MODE=mode, FLAT_CORNER=corner)
+            session_env = dict(env, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SDC=str(constraints[mode]))
             (top_netlist, top_spef), (partition_netlist, partition_spef) = (inputs[corner][level] for level in LEVELS)
             session_env.update(FLAT_TOP_NETLIST=str(top_netlist), FLAT_TOP_SPEF=str(top_spef),
                                FLAT_PARTITION_NETLIST=str(partition_netlist), FLAT_PARTITION_SPEF=str(partition_spef))

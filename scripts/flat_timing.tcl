@@ -1,4 +1,3 @@
-set root [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
@@ -62,7 +61,7 @@ unset -nocomplain ::env(SCAN_MODE_FREE)
 if {!$ideal} {
   set ::clock_tree_built 1
 }
-read_sdc $root/constraints/horst_fcm_$mode.sdc
+read_sdc $::env(FLAT_SDC)
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }

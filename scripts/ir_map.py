@@ -58,8 +58,8 @@ def cannot_run(message):
     sys.exit(2)
 
 
-def level_share_pct(level):
-    path = ROOT / "signoff" / f"{level}.limits.toml"
+def level_share_pct(name):
+    path = ROOT / "signoff" / f"{name}.limits.toml"
     try:
         limits = tomllib.loads(path.read_text())
         return limits["limits"]["ir_drop_pct"] * MARGIN
@@ -310,8 +310,8 @@ def partition_outlines(layout, size):
 
 
 # supply taps of the level's sign-off configuration and the files it includes
-def feed_sources(level):
-    sources, pending = {}, [ROOT / "signoff" / f"{level}.toml"]
+def feed_sources(name):
+    sources, pending = {}, [ROOT / "signoff" / f"{name}.toml"]
     while pending:
         path = pending.pop()
         try:
@@ -366,7 +366,7 @@ class Places:
 
 
 # the fuse bank keep-out and the supply taps, found before any item is judged
-def locate_places(level, layout, die, roots, nets):
+def locate_places(level, name, layout, die, roots, nets):
     if not roots:
         cannot_run(f"no instance on the net of port {CLOCK_PORT}")
     if level == PARTITION:
@@ -379,10 +379,10 @@ def locate_places(level, layout, die, roots, nets):
     if not edges:
         cannot_run(f"the keep-out ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um "
                    f"has no edge inside the die")
-    sources = feed_sources(level)
+    sources = feed_sources(name)
     for net in nets:
         if not sources.get(net):
-            cannot_run(f"signoff/{level}.toml gives no power sources for {net}")
+            cannot_run(f"signoff/{name}.toml gives no power sources for {net}")
     return box, edges, sources
 
 
@@ -424,21 +424,29 @@ def report_places(level, roots, located, rails, places, radius, partitions):
 def main():
     parser = argparse.ArgumentParser(description="Maps the static drop of a sign-off run at a margin of power.")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--run", type=Path, help="sign-off output folder (default build/signoff/LEVEL)")
-    parser.add_argument("--partition-run", type=Path, default=ROOT / "build/signoff" / PARTITION,
-                        help="the partition's sign-off output folder, for the combined drop at the top")
+    parser.add_argument("--run", type=Path,
+                        help="sign-off output folder (default build/signoff/LEVEL, or build/signoff/LEVEL_GRADE)")
+    parser.add_argument("--partition-run", type=Path,
+                        help="the partition's sign-off output folder, for the combined drop at the top "
+                             "(default build/signoff/fcm_partition, or fcm_partition_GRADE)")
     parser.add_argument("--scale", type=float, default=MARGIN, help="factor on the drop (default %(default)s)")
     parser.add_argument("--supply", type=float, default=1.2, help="supply in V (default %(default)s)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--threshold", type=float,
                         help="hot spot threshold in %% of the supply (default half the level's share)")
     parser.add_argument("--radius", type=float, default=RADIUS_UM, help="hot spot radius in um")
-    parser.add_argument("--images", type=Path, default=ROOT / "build/ir", help="folder of the PNG maps")
+    parser.add_argument("--images", type=Path, help="folder of the PNG maps (default build/ir, or build/ir_GRADE)")
     parser.add_argument("--label", help="a word for the maps' names and titles, for a run other than sign-off's own")
+    parser.add_argument("--grade", help="speed grade, such as 125: map its sign-off runs against its own limits")
     args = parser.parse_args()
 
-    run = args.run or ROOT / "build/signoff" / args.level
-    share = level_share_pct(args.level)
+    # a grade's runs and configurations carry its name, the designs in them do not
+    suffix = f"_{args.grade}" if args.grade else ""
+    run_name = args.level + suffix
+    run = args.run or ROOT / "build/signoff" / run_name
+    args.partition_run = args.partition_run or ROOT / "build/signoff" / (PARTITION + suffix)
+    args.images = args.images or ROOT / f"build/ir{suffix}"
+    share = level_share_pct(run_name)
     threshold = args.threshold if args.threshold is not None else share / 2
     supply_pct = args.supply / 100
     print(f"{args.level}: {run}, supply {args.supply:.3f} V, drop times {args.scale:.2f}")
@@ -457,7 +465,7 @@ def main():
     die = [layout.um(v) for v in layout.die]
     clock_net = layout.pins.get(CLOCK_PORT, {}).get("net")
     roots = [instance for instance, _ in layout.nets.get(clock_net, {}).get("pins", []) if instance != "PIN"]
-    located = locate_places(args.level, layout, die, roots, args.nets)
+    located = locate_places(args.level, run_name, layout, die, roots, args.nets)
     bin_um = max((die[2] - die[0]) / MAP_WIDTH_PX, MIN_BIN_UM)
 
     rails = {net: Rail(run / "ir" / f"{net}.voltage.csv", args.supply, args.scale) for net in args.nets}
@@ -496,9 +504,9 @@ def main():
             print(f"  {number:2d}  {mv(rail.drop[index])} ({rail.drop[index] / supply_pct:.3f} %)  "
                   f"{rail.place(index)}")
         stem = "_".join(["ir", args.level] + ([args.label] if args.label else []) + [net])
-        name = " ".join([args.level] + ([args.label] if args.label else [])).upper()
+        heading = " ".join([args.level] + ([args.grade] if args.grade else []) + ([args.label] if args.label else []))
         image = args.images / f"{stem}.png"
-        title = f"{name}  {net}  {args.scale:.2f} x  WORST {rail.drop[rail.worst] * 1000:.3f} mV"
+        title = f"{heading.upper()}  {net}  {args.scale:.2f} x  WORST {rail.drop[rail.worst] * 1000:.3f} mV"
         draw_map(image, title, rail, grid, die, shown, partitions.values())
         print(f"{net} map: {image}")
 

@@ -301,6 +301,13 @@ def prepare(args, signoff, report):
         if args.config is None:
             raise CannotRun(f"{relative(signoff / 'report.json')} cannot be read: {error}")
         signoff_report = {}
+
+    # a grade is judged on a run of its own configuration only
+    if args.config is None and args.grade:
+        args.config = ROOT / "signoff" / f"horst_fcm_{args.grade}.toml"
+        if signoff_report.get("name") != args.config.stem:
+            raise CannotRun(f"{relative(signoff / 'report.json')} is a run of "
+                            f"signoff/{signoff_report.get('name')}.toml, not of {relative(args.config)}")
     if args.config is None:
         args.config = ROOT / "signoff" / f"{signoff_report.get('name')}.toml"
     if not args.config.exists():
@@ -467,23 +474,27 @@ def compare(report, session, comparison, mismatches):
 def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold slack of the top's port paths against their "
                                                  "budgets, timed on sign-off's outputs as sign-off times them.")
-    parser.add_argument("--signoff", type=pathlib.Path, default=ROOT / "build" / "signoff" / "horst_fcm",
-                        help="sign-off's run folder of the top (default build/signoff/horst_fcm)")
+    parser.add_argument("--signoff", type=pathlib.Path,
+                        help="sign-off's run folder of the top (default build/signoff/horst_fcm, "
+                             "or build/signoff/horst_fcm_GRADE)")
     parser.add_argument("--config", type=pathlib.Path,
                         help="sign-off's configuration of the top: modes, macros' views, port limits "
-                             "(default the one that the run names, signoff/NAME.toml)")
+                             "(default the one that the run names, signoff/NAME.toml, "
+                             "or with a grade signoff/horst_fcm_GRADE.toml)")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="time MODE with FILE in place of the configuration's constraints")
     parser.add_argument("--modes", nargs="+", help="default: every mode of the configuration")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=4, help="sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "port_paths")
+    parser.add_argument("--out", type=pathlib.Path, help="default build/port_paths, or build/port_paths_GRADE")
+    parser.add_argument("--grade", help="speed grade, such as 125: check its sign-off run of the top")
     args = parser.parse_args()
     started = time.monotonic()
-    args.out = pathlib.Path(os.path.abspath(args.out))
+    suffix = f"_{args.grade}" if args.grade else ""
+    args.out = pathlib.Path(os.path.abspath(args.out or ROOT / "build" / f"port_paths{suffix}"))
     args.out.mkdir(parents=True, exist_ok=True)
-    signoff = pathlib.Path(os.path.abspath(args.signoff))
+    signoff = pathlib.Path(os.path.abspath(args.signoff or ROOT / "build" / "signoff" / f"horst_fcm{suffix}"))
     report = Report()
 
     try:
