@@ -21,3 +21,7 @@ export SEQUENCER_REGION_Y2 = 868
 # clock tree: timing repair after the tree and after global routing by the grade's repair constraints
 export LEVEL_SDC = $(GRADE_DIR)/repair.sdc
 CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC)
+
+# hold ECO on the routed database: the release's, with each balanced cell sized within its own
+# function, since the grade's tree drives the partitions' pins from inverters
+ECO_TCL = $(GRADE_DIR)/eco.tcl
