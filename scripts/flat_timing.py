@@ -126,7 +126,12 @@ def main():
                         help="auto: propagated once both levels have a clock tree (stage 4_cts or later); "
                              "with ideal clocks skew is not measured and fails")
     parser.add_argument("--period", type=float, help="period of clk in ns, in place of the constraints' own")
-    parser.add_argument("--skew-limit", type=float, default=0.7, help="skew limit in ns (default 0.7)")
+    parser.add_argument("--skew-limit", type=float, help="skew limit in ns at both corners (default 0.7, or the grade's)")
+    parser.add_argument("--skew-limits", type=float, nargs=2, metavar=("SLOW", "FAST"),
+                        help="skew limits in ns at the slow and the fast corner")
+    parser.add_argument("--mean-limit", type=float,
+                        help="largest difference in ns between a partition's mean register arrival and the top's "
+                             "(default none, or the grade's)")
     parser.add_argument("--pairs", type=int, default=10, help="widest register pairs listed per corner")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
@@ -142,6 +147,17 @@ def main():
     args.partition_lef = pathlib.Path(os.path.abspath(args.partition_lef))
     args.out = pathlib.Path(os.path.abspath(args.out or ROOT / "build" / f"flat{args.suffix}"))
     args.out.mkdir(parents=True, exist_ok=True)
+
+    # the 125 MHz grade's own targets, tighter than the specification's 0.7 ns
+    grade_limits = {"125": ((0.30, 0.20), 0.05)}
+    skew_limits, mean_limit = grade_limits.get(args.grade, ((0.7, 0.7), None))
+    if args.skew_limit is not None:
+        skew_limits = (args.skew_limit, args.skew_limit)
+    if args.skew_limits:
+        skew_limits = tuple(args.skew_limits)
+    args.skew_limits = dict(zip(CORNERS, skew_limits))
+    args.mean_limit = args.mean_limit if args.mean_limit is not None else mean_limit
+    args.skew_limit = max(skew_limits)
 
     env = dict(os.environ)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
@@ -240,6 +256,9 @@ def main():
             continue
         corner = name.split("_", 1)[1]
         skew, limit, verdict = found["skew"][1:4]
+        limit = args.skew_limits[corner]
+        if skew != "none" and verdict in ("pass", "fail"):
+            verdict = "pass" if float(skew) <= limit else "fail"
         failed |= verdict != "pass"
         lines.append("")
         if skew == "none":
@@ -261,7 +280,13 @@ def main():
                 line += f" {'':11} {'':13}"
             else:
                 line += f" {float(entry):11.3f} {float(mean) - float(entry):13.3f}"
-            lines.append(line + f" {float(mean) - top_mean:18.3f}")
+            offset = float(mean) - top_mean
+            if args.mean_limit is not None and level.startswith("u_part"):
+                bad = abs(offset) > args.mean_limit
+                failed |= bad
+                lines.append(line + f" {offset:18.3f}  {'FAIL' if bad else 'pass'} (limit {args.mean_limit:.3f})")
+            else:
+                lines.append(line + f" {offset:18.3f}")
         lines.append("  SRAM clock pin                                   arrival ns")
         for pin, time in found["srams"]:
             lines.append(f"  {pin:48} {float(time):10.3f}")
