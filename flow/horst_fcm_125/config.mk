@@ -18,10 +18,12 @@ export SEQUENCER_REGION_HALF_WIDTH = 220
 export SEQUENCER_REGION_Y1 = 745
 export SEQUENCER_REGION_Y2 = 868
 
-# clock tree: timing repair after the tree and after global routing by the grade's repair constraints
+# clock tree: a delay buffer stays at every partition pin, and timing repair after the tree and after
+# global routing reads the grade's repair constraints
+export POST_CTS_TCL = $(GRADE_DIR)/cts.tcl
 export LEVEL_SDC = $(GRADE_DIR)/repair.sdc
-CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC)
+CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC) $(GRADE_DIR)/cts.tcl
 
 # hold ECO on the routed database: the release's, with each balanced cell sized within its own
-# function, since the grade's tree drives the partitions' pins from inverters
+# function, since the grade's tree may drive the partitions' pins from inverters
 ECO_TCL = $(GRADE_DIR)/eco.tcl
