@@ -8,3 +8,10 @@ source [file join [file dirname [info script]] ../../constraints/horst_fcm_125_f
 if {[info exists ::env(SCAN_MODE_FREE)]} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
+
+# Hold into the partitions is repaired before routing against 0.05 ns more at their clk pins. The
+# routed layout and the ECO's balance moved the partitions' clocks by up to 0.1 ns against the
+# clock tree stage's estimate, and left the ECO 47 ends at u_part0's compare_record pins.
+if {[info exists ::env(SCAN_MODE_FREE)]} {
+  set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells * -filter "ref_name == fcm_partition"] -filter "name == clk"]
+}
