@@ -42,3 +42,17 @@ puts "reset: $renamed inverters of the reset's own logic kept"
 
 source [file join $::env(RELEASE_LEVEL_DIR) reset_tree.tcl]
 source [file join $::env(RELEASE_LEVEL_DIR) port_buffers.tcl]
+
+# Hold repair put delay cells between three APB pins and their port buffers, so the nets between
+# every port and its buffer are kept as they are.
+set port_nets {}
+foreach name $port_buffers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} {
+      lappend port_nets [$net getName]
+    }
+  }
+}
+set_dont_touch [get_nets $port_nets]
+puts "port buffers: [llength $port_nets] port nets kept"
