@@ -128,10 +128,11 @@ base-final: $(addprefix $(BASE_FINAL_DIR)/$(DESIGN_NAME).,def gds)
 
 # a picture of the final layout, drawn by OpenROAD without a display
 IMAGE_PNG ?= $(ROOT)/build/images/$(LEVEL)_routed.png
+IMAGE_TCL ?= $(ROOT)/flow/$(LEVEL)/image.tcl
 image:
 	mkdir -p $(dir $(IMAGE_PNG))
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(STD_LEF) IMAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE_PNG=$(IMAGE_PNG) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ROOT)/flow/$(LEVEL)/image.tcl > $(IMAGE_PNG).log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(IMAGE_TCL) > $(IMAGE_PNG).log 2>&1 \
 	  || { tail -5 $(IMAGE_PNG).log; false; }
 	test -s $(IMAGE_PNG)
 

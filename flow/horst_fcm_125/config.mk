@@ -5,6 +5,7 @@ include $(GRADE_DIR)/../horst_fcm/config.mk
 # grade's partition
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/horst_fcm_125/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_func.sdc
+IMAGE_TCL = $(LEVEL_DIR)/image.tcl
 SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/horst_fcm_125_shift.sdc
 PARTITION_DIR = $(PROJECT_ROOT)/build/fcm_partition_125
 
