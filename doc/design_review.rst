@@ -122,7 +122,34 @@ The architecture and the interface were reviewed before design work by working c
      - minor
      - The specification names the alive view as the exception.
      - Read in review only.
+   * - G1
+     - 125 MHz grade. At 8.0 ns five ``clk`` periods equal two ``pclk`` periods, so a free-running ``pclk`` meets ``clk`` at two offsets only in a run. The test-mode race that ``test=reset_both`` runs waits up to 100 ``pclk`` edges for a release whose next ``clk`` edge lies within 0.2 ns of its target. With seed 12 (``pclk`` phase 14.73 ns) the edges fall 0.73 and 4.73 ns after a ``clk`` edge, every target misses, and the run fails. The crossing cases of ``reset_clk``, ``reset_apb`` and ``reset_both`` also see two offsets each, where the requirements ask for the resets in each cycle of a transfer between asynchronous clocks.
+     - serious
+     - The grade's bench is the release's with a patch of its own, which sets the offset of each reset trial by stretching one idle ``pclk`` low phase, so that every access still sees 20 ns cycles, and fails a run whose offsets miss a sixteenth of the ``clk`` period. The RTL is unchanged.
+     - Sign-off's bench at 8.0 ns on the unpatched grade bench: ``BENCH FAIL [reset_both] cycle 26311: no pclk edge puts a clk edge 4.5 ns after a release`` (run bench-125-1). With the patch all twelve runs pass with the same goal figures, each reset run covering 16 of 16 sixteenths (bench-125-2 and the grade's sign-off). With the stretch turned off (``+fixed_pclk_phase``) the new check fails: 2 of 16 sixteenths in ``reset_clk``.
+   * - G2
+     - 125 MHz grade. The first grade constraints gave ``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to ``[7]`` 4.0 ns outside the top, half the new period, where the integration notes publish 4.25 ns. A chip path planned at 4.25 ns would lose 0.25 ns.
+     - minor
+     - The grade keeps 4.25 ns, as it keeps every port budget in ns.
+     - The grade top's sign-off port budgets and the port-path check with ``--grade 125``.
+   * - G3
+     - 125 MHz grade. No run judged three of the grade's targets: flat timing took one skew limit of 0.7 ns for both corners and did not judge the partitions' mean arrival against the top's, and neither sign-off configuration bounded the workload power, so 0.569 ns of skew or 110 mW would have passed.
+     - minor
+     - Flat timing takes a skew limit per corner and a limit on each partition's mean arrival, 0.30 and 0.20 ns and 0.05 ns under ``--grade 125``. The grade's sign-off configurations bound workload power (105.4 mW) and placed cells (16,284 and 13,414) as goals.
+     - Flat timing with ``--grade 125``, which fails release 1.3's layout at limits of 0.25, 0.15 and 0.01 ns, and the goals item of the grade's sign-off.
+   * - G4
+     - 125 MHz grade. The documents gave budgets and bounds at 8.51 ns only: 2.26 ns for a pin or output register, 3.76 ns for the reset tree and 4.86 ns for the input register (Timing budgets), and the access bound "with ``clk`` at 8.51 ns" (interface specification, Registers). At 8.0 ns these are 1.75, 3.25 and 4.35 ns.
+     - minor
+     - The timing budgets, the interface specification, the specification's clock section and the integration notes give the grade's figures.
+     - Read in review only.
+   * - G5
+     - 125 MHz grade, found while G1 was mended. Release 1.3's free-running bench at 8.51 ns also leaves gaps: with the grade bench's stretch turned off at 8.51 ns, ``reset_clk`` covered 14 and ``reset_apb`` 11 of 16 sixteenths of the ``clk`` period. The grade bench's patch and its check are not part of release 1.3's frozen bench.
+     - minor
+     - None in release 1.3, whose bench is frozen. The grade covers 16 of 16 in every reset run.
+     - The grade's sign-off bench (bench-125-2). Release 1.3 is not run again.
 
 Rows E1 to E5 come from a review of release 1.3's ECO (the APB bridge's view of the ``clk`` reset kept synchronized in test mode) against the requirements, which worked crossings, scan and reset control of the changed path and the resets alone and together through the RTL in a scratch simulation. It found no fault in these cases: functional operation is unchanged, since the joining gate passes the alive register's output with ``test_mode`` at 0; the crossings of the alive stages are the ones that the sign-off configuration lists; both alive stages are scan flops whose reset ``rst_n & presetn`` the ports control in test mode; after ``rst_n`` alone, ``presetn`` alone or both, at any phase to either clock, the ``pclk`` side sees the ``clk`` domain out of reset within 3 ``pclk`` cycles and the first access after ``presetn`` is served; an acknowledge left by an access that ``presetn`` cut short only lengthens the bridge's release; and an access waiting when ``rst_n`` falls in test mode completes with ``pslverr`` at the next edge.
+
+Rows G1 to G4 come from a review of the 125 MHz grade's budgets and clocking against the requirements before its first run. It worked the grade's constraints, limits and sign-off configurations against release 1.3's and found these cases to hold: at 8.0 ns the partition's input register has 4.35 ns, its pin and output registers 1.75 ns and its reset tree 3.25 ns, the top uses about 3 ns of its 6.0 ns share, and the SRAM read paths leave about 0.65 ns before clock OCV; the ``rst_n`` and crossing bounds of 8.0 ns equal the shorter period, and data held behind the request gets at least 16 ns; a partition access spends 11 ``clk`` cycles, 88 ns, which fits in 5 ``pclk`` cycles, so the access bound holds for any ``clk`` period up to 9.09 ns; the reset lengths of 8 ``clk`` and 4 ``pclk`` cycles are met by the bench's 80.5 ns; power scales to 103.4 mW, and 1.25 times that drops about 0.77% through both levels; and the shift constraints, the freeze latency, the unload and the record rate do not depend on the period. Row G5 was found by a probe of release 1.3's bench while G1 was mended.
 
 Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. Every run also checks, in every cycle, that ``unload_valid`` is high only during an unload and ``unload_data`` holds while a beat waits, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.

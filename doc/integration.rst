@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Release 1.3 delivers the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records).
+Every figure below names the run that made it. Release 1.3 delivers the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records). Release 1.4 adds a 125 MHz grade of the same block, which is given under 125 MHz grade, and every other section describes release 1.3.
 
 Pins
 ----
@@ -303,6 +303,62 @@ On ``route-5`` the top's views check passed every item at all three corners agai
      - -0.007
      - -0.007
      - -0.006
+
+125 MHz grade
+-------------
+
+The 125 MHz grade of release 1.4 is the same block with ``clk`` at 8.0 ns in ``func``. It is synthesized from release 1.3's RTL with the ECO's patch applied, so the test-mode fix is in its netlist, and both levels are laid out again. Every other target is release 1.3's: ``pclk`` at 20 ns, shift at 50 ns, the clock uncertainties and derates, the drop limit, the partition's utilization, both outlines and the keep-out. The port budgets are kept in ns, so the ``clk`` scan ports keep 4.25 ns in ``func``, which at 8.0 ns is no longer half the period.
+
+The grade is a drop-in for release 1.3, and the chip places it as it places release 1.3. Both levels keep release 1.3's outline, pins, pin order, macro placement, power grid and supply taps. The drop-in check compares the grade partition's abstract pins and the grade top's outline, pins, pin order and macro placement with release 1.3's, and passed on run grade-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 125 MHz grade
+   * - ``clk`` in ``func``
+     - 8.51 ns
+     - 8.0 ns
+   * - constraints in ``constraints/``
+     - ``horst_fcm_func.sdc``, ``horst_fcm_shift.sdc``, and ``fcm_partition_func.sdc``, ``fcm_partition_shift.sdc`` for the partition
+     - ``horst_fcm_125_func.sdc``, ``horst_fcm_125_shift.sdc``, and ``fcm_partition_125_func.sdc``, ``fcm_partition_125_shift.sdc`` for the partition
+   * - hand-off views
+     - ``build/horst_fcm/views``, ``build/fcm_partition/views``
+     - ``build/horst_fcm_125/views``, ``build/fcm_partition_125/views``, with release 1.3's file names
+
+The grade's constraints differ from release 1.3's only in the ``clk`` period and in the bounds taken from it, which are 8.0 ns for the ``rst_n`` maximum delay and for the maximum delays between ``clk`` and ``pclk``. ``make`` builds the grade's views together with release 1.3's, and ``make views LEVEL=fcm_partition_125`` or ``LEVEL=horst_fcm_125`` builds one level's. The SDC files among the views are the grade's constraints under release 1.3's names.
+
+The insertion delay of ``clk`` differs at both levels, so the chip must balance its clock to the grade against the grade's own Liberty views and not against the figures under Clocks. The partition's clock root is an sg13g2_inv_4 in place of the tree builder's larger inverter. In the partition's clock report of grade-7 its registers' mean latency from the ``clk`` pin is about 1.33 ns at slow_1p08V_125C, 0.81 ns at typ_1p20V_25C and 0.54 ns at fast_1p32V_m40C, against 0.966, 0.621 and 0.427 ns on ``route-4``. The top keeps a delay buffer at every partition ``clk`` pin, which its ECO on the routed layout sizes, so that the partitions' registers stay in step with the top's at both corners. The top's registers are clocked later than release 1.3's to match, and their mean arrival is given in the table below.
+
+.. list-table:: Flat timing through both levels of run ``grade-7`` (commit c287e41), on sign-off's netlists and parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Result
+   * - setup in ``func``
+     - slow_1p08V_125C
+     - +0.407 ns
+   * - hold in ``func``
+     - fast_1p32V_m40C
+     - +0.048 ns
+   * - setup in ``shift``
+     - slow_1p08V_125C
+     - +23.255 ns
+   * - hold in ``shift``
+     - fast_1p32V_m40C
+     - +0.064 ns
+   * - skew of ``clk`` registers through the hierarchy
+     - slow_1p08V_125C and fast_1p32V_m40C
+     - 0.216 and 0.215 ns
+   * - mean arrival at the top's registers from the ``clk`` pin
+     - slow_1p08V_125C and fast_1p32V_m40C
+     - 2.519 and 1.082 ns
+
+Inside the block the grade's layout differs in ways that move no pin. The sequencer is placed in a region at the die's centre, with its cells' median at x = 3,562 um on grade-7, where the specification places it at 3,570 um (Cross-die wires) and release 1.3's top of ``eco-1`` has it at 2,862 um. The layout flow's timing repair leaves out the setup paths from the free ``scan_en`` and ``test_mode`` ports, which sign-off holds at 0 in ``func``, and the top repairs hold into the partitions against 0.05 ns more uncertainty at their ``clk`` pins. Run grade-7 places 15,752 cells in the partition and 13,221 at the top, against 15,509 on ``route-4`` and 12,775 on ``eco-1``.
+
+The grade's sign-off status is given in the README, under Status.
 
 Sign-off status
 ---------------

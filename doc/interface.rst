@@ -1,7 +1,7 @@
 Interface
 =========
 
-HORST-FCM is seen by the chip through the ports of ``horst_fcm``: a 256-bit compare record and a 32-bit vector address in every main-clock cycle, a 64-bit unload stream to the host DMA, a trigger output, and an APB3 slave for configuration. This document gives every port and register, the order of events wherever two requests can meet, and what each reset does. The partition's ports are given too, because the partition is delivered as a hardened block of its own.
+HORST-FCM is seen by the chip through the ports of ``horst_fcm``: a 256-bit compare record and a 32-bit vector address in every main-clock cycle, a 64-bit unload stream to the host DMA, a trigger output, and an APB3 slave for configuration. This document gives every port and register, the order of events wherever two requests can meet, and what each reset does. The partition's ports are given too, because the partition is delivered as a hardened block of its own. The 125 MHz grade of release 1.4 has the same ports, registers and behaviour, with ``clk`` at 8.0 ns.
 
 Conventions
 -----------
@@ -25,7 +25,7 @@ Top ports
      - 1
      - in
      -
-     - main clock, 117.5 MHz
+     - main clock, 117.5 MHz, or 125 MHz in the 125 MHz grade
    * - ``rst_n``
      - 1
      - in
@@ -308,7 +308,7 @@ Registers
 
 The APB3 address is a byte address. Bits 1:0 are ignored, and every access is a whole 32-bit word.
 
-Every access completes, with or without ``pslverr``, at most 16 ``pclk`` cycles after the start of its setup phase, counted from the ``pclk`` edge that starts the setup phase to the edge at which ``pready`` is sampled high, in functional operation and in test mode, with ``clk`` and ``pclk`` at their periods of 8.51 and 20 ns. Only an access that ``presetn`` cuts short ends otherwise. The longest is a partition register access, which takes 10 cycles alone: the setup and first access cycle, the request's synchronizer and 8 ``clk`` cycles in the register block (11 ``clk`` cycles in all), and the acknowledge's synchronizer and the response in 3 ``pclk`` cycles. The first access after ``presetn`` rises waits up to 3 more cycles in functional operation, while the ``pclk`` reset synchronizer and the acknowledge's synchronizer release the bridge, and an access that follows another back to back waits up to 2 more cycles for the handshake's return to idle. That makes 13 cycles, and each of the three synchronizers on the way can add a cycle when it resolves late.
+Every access completes, with or without ``pslverr``, at most 16 ``pclk`` cycles after the start of its setup phase, counted from the ``pclk`` edge that starts the setup phase to the edge at which ``pready`` is sampled high, in functional operation and in test mode, with ``pclk`` at 20 ns and ``clk`` at 8.51 ns, or at 8.0 ns in the 125 MHz grade. Only an access that ``presetn`` cuts short ends otherwise. The longest is a partition register access, which takes 10 cycles alone: the setup and first access cycle, the request's synchronizer and 8 ``clk`` cycles in the register block (11 ``clk`` cycles in all), and the acknowledge's synchronizer and the response in 3 ``pclk`` cycles. The first access after ``presetn`` rises waits up to 3 more cycles in functional operation, while the ``pclk`` reset synchronizer and the acknowledge's synchronizer release the bridge, and an access that follows another back to back waits up to 2 more cycles for the handshake's return to idle. That makes 13 cycles, and each of the three synchronizers on the way can add a cycle when it resolves late. The ``clk`` period enters the count through the 11 ``clk`` cycles, which must fit in 5 ``pclk`` cycles (100 ns). They take 11 x 8.51 = 93.6 ns, or 11 x 8.0 = 88 ns in the 125 MHz grade. The count is therefore the same in both grades and holds for any ``clk`` period up to 100 / 11 = 9.09 ns.
 
 .. list-table::
    :header-rows: 1
@@ -497,4 +497,4 @@ In test mode (``test_mode`` high) the registers take their reset straight from `
      - as for each alone
      - as for ``rst_n`` alone, counted from the later of the two rising
 
-An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 16 ``pclk`` cycles given under Registers. This needs the first ``clk`` edge after ``rst_n`` rises to come before the third ``pclk`` edge, which holds with ``clk`` at its period of 8.51 ns. With ``clk`` slower than ``pclk`` (at the shift period of 50 ns, for example), the APB must not be used in test mode until 3 ``clk`` cycles after ``rst_n`` rises, or an access that starts in that time can wait forever.
+An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 16 ``pclk`` cycles given under Registers. This needs the first ``clk`` edge after ``rst_n`` rises to come before the third ``pclk`` edge, which holds with ``clk`` at 8.51 ns and at the 125 MHz grade's 8.0 ns. With ``clk`` slower than ``pclk`` (at the shift period of 50 ns, for example), the APB must not be used in test mode until 3 ``clk`` cycles after ``rst_n`` rises, or an access that starts in that time can wait forever.

@@ -1,7 +1,7 @@
 HORST-FCM specification
 =======================
 
-HORST-FCM is the fail capture memory and trigger sequencer of a 128-channel tester pin ASIC. In every cycle of the 117.5 MHz main clock it takes a 256-bit compare record, with a fail-high and a fail-low bit for each channel, together with the 32-bit vector address of that cycle. It keeps the last 1,024 records and their vector addresses in SRAM, counts the fails of each pin, tags the first failing cycles of each pin and runs a four-level trigger sequencer over all 128 channels. When the sequencer fires, the history freezes and can then be unloaded, oldest record first, over a 64-bit valid/ready stream to the host DMA. The block is configured over APB3 on a separate 50 MHz clock.
+HORST-FCM is the fail capture memory and trigger sequencer of a 128-channel tester pin ASIC. In every cycle of the main clock, at 117.5 MHz or at 125 MHz in the faster grade, it takes a 256-bit compare record, with a fail-high and a fail-low bit for each channel, together with the 32-bit vector address of that cycle. It keeps the last 1,024 records and their vector addresses in SRAM, counts the fails of each pin, tags the first failing cycles of each pin and runs a four-level trigger sequencer over all 128 channels. When the sequencer fires, the history freezes and can then be unloaded, oldest record first, over a 64-bit valid/ready stream to the host DMA. The block is configured over APB3 on a separate 50 MHz clock.
 
 The block is built in IHP SG13G2 as four instances of one hardened partition under a top level. Its ports, registers, resets and the cycle contract between the two levels are given in the interface specification and are not repeated here.
 
@@ -151,7 +151,7 @@ The read data of each SRAM is registered next to its pins with no logic in betwe
 
    8.51 - 0.25 - 6.48 x 1.05 - 0.30 = 1.16 ns
 
-before clock OCV. The Liberty model gives 6.42 to 6.6 ns depending on slew and load, which takes the slack down to 1.03 ns. This margin must cover the clock OCV on both sides and the wire from the pins, so the read register is placed within about 100 um of the SRAM's pins. The same holds for the 512x32 SRAMs, whose clock-to-output is 6.45 ns.
+before clock OCV. The Liberty model gives 6.42 to 6.6 ns depending on slew and load, which takes the slack down to 1.03 ns. In the 125 MHz grade the same sum at 8.0 ns leaves 0.65 ns, or 0.52 ns at the model's 6.6 ns. This margin must cover the clock OCV on both sides and the wire from the pins, so the read register is placed within about 100 um of the SRAM's pins. The same holds for the 512x32 SRAMs, whose clock-to-output is 6.45 ns.
 
 Unload engine
 ~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ Clocks, modes and resets
      - Period in ``shift``
      - Logic
    * - ``clk``
-     - 8.51 ns (117.5 MHz)
+     - 8.51 ns (117.5 MHz), and 8.0 ns (125 MHz) in the 125 MHz grade
      - 50 ns
      - all but the APB bridge's ``pclk`` side
    * - ``pclk``
@@ -186,14 +186,14 @@ Clocks, modes and resets
      - 50 ns
      - the APB bridge's ``pclk`` side
 
-The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shift mode ``shift`` has both at 1. Timing is closed at slow_1p08V_125C with maximum RC and 5% OCV, and hold also at fast_1p32V_m40C with minimum RC. The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. The skew between ``clk`` registers is at most 0.7 ns across the hierarchy.
+The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shift mode ``shift`` has both at 1. Timing is closed at slow_1p08V_125C with maximum RC and 5% OCV, and hold also at fast_1p32V_m40C with minimum RC. The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. The skew between ``clk`` registers is at most 0.7 ns across the hierarchy. Apart from its ``clk`` period, the 125 MHz grade (see Release) keeps every target of this section, the port budgets in ns included.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port. The APB bridge's view of the ``clk`` reset (``u_apb_bridge.u_alive_sync``) is the exception from release 1.3 on: it is data, not a reset, and is released through its two ``pclk`` stages in test mode too, so that a request cannot rise before the ``clk`` side has seen it low.
 
 Clock tree
 ~~~~~~~~~~
 
-The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay at the pin's slew, so that on the mean the partitions' registers arrive with the top's at the slow and at the fast corner, and the registers of both levels meet within the 0.7 ns skew limit. The clock tree stage and the ECO on the routed layout each choose the delay buffer and the buffer sizes at every partition pin for this. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
+The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge and runs a balanced trunk to the four partitions' ``clk`` pins and to the top's registers. Each partition builds its own tree. The top delivers each partition's ``clk`` pin early by that partition's insertion delay at the pin's slew, so that on the mean the partitions' registers arrive with the top's at the slow and at the fast corner, and the registers of both levels meet within the 0.7 ns skew limit. The clock tree stage and the ECO on the routed layout each choose the delay buffer and the buffer sizes at every partition pin for this. In the 125 MHz grade the partition's clock root is an sg13g2_inv_4 in place of the larger inverter that the tree builder chooses, which raises its registers' mean latency from the ``clk`` pin to about 1.33 ns at the slow corner and 0.54 ns at the fast one (run grade-7, against 0.97 and 0.43 ns on route-4) and keeps them in step with the top's registers at both corners. The grade's top keeps a delay buffer at every partition ``clk`` pin, and its ECO on the routed layout sizes them. The root buffers are spread out to avoid an IR hot spot. ``pclk`` has a small separate tree near the APB pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -407,4 +407,6 @@ The utilization is that of the partition's final layout of its fourth route (run
 Release
 -------
 
-This specification is version 1.3, released with the partition's layout of run route-4 and the top's layout of run route-5 changed by the functional ECO of run eco-1, which keeps the APB bridge's view of the ``clk`` reset synchronized in test mode. The ECO's RTL and testbench changes are patches to the frozen files, and its release runs are given in the run record "Release 1.3". Version 1.2 was released at commit ae2975c, the partition's layout of run route-4 and the top's of run route-5 (run record "Release 1.2"). Version 1.2 balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, on wire estimates that foretell sign-off's extraction, on the same RTL and partition. Version 1.1 was released at commit ee883f5, the layout of run route-4, and buffered every switching port of the top at its pin and laid out both levels with wire values fitted to sign-off's extraction. Version 1.0 was released at commit f670632, the layout of run route-3.
+This specification is version 1.4. It leaves release 1.3 as it is and adds a 125 MHz grade of the same block, with ``clk`` at 8.0 ns in ``func`` and every other target unchanged. The grade is synthesized from copies of the frozen RTL with the ECO's RTL patch applied, so the test-mode fix of release 1.3 is in its netlist, and both levels are laid out again in release 1.3's outlines, pins, pin order, macro placement, power grid and supply taps. Its testbench is release 1.3's, with the ECO's patch and one more of its own. That patch sets the ``clk``-to-``pclk`` offset of each reset trial by stretching one idle ``pclk`` low phase, because at 8.0 ns five ``clk`` periods equal two ``pclk`` periods and a free-running ``pclk`` meets ``clk`` at only two offsets.
+
+Version 1.3 was released with the partition's layout of run route-4 and the top's layout of run route-5 changed by the functional ECO of run eco-1, which keeps the APB bridge's view of the ``clk`` reset synchronized in test mode. The ECO's RTL and testbench changes are patches to the frozen files, and its release runs are given in the run record "Release 1.3". Version 1.2 was released at commit ae2975c, the partition's layout of run route-4 and the top's of run route-5 (run record "Release 1.2"). Version 1.2 balances the top's clock at each partition's ``clk`` pin at the slow and the fast corner, on wire estimates that foretell sign-off's extraction, on the same RTL and partition. Version 1.1 was released at commit ee883f5, the layout of run route-4, and buffered every switching port of the top at its pin and laid out both levels with wire values fitted to sign-off's extraction. Version 1.0 was released at commit f670632, the layout of run route-3.

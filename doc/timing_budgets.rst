@@ -3,6 +3,8 @@ Timing budgets
 
 The partition is timed on its own, so each of its ports carries a budget: the share of the 8.51 ns ``clk`` cycle that lies outside the partition. The budgets are derived here from the top's port budgets, the floorplan and the pipeline of the partition boundary. They are the partition's input and output delays in func mode, and they are not locked.
 
+The 125 MHz grade runs ``clk`` at 8.0 ns and keeps every budget in ns. The 0.51 ns by which its period is shorter therefore comes entirely out of the partition's part of each path, and the figures that follow from the period are given for both grades.
+
 Reference point
 ---------------
 
@@ -42,7 +44,7 @@ Only ``compare_record`` passes straight from a top port to the partition. The ot
 Compare record
 --------------
 
-``compare_record`` enters the top on its south edge and crosses the 40 um south strip, which holds the port buffer of each bit, to the partition's south pin directly above it. The strip adds the top's port wire, one buffer and at most 40 um of wire, which is under 0.3 ns at the slow corner with the 5% derate. It is budgeted at 0.4 ns, so the partition's input delay is 3.0 + 0.4 = 3.4 ns. The partition's input register lies along the south pins and has 8.51 - 3.4 - 0.25 = 4.86 ns, less its setup time, from the pin.
+``compare_record`` enters the top on its south edge and crosses the 40 um south strip, which holds the port buffer of each bit, to the partition's south pin directly above it. The strip adds the top's port wire, one buffer and at most 40 um of wire, which is under 0.3 ns at the slow corner with the 5% derate. It is budgeted at 0.4 ns, so the partition's input delay is 3.0 + 0.4 = 3.4 ns. The partition's input register lies along the south pins and has 8.51 - 3.4 - 0.25 = 4.86 ns, less its setup time, from the pin. In the 125 MHz grade it has 8.0 - 3.4 - 0.25 = 4.35 ns.
 
 Registers at the boundary
 -------------------------
@@ -59,20 +61,23 @@ The cycle is split so that the top keeps most of it for the wire:
    :header-rows: 1
 
    * - Part
-     - Share
+     - Share at 8.51 ns
+     - Share at 8.0 ns (125 MHz grade)
    * - top (register, wire across the die, setup and uncertainty)
+     - 6.0 ns
      - 6.0 ns
    * - partition (output or pin register and its wire to the pin)
      - 2.51 ns
+     - 2.0 ns
 
-The partition's input and output delay on these ports is therefore 6.0 ns. Inside the partition an output register then has 8.51 - 6.0 - 0.25 = 2.26 ns from its clock to the pin, and a pin register the same from the pin, less its setup time.
+The partition's input and output delay on these ports is therefore 6.0 ns. Inside the partition an output register then has 8.51 - 6.0 - 0.25 = 2.26 ns from its clock to the pin, and a pin register the same from the pin, less its setup time. In the 125 MHz grade both have 8.0 - 6.0 - 0.25 = 1.75 ns.
 
 Reset
 -----
 
-``rst_n`` is the top's synchronized ``clk`` reset. It is released by the second stage of the top's reset synchronizer near the ``clk`` pin at the north centre, crosses the die like the other control inputs and then reaches every register of the partition through the partition's own reset tree, where it must meet recovery and removal. The tree spans the whole partition and drives about 4,000 registers, so the partition needs a larger part than for a single pin register, and the top's part is the register and the wire alone. The input delay is 4.5 ns, which leaves the partition 8.51 - 4.5 - 0.25 = 3.76 ns for its tree and the recovery time.
+``rst_n`` is the top's synchronized ``clk`` reset. It is released by the second stage of the top's reset synchronizer near the ``clk`` pin at the north centre, crosses the die like the other control inputs and then reaches every register of the partition through the partition's own reset tree, where it must meet recovery and removal. The tree spans the whole partition and drives about 4,000 registers, so the partition needs a larger part than for a single pin register, and the top's part is the register and the wire alone. The input delay is 4.5 ns, which leaves the partition 8.51 - 4.5 - 0.25 = 3.76 ns for its tree and the recovery time, and 8.0 - 4.5 - 0.25 = 3.25 ns in the 125 MHz grade.
 
-Since the RTL of commit 5f023ff, ``rst_n`` also opens every clock gate while it is low, so it is a data input of the gates' enable latches as well and meets setup there within the same 3.76 ns. That path from ``rst_n`` to the enables of the first-fail tag gates is the partition's worst setup path on its second route, at +0.679 ns in sign-off (Partition from global placement to GDS, in the run records).
+Since the RTL of commit 5f023ff, ``rst_n`` also opens every clock gate while it is low, so it is a data input of the gates' enable latches as well and meets setup there within the same 3.76 ns (3.25 ns in the 125 MHz grade). That path from ``rst_n`` to the enables of the first-fail tag gates is the partition's worst setup path on its second route, at +0.679 ns in sign-off (Partition from global placement to GDS, in the run records).
 
 Scan and test ports
 -------------------
