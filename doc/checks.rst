@@ -321,16 +321,31 @@ The first four cases were run with ``--flow`` on early layouts of both levels, t
    * - SRAM items taken in shift mode, where the memories are idle
      - the first version of the SRAM items, without the mode test, on the sign-off outputs
      - every SRAM's hold item ``none``, fails. The items are now taken in ``func`` only.
+   * - limits per corner and on the partitions' mean arrival
+     - ``--skew-limits 0.25 0.15 --mean-limit 0.01`` on release 1.3's sign-off outputs (eco-1)
+     - skew 0.269 ns against 0.25 ns and 0.187 ns against 0.15 ns, and five of eight mean offsets over 0.01 ns, fail. Without the options the same run passes with its output unchanged.
 
 Runs on the layouts
 ~~~~~~~~~~~~~~~~~~~
 
 The runs that decided something are kept in ``runs/horst_fcm``: ``flat_route1.txt`` with ``--flow`` on the flow's final layouts, ``flat_signoff_route1.txt`` on the sign-off outputs of the top's first route and the partition's second route, ``flat_signoff_route2.txt`` on those of the top's second route, ``flat_route3_before_eco.txt`` and ``flat_route3_after_eco.txt`` on the top's third route before and after its ECO stage, extracted as sign-off extracts, and ``flat_signoff_route3.txt`` on the sign-off outputs of the third route of both levels, which the README quotes. Runs on earlier layouts of the top failed setup and skew (0.980 ns at the slow corner, with ``u_part2``'s registers clocked 0.77 ns before the top's); the top's clock tree script now evens out the partitions' ``clk`` pins (``runs/horst_fcm_route1.rst``).
 
+The 125 MHz grade
+~~~~~~~~~~~~~~~~~
+
+``--grade 125`` times the grade's layouts: the sign-off outputs in ``build/signoff/LEVEL_125``, or with ``--flow`` the flow's stages in ``build/LEVEL_125``, the grade's constraints and the grade partition's abstract, and it writes to ``build/flat_125``. The period is the grade's constraints' 8.0 ns. It judges the grade's own targets, tighter than the specification's 0.7 ns: skew at most 0.30 ns at the slow corner and 0.20 ns at the fast one, and each partition's mean register arrival within 0.05 ns of the top's. ``--skew-limit``, ``--skew-limits`` and ``--mean-limit`` set other limits. The port path check, the IR maps and the views check take ``--grade 125`` in the same way.
+
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 
 Skew is judged in ``func`` alone. The typical corner, the skew of ``pclk`` and the clock slew are not judged here. In OpenSTA the constraints' mean arrival includes the SRAMs' clock pins, 10 of 19,006, which sign-off leaves out. Figures from ``--flow`` rest on one set of parasitics for both corners, or on estimates from the placement before routing.
+
+Drop-in check
+-------------
+
+The 125 MHz grade must take release 1.3's place in the chip unchanged. ``scripts/drop_in.py`` compares the grade partition's abstract LEF with release 1.3's (the macro's size, class and origin, and every signal and supply pin with its direction, use, layers and rectangles) and the grade top's final DEF with release 1.3's (the die area, every pin with its net, direction, use, layer, shape, place and orientation, the order of the pins along each edge, and the places of the top's two SRAMs and four partitions). Antenna figures, obstructions, rows, tracks and the power grid's wires are not compared. A difference fails with the first three differences named, and a file that is missing or a statement that the check cannot read fails with exit code 2. ``make signoff`` runs it once both grades are built.
+
+Ten cases in ``tests/run_check_faults.py`` give it bad inputs: a LEF pin moved by 10 um, moved to Metal3, or a supply pin renamed; the macro's size changed; a DEF pin moved; two DEF pins swapped, which fails both the pins and the pin order; a partition mirrored; an unknown key in a DEF pin; and a missing LEF. Each fails as expected, and each file compared with itself passes. On run grade-7 the check passed: 268 signal and 2 supply pins of the partition, and 464 signal and 2 supply pins, 466 pin places in their order and 6 macro places of the top.
 
 Hand-off views
 --------------
