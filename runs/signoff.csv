@@ -17,6 +17,24 @@ fcm_partition,setup_slack_ns,0.684341
 fcm_partition,synth_cells,11271
 fcm_partition,timed_endpoints,24518
 fcm_partition,wire_length_um,1.04408e+06
+fcm_partition_125,bench_freeze_latency_cycles,7
+fcm_partition_125,bench_power_end_ns,29108
+fcm_partition_125,bench_power_start_ns,12724
+fcm_partition_125,bench_record_rate_pct,100
+fcm_partition_125,bench_unload_beats,4608
+fcm_partition_125,bench_unload_cycles,4608
+fcm_partition_125,cell_area_um2,360197
+fcm_partition_125,core_area_um2,1.2096e+06
+fcm_partition_125,die_area_um2,1.225e+06
+fcm_partition_125,excepted_endpoints,0
+fcm_partition_125,exceptions,2
+fcm_partition_125,hold_slack_ns,0.047882
+fcm_partition_125,period_ns,8
+fcm_partition_125,power_mw,22.7384
+fcm_partition_125,setup_slack_ns,0.406829
+fcm_partition_125,synth_cells,11235
+fcm_partition_125,timed_endpoints,24518
+fcm_partition_125,wire_length_um,1.06375e+06
 horst_fcm,bench_freeze_latency_cycles,7
 horst_fcm,bench_power_end_ns,30376
 horst_fcm,bench_power_start_ns,12948
