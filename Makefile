@@ -269,7 +269,8 @@ GRADE_SIGNOFF_STEPS = \
   "python3 scripts/flat_timing.py --grade 125 --threads $(NUM_CORES)" \
   "$(SUBMAKE) LEVEL=fcm_partition_125 scan-sim" \
   "$(SUBMAKE) LEVEL=horst_fcm_125 scan-sim" \
-  "$(SUBMAKE) GRADE=_125 reset-sim RESET_NETLISTS='rtl synth layout'"
+  "$(SUBMAKE) GRADE=_125 reset-sim RESET_NETLISTS='rtl synth layout'" \
+  "$(SUBMAKE) GRADE=_125 mutant-shadow MUTANT_DESIGN=$(ROOT)/designs/horst_fcm_125.json"
 
 # each list of steps runs to its end, and fails at the end if any step failed
 define run_steps
