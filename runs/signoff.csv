@@ -54,6 +54,25 @@ horst_fcm,setup_slack_ns,1.06991
 horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
 horst_fcm,wire_length_um,2.09134e+06
+horst_fcm_125,bench_freeze_latency_cycles,7
+horst_fcm_125,bench_power_end_ns,29108
+horst_fcm_125,bench_power_start_ns,12724
+horst_fcm_125,bench_record_rate_pct,100
+horst_fcm_125,bench_unload_beats,4608
+horst_fcm_125,bench_unload_cycles,4608
+horst_fcm_125,cell_area_um2,285543
+horst_fcm_125,core_area_um2,7.63794e+06
+horst_fcm_125,die_area_um2,7.7112e+06
+horst_fcm_125,excepted_endpoints,3448
+horst_fcm_125,exceptions,16
+horst_fcm_125,hold_slack_ns,0.064428
+horst_fcm_125,max_delays_ns,78
+horst_fcm_125,period_ns,8
+horst_fcm_125,power_mw,102.739
+horst_fcm_125,setup_slack_ns,0.421982
+horst_fcm_125,synth_cells,7570
+horst_fcm_125,timed_endpoints,16806
+horst_fcm_125,wire_length_um,2.25401e+06
 horst_fcm_eco,bench_freeze_latency_cycles,7
 horst_fcm_eco,bench_power_end_ns,30376
 horst_fcm_eco,bench_power_start_ns,12948
