@@ -688,3 +688,146 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 15 min 25 s
      - release_1_3.rst
+   * - grade-1
+     - f146c39
+     - fcm_partition_125
+     - GDS and views at 8.0 ns, the release's flow
+     - +0.342 (flow's final, as sign-off times)
+     - -
+     - +0.050
+     - -
+     - -
+     - 16,537 cells; 749 buffers at global routing on scan_en
+     - grade_125.rst
+   * - grade-2
+     - 3c19cb3
+     - fcm_partition_125
+     - GDS and views, repair constraints without scan_en's setup paths
+     - +0.425 (flow's final)
+     - 0.000
+     - +0.050
+     - -
+     - -
+     - 15,807 cells
+     - grade_125.rst
+   * - bench-125-1
+     - f146c39
+     - horst_fcm_125
+     - sign-off bench at 8.0 ns, release bench with the ECO patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15 of 16: reset_both fails, no pclk edge puts a clk edge 4.5 ns after a release
+     - grade_125.rst
+   * - bench-125-2
+     - 742b09b
+     - horst_fcm_125
+     - sign-off bench at 8.0 ns with the grade's bench patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 of 16, goal figures as the release's
+     - grade_125.rst
+   * - grade-3
+     - 65bc3ab
+     - horst_fcm_125
+     - GDS through the hold ECO (the release's ECO)
+     - +0.370 (flow's final)
+     - -
+     - +0.062
+     - -
+     - -
+     - 13,616 cells; the ECO added 152 hold buffers
+     - grade_125.rst
+   * - grade-4
+     - 5833dea
+     - horst_fcm_125
+     - GDS through the grade's ECO; sign-off timing items and flat timing
+     - +0.452 (sign-off), flat +0.402
+     - 0.000
+     - +0.031 (sign-off and flat)
+     - -
+     - -
+     - 13,528 cells, 64 ECO buffers; skew 0.305 / 0.171 ns
+     - grade_125.rst
+   * - grade-5
+     - 39ce112
+     - both, grade
+     - partition clock root inv_4, delay buffers kept; sign-off timing items and flat timing
+     - flat +0.405
+     - 0.000
+     - flat +0.048
+     - -
+     - -
+     - 13,133 and 15,752 cells, 56 ECO buffers; skew 0.217 / 0.196 ns
+     - grade_125.rst
+   * - grade-6
+     - 823c01d
+     - horst_fcm_125
+     - hold into the partitions repaired before routing; sign-off timing items and flat timing
+     - +0.4325 (sign-off), flat +0.407
+     - 0.000
+     - +0.077 (sign-off), flat +0.048
+     - -
+     - -
+     - 13,256 cells, no ECO buffer; skew 0.223 / 0.168 ns; port wires fail at 3 APB pins
+     - grade_125.rst
+   * - grade-7
+     - c287e41
+     - horst_fcm_125
+     - port nets kept; sign-off timing items and flat timing
+     - +0.422 (sign-off), flat +0.407
+     - 0.000
+     - +0.064 (sign-off), flat +0.048
+     - -
+     - -
+     - 13,221 cells, no ECO buffer; skew 0.216 / 0.215 ns
+     - grade_125.rst
+   * - so125-part
+     - 39ce112 (layout), run at 823c01d
+     - fcm_partition_125
+     - whole sign-off with --record
+     - +0.407
+     - 0.000
+     - +0.048
+     - -
+     - 0 with the extra rules
+     - SIGNOFF PASS, 29 passed; 15,750 cells; 22.738 mW
+     - grade_125.rst
+   * - so125-top
+     - c287e41
+     - horst_fcm_125
+     - whole sign-off with --record, then the own checks with --grade 125
+     - +0.422; flat +0.407
+     - 0.000
+     - +0.064; flat +0.048
+     - -
+     - 0
+     - SIGNOFF FAIL on the mutant score alone (pending row committed during the run), 29 passed; 13,215 cells; 102.739 mW; skew 0.216 / 0.215 ns
+     - grade_125.rst
+   * - shadow-125
+     - ef01d60
+     - horst_fcm_125
+     - mutant shadow simulation on the grade's design, twelve runs at 8.0 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 11 cases as expected
+     - grade_125.rst
+   * - ci-14
+     - b5f29ae
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, with the grade's lock and design checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 14 min 49 s
+     - grade_125.rst
