@@ -831,3 +831,36 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 14 min 49 s
      - grade_125.rst
+   * - release-5
+     - 7f07f02
+     - fcm_partition_125
+     - signoff run --release in the working build
+     - +0.407
+     - 0.000
+     - +0.048
+     - -
+     - 0 with the extra rules
+     - SIGNOFF PASS, 30 passed, record 20 of 20
+     - release_1_4.rst
+   * - release-6
+     - f4bacfd
+     - horst_fcm_125
+     - signoff run --release in the working build, beside clean-9
+     - +0.422
+     - 0.000
+     - +0.064
+     - -
+     - 0
+     - SIGNOFF FAIL on the mutant score alone, 30 passed, record 21 of 21
+     - release_1_4.rst
+   * - ci-15
+     - 12e3520
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, beside clean-9 and release-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 16 min 14 s
+     - release_1_4.rst
