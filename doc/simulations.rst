@@ -268,3 +268,8 @@ What is not covered
 -------------------
 
 The scan and reset simulations run without delays, so they show neither setup nor hold in shift. Capture cycles with ``scan_en`` low, ATPG patterns and the SRAMs, which are outside the chains, are not simulated. The reset bypass of ``test_mode`` is held inactive in shift, since the resets stay high. The reset simulation asserts both resets once, from the unknown start. Each reset alone, in mid-traffic and from a random start, is left to the top-level testbench.
+
+The 125 MHz grade
+-----------------
+
+``GRADE=_125`` runs the three simulations on the grade's netlists and RTL, in ``build/sims_125``: ``make scan-sim LEVEL=fcm_partition_125``, ``make scan-sim LEVEL=horst_fcm_125``, ``make reset-sim GRADE=_125 RESET_NETLISTS="rtl synth layout"`` and ``make mutant-shadow GRADE=_125 MUTANT_DESIGN=designs/horst_fcm_125.json``. The shadow simulation then runs the grade's bench, with its own patch, at 8.0 ns. On run grade-7 the scan shift passed through the partition's 8 chains and the top's 9 (4,013 and 19,086 flops), the reset simulation passed on the RTL, the synthesized and the final netlists with three seeds each, and all 11 shadow cases came out as expected (run shadow-125). The reset testbench keeps its own ``clk`` of 8.51 ns, which a simulation without timing does not depend on.
