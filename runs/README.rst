@@ -864,3 +864,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 16 min 14 s
      - release_1_4.rst
+   * - clean-9
+     - f4bacfd
+     - both, both grades
+     - make signoff NUM_CORES=6 from a clean clone with an empty HOME, both grades side by side
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every layout byte for byte as the working build; release 1.3's list 0 steps failed; the grade's 1 (flat timing, its two missed clock targets); 169 min
+     - release_1_4.rst

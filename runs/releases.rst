@@ -31,6 +31,11 @@ Each release is one commit whose layout of both levels was rebuilt by ``make sig
      - partition of ``route-4``, top of ``route-5`` with the functional ECO of run ``eco-1``
      - an APB access in test mode right after ``rst_n`` completes instead of hanging, by a metal-only ECO on route-5's routed top (``eco_1.rst``)
      - ``release_1_3.rst``
+   * - 1.4
+     - f4bacfd
+     - release 1.3 unchanged; the 125 MHz grade of run ``grade-7`` (partition of commit 39ce112, top of commit c287e41)
+     - a 125 MHz grade with ``clk`` at 8.0 ns, a drop-in for release 1.3, synthesized with the ECO's RTL patch in its netlist (``grade_125.rst``)
+     - ``release_1_4.rst``
 
 Clean runs of ``make signoff``
 ------------------------------
@@ -70,3 +75,4 @@ Earlier weaknesses that later releases removed
 - Release 1.0's flow read the top's setup 0.28 ns optimistic against sign-off after routing (route-3); from 1.1 on the flow is within 0.04 ns at the top and 0.01 ns in the partition.
 - Release 1.1's partitions' registers were up to 0.281 ns later than the top's on the mean (route-4); 1.2 brings them within 0.023 ns.
 - Releases 1.0 to 1.2 hang an APB access in test mode whose request rises before the first ``clk`` edge after ``rst_n`` rises; 1.3 completes it.
+- Releases 1.0 to 1.3 place the sequencer's logic about 700 um west of the plan's centre; the 125 MHz grade of 1.4 places it there (x = 3,562 um against 3,570 um).
