@@ -875,3 +875,69 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - every layout byte for byte as the working build; release 1.3's list 0 steps failed; the grade's 1 (flat timing, its two missed clock targets); 169 min
      - release_1_4.rst
+   * - grade-top-0
+     - 65bc3ab (working tree before it)
+     - horst_fcm_125
+     - placement, stopped in the release's reset tree script
+     - -
+     - -
+     - -
+     - -
+     - -
+     - failed: reset: _05423_ sees the reset inverted (a rebuffer inverter carrying the reset's own inversion); next run 14,066 cells, -1.1 ns at u_part3/scan_en in the repair
+     - grade_125.rst
+   * - so125-part-0
+     - 39ce112 (before the bench patch landed)
+     - fcm_partition_125
+     - whole sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - errors on bench, coverage, mutants, gatesim, power and ir: the grade's bench file did not exist yet; stopped and run again as so125-part
+     - grade_125.rst
+   * - grade-x1
+     - 5833dea
+     - horst_fcm_125
+     - without the sequencer region, to global routing, in a scratch build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock tree reached at +0.273 ns against -0.834 ns with the region; 13,098 cells at routing against 13,464
+     - grade_125.rst
+   * - grade-x2
+     - 5833dea
+     - horst_fcm_125
+     - SKIP_LAST_GASP = 1, in a scratch build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same cell counts and clock balance; not kept
+     - grade_125.rst
+   * - grade-x3
+     - 39ce112
+     - horst_fcm_125
+     - two delay cells among the ECO's sizes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same sizes chosen; not kept
+     - grade_125.rst
+   * - grade-x4
+     - c287e41
+     - horst_fcm_125
+     - the ECO's slow-corner error weighted by 2/3; sign-off timing items and flat timing
+     - +0.422
+     - 0.000
+     - +0.064
+     - -
+     - -
+     - the same sizes and flat figures as grade-7; not kept
+     - grade_125.rst
