@@ -788,7 +788,7 @@ Each run that decided something has a record in this folder. Figures come from t
      - 13,221 cells, no ECO buffer; skew 0.216 / 0.215 ns
      - grade_125.rst
    * - so125-part
-     - 39ce112 (layout), run at 823c01d
+     - 39ce112
      - fcm_partition_125
      - whole sign-off with --record
      - +0.407
