@@ -141,8 +141,8 @@ Each delay is the part of the cycle that lies outside the block, counted from th
      - 20 ns
    * - ``scan_en``, ``test_mode``
      -
-     - static
-     - static
+     - held at 0, not timed
+     - held at 1, not timed
 
 .. include:: integration_ports.inc
 
@@ -242,7 +242,7 @@ The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k
      -
      - 90
 
-The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. In the partitions of ``route-4`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-4`` found no unknown output (run ``clean-4``).
+The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from either port is timed. The settle time of their transitions is verified nowhere: the ``scan_en`` tree to every scan flop's select, every clock gate's test enable and the SRAM wrappers' enable gates, and the ``test_mode`` paths to the reset bypasses. The chip's test program must allow for the scan enable tree's delay after each change of ``scan_en`` or ``test_mode``, before the next shift or capture edge. In the partitions of ``route-4`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-4`` found no unknown output (run ``clean-4``).
 
 Hand-off views
 --------------
@@ -356,7 +356,7 @@ The insertion delay of ``clk`` differs at both levels, so the chip must balance 
      - slow_1p08V_125C and fast_1p32V_m40C
      - 2.519 and 1.082 ns
 
-Inside the block the grade's layout differs in ways that move no pin. The sequencer is placed in a region at the die's centre, with its cells' median at x = 3,562 um on grade-7, where the specification places it at 3,570 um (Cross-die wires) and release 1.3's top of ``eco-1`` has it at 2,862 um. The layout flow's timing repair leaves out the setup paths from the free ``scan_en`` and ``test_mode`` ports, which sign-off holds at 0 in ``func``, and the top repairs hold into the partitions against 0.05 ns more uncertainty at their ``clk`` pins. Run grade-7 places 15,752 cells in the partition and 13,221 at the top, against 15,509 on ``route-4`` and 12,775 on ``eco-1``.
+Inside the block the grade's layout differs in ways that move no pin. The sequencer is placed in a region at the die's centre, with its cells' median at x = 3,562 um on grade-7, where the specification places it at 3,570 um (Cross-die wires) and release 1.3's top of ``eco-1`` has it at 2,862 um. The layout flow's timing repair leaves out the setup paths from the free ``scan_en`` and ``test_mode`` ports, which sign-off holds constant in both modes, and the top repairs hold into the partitions against 0.05 ns more uncertainty at their ``clk`` pins. Run grade-7 places 15,752 cells in the partition and 13,221 at the top, against 15,509 on ``route-4`` and 12,775 on ``eco-1``.
 
 The grade's sign-off status is given in the README, under Status.
 

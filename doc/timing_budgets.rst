@@ -82,7 +82,7 @@ Since the RTL of commit 5f023ff, ``rst_n`` also opens every clock gate while it 
 Scan and test ports
 -------------------
 
-``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the boundary. In func mode ``scan_en`` is held at 0 by case analysis, and the chains carry no data, but the layout flow times these ports too, so that it buffers ``scan_en`` and repairs hold on the shift paths. They take the 6.0 ns of the control inputs there. In shift mode every port of both levels has 20 ns on either side of the 50 ns cycle, so the partition's scan ports take 20 ns at the partition too.
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered at the boundary. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes (0 in func, 1 in shift), so no sign-off mode times a path from either port. The layout flow times these ports, so that it buffers ``scan_en`` and repairs hold on the shift paths. They take the 6.0 ns of the control inputs there. In shift mode every port of both levels has 20 ns on either side of the 50 ns cycle, so the partition's scan ports take 20 ns at the partition too.
 
 The top gives ``scan_en`` and ``test_mode`` no outside delay in its own flow, because they are static. Their paths into the ``pclk`` registers are crossings under the top's bound.
 

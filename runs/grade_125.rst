@@ -43,7 +43,7 @@ Partition
 
 Run grade-1 (commit f146c39) took the partition through the release's flow at 8.0 ns in 79 s. It placed 16,537 cells, 253 over the grade's target of 16,284. The repair after global routing had found 30 failing ends at -0.211 ns, all scan-enable pins of clock gates and flops, and inserted 749 buffers for them (the router's lines are in ``tools/excerpts/grade_125.txt``).
 
-The flow leaves ``scan_en`` free so that it repairs hold on the shift paths, and its setup paths then meet the 6.0 ns control budget, 1.75 ns inside at 8.0 ns, across the whole partition. Sign-off never times them: it holds ``scan_en`` at 0 in ``func`` and gives it 30 ns in ``shift``. From run grade-2 (commit 3c19cb3) the repairs after the clock tree and after global routing read the grade's repair constraints (``flow/fcm_partition_125/repair.sdc``), which add ``set_false_path -setup -from [get_ports scan_en]`` to the grade's constraints while the flow leaves ``scan_en`` free. Hold on those paths stays repaired. The exception is the flow's alone: the sign-off constraints carry none, and sign-off's slack check times the paths from ``scan_en`` in ``shift`` mode at both levels and passes (so125-part and so125-top), which shows that the exception hides no failing path. The partition then placed 15,807 cells, global routing repaired nothing, and the flow's final report gave setup +0.425 ns and hold +0.050 ns as sign-off times them.
+The flow leaves ``scan_en`` free so that it repairs hold on the shift paths, and its setup paths then meet the 6.0 ns control budget, 1.75 ns inside at 8.0 ns, across the whole partition. No sign-off mode times them: the ``func`` and ``shift`` constraints hold ``scan_en`` constant by case analysis, at 0 and at 1. From run grade-2 (commit 3c19cb3) the repairs after the clock tree and after global routing read the grade's repair constraints (``flow/fcm_partition_125/repair.sdc``), which add ``set_false_path -setup -from [get_ports scan_en]`` to the grade's constraints while the flow leaves ``scan_en`` free. Hold on those paths stays repaired. The exception is the flow's alone, and the sign-off constraints carry none. Since sign-off holds ``scan_en`` constant in both modes, no check shows whether the exception hides a failing path, and the transitions of ``scan_en`` and ``test_mode`` stay untimed (integration notes, Scan and test mode). An earlier version of this record said that sign-off timed these paths in ``shift``, and the repair constraints' comments gave sign-off 30 ns there; both were wrong, since the ``shift`` constraints set both ports to 1 by case analysis, and the project's port-path report of grade-7 prints them as held in both modes. The partition then placed 15,807 cells, global routing repaired nothing, and the flow's final report gave setup +0.425 ns and hold +0.050 ns as sign-off times them.
 
 Top
 ---

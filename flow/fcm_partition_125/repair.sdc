@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] ../../constraints/fcm_partition_1
 
 # The flow leaves scan_en free so that it repairs hold on the shift paths too. Its setup paths then
 # meet the 6.0 ns control budget, which leaves 1.75 ns at 8.0 ns to reach every scan flop and clock
-# gate. Sign-off never times that: it holds scan_en at 0 in func mode and gives it 30 ns in shift
-# mode. The flow's setup repair therefore leaves these paths out, and their hold stays repaired.
+# gate. No sign-off mode times a path from scan_en: the func and shift constraints hold it constant
+# by case analysis (0 and 1), so its transitions are untimed and the chip's test program allows for
+# the scan enable tree's delay. The flow's setup repair leaves these paths out, as a delay that no
+# mode bounds, and their hold stays repaired.
 if {[info exists ::env(SCAN_MODE_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }

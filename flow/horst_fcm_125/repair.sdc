@@ -2,9 +2,11 @@ source [file join [file dirname [info script]] ../../constraints/horst_fcm_125_f
 
 # The flow leaves scan_en and test_mode free so that it repairs hold on the shift and test paths
 # too. Their setup paths then reach the partitions' scan_en pins against views that hold the
-# partitions' own scan enable trees at 8.0 ns, which sign-off never times: it holds both ports at 0
-# in func mode and gives them 30 ns in shift mode. The flow's setup repair therefore leaves these
-# paths out, and their hold stays repaired.
+# partitions' own scan enable trees at 8.0 ns. No sign-off mode times a path from either port: the
+# func and shift constraints hold both constant by case analysis (0 in func, 1 in shift), so their
+# transitions are untimed and the chip's test program allows for the scan enable tree's delay. The
+# flow's setup repair leaves these paths out, as a delay that no mode bounds, and their hold stays
+# repaired.
 if {[info exists ::env(SCAN_MODE_FREE)]} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
