@@ -2,7 +2,8 @@ LEVEL ?= fcm_partition
 NUM_CORES ?= 4
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build/$(LEVEL)
-DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+# release 1.3's top takes the patched RTL through settings of its own (flow/horst_fcm_patched)
+DESIGN_CONFIG := $(ROOT)/flow/$(if $(filter horst_fcm,$(LEVEL)),horst_fcm_patched,$(LEVEL))/config.mk
 
 # the kit's folder, which the project's own checks read too
 export PDK_ROOT ?= /opt/pdk
@@ -10,20 +11,23 @@ export PDK_ROOT ?= /opt/pdk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-# The top's functional ECO of release 1.3 on the routed top (eco/). Its RTL and bench are the
-# frozen ones with eco/'s patches applied, in copies under build/eco/src.
+# The top's RTL and bench are the frozen ones with eco/'s patches applied, in copies under
+# build/eco/src: release 1.3's functional ECO and the alive view's register.
 ECO_DIR := $(ROOT)/build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(ROOT)/eco/apb_test_mode_rtl.patch $(ROOT)/eco/apb_test_mode_bench.patch
+ECO_PATCHES := $(ROOT)/eco/apb_test_mode_rtl.patch $(ROOT)/eco/apb_test_mode_bench.patch \
+  $(ROOT)/eco/apb_alive_view_rtl.patch $(ROOT)/eco/apb_alive_view_bench.patch
 ECO_DESIGN := $(ROOT)/eco/horst_fcm_eco.json
 ECO_NETLIST := $(ECO_DIR)/synth/horst_fcm.v
 # The 125 MHz grade (levels fcm_partition_125 and horst_fcm_125) is synthesized from the same
 # patched copies, so that it carries the ECO in its netlist.
 GRADE ?= $(if $(filter %_125,$(LEVEL)),_125)
 
+# Release 1.3's top is laid out from the patched copies. The metal-only ECO that release 1.3 ran
+# on its routed top (eco/apb_test_mode.tcl) stays in the tree, outside the build, and runs at
+# commit f4bacfd.
 ifeq ($(LEVEL),horst_fcm)
-FUNCTIONAL_ECO_TCL := $(ROOT)/eco/apb_test_mode.tcl
-FUNCTIONAL_ECO_REGISTER := u_apb_bridge.u_alive_sync.stage2$$_DFF_PN0_
+DESIGN_FILE ?= $(ECO_DESIGN)
 endif
 
 include $(ROOT)/tools/flow.mk
@@ -44,7 +48,7 @@ LEVEL_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(filter $(
 SUBMAKE = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
 include $(ROOT)/tools/sim.mk
 
-.PHONY: all signoff-125 views help synth counts floorplan gpl place cts route finish final base-final image timing checks lef abstract equivalence \
+.PHONY: all signoff-125 views help synth counts floorplan gpl place cts route finish final image timing checks lef abstract equivalence \
   ci ci-flow ci-layout ci-early ci-bench ci-check-faults check-views port-paths port-wires flat flat-flow signoff clean
 
 # every hand-off view of both levels of both grades, the partition's first, since the top is built on it
@@ -85,7 +89,6 @@ help:
 	@echo "  eco-src    the RTL and bench with eco/'s patches, in build/eco/src"
 	@echo "  grade-src  the 125 MHz grade's bench, the ECO's with the grade's own patch, in build/grade_125/src"
 	@echo "  eco-synth  the patched RTL's netlist in build/eco/synth"
-	@echo "  base-final the top's layout before its functional ECO, in build/horst_fcm/base_final"
 	@echo "  eco-bench-sim  the ECO's test-mode run: BENCH FAIL on the released RTL, BENCH PASS on the patched"
 	@echo "             RTL, its netlist and its layout's netlists"
 	@echo "  check-views  views against their GDS and sign-off's timing (VIEWS_SIGNOFF=build/signoff/LEVEL)"
@@ -122,9 +125,6 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FINAL_DIR)/$(DESIGN_NAME).%: $(LAYOUT_RESULTS)/6_final.odb
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.$* $@
-
-# the top's layout before its functional ECO, for its own sign-off and the ECO's frozen check
-base-final: $(addprefix $(BASE_FINAL_DIR)/$(DESIGN_NAME).,def gds)
 
 # a picture of the final layout, drawn by OpenROAD without a display
 IMAGE_PNG ?= $(ROOT)/build/images/$(LEVEL)_routed.png
@@ -197,8 +197,10 @@ ci-flow: gpl checks
 ci-layout: $(RESULTS)/3_3_place_gp.odb
 	python3 $(ROOT)/scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.def
 
+# the top is signed off on the patched RTL
+EARLY_CONFIG = signoff/$(if $(filter horst_fcm,$(LEVEL)),horst_fcm_eco,$(LEVEL)).toml
 ci-early: $(RESULTS)/3_3_place_gp.odb
-	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_3_place_gp.def --out build/signoff/$(LEVEL).early
+	cd $(ROOT) && signoff run $(EARLY_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out build/signoff/$(LEVEL).early
 
 # sources, bench, coverage and mutants of each level; the partition is tested by the top's bench
 ci-bench:
@@ -207,6 +209,7 @@ ci-bench:
 	$(MAKE) --no-print-directory eco-src
 	cd $(ROOT) && signoff run signoff/horst_fcm_eco.toml --only design,bench -j $(NUM_CORES) --out build/signoff/horst_fcm_eco.bench
 	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory alive-bench-sim
 	cd $(ROOT) && signoff run signoff/fcm_partition_125.toml --only lock,design --out build/signoff/fcm_partition_125.design
 	cd $(ROOT) && signoff run signoff/horst_fcm_125.toml --only lock,design --out build/signoff/horst_fcm_125.design
 
@@ -217,16 +220,14 @@ flat:
 flat-flow:
 	python3 $(ROOT)/scripts/flat_timing.py --flow --threads $(NUM_CORES)
 
-# Every level from a clean checkout to GDS and hand-off views, the top's functional ECO, the
-# sign-off command on the partition, the top before the ECO and the top after it, and the project's
-# own checks on the ECO's layout. The ECO's sign-off writes to the top's own folder, which the own
-# checks read, and the top before the ECO to horst_fcm_base. Every step runs, and the target fails
+# Every level from a clean checkout to GDS and hand-off views, the sign-off command on the
+# partition and on the top (its configuration for the patched RTL writes to the top's own folder,
+# which the own checks read), and the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
 SIGNOFF_STEPS = \
   "$(SUBMAKE) LEVEL=fcm_partition views" \
   "signoff run signoff/fcm_partition.toml -j $(NUM_CORES)" \
-  "$(SUBMAKE) LEVEL=horst_fcm views base-final" \
-  "signoff run signoff/horst_fcm.toml -j $(NUM_CORES) --out build/signoff/horst_fcm_base" \
+  "$(SUBMAKE) LEVEL=horst_fcm views" \
   "signoff run signoff/horst_fcm_eco.toml -j $(NUM_CORES) --out build/signoff/horst_fcm" \
   "python3 scripts/check_floorplan.py build/fcm_partition/final/fcm_partition.def" \
   "python3 scripts/check_floorplan.py --partition-lef build/fcm_partition/abstract/fcm_partition.lef build/horst_fcm/final/horst_fcm.def" \
@@ -243,6 +244,7 @@ SIGNOFF_STEPS = \
   "$(SUBMAKE) reset-sim RESET_NETLISTS='rtl synth layout' SIM_TOP_DESIGN=$(ECO_DESIGN) SIM_TOP_SYNTH=$(ECO_NETLIST) \
     SIM_TOP_GOAL=eco-synth" \
   "$(SUBMAKE) eco-bench-sim" \
+  "$(SUBMAKE) alive-bench-sim" \
   "$(SUBMAKE) sim-faults" \
   "$(SUBMAKE) mutant-shadow" \
   "$(SUBMAKE) mutant-shadow MUTANT_DESIGN=$(ECO_DESIGN)" \

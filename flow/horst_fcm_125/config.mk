@@ -11,7 +11,7 @@ PARTITION_DIR = $(PROJECT_ROOT)/build/fcm_partition_125
 
 # placement: the reset's own inverters kept ahead of the release's reset tree and port buffers
 export RELEASE_LEVEL_DIR = $(LEVEL_DIR)
-export PRE_RESIZE_TCL = $(GRADE_DIR)/pre_resize.tcl
+export PRE_RESIZE_TCL = $(COMMON_DIR)/top_pre_resize.tcl
 
 # placement: the sequencer in a region at the die's centre, under the gap between the vector SRAMs
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_DIR)/sequencer_region.tcl
