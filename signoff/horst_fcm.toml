@@ -3,6 +3,9 @@ design = "designs/horst_fcm.json"
 # The main decks take up to half an hour on the whole die.
 patience = 4
 
+# The frozen RTL. Its layout, before release 1.3's metal-only ECO, is built at commit f4bacfd
+# (make signoff there); the build now lays the top out from the patched RTL
+# (signoff/horst_fcm_eco.toml), and this configuration serves the frozen RTL's own checks.
 [files]
 synth = "build/horst_fcm/synth/horst_fcm.v"
 def = "build/horst_fcm/base_final/horst_fcm.def"
@@ -79,6 +82,12 @@ scheme = "qualified"
 from = ["u_apb_bridge.access_rdata_held", "u_apb_bridge.access_error_held"]
 reason = "held in clk registers that load only as the acknowledge rises, and read in pclk only after the synchronized acknowledge"
 
+# the APB side's view of the clk reset, a data crossing that enters through the view's reset pins
+[[crossing]]
+scheme = "other"
+from = ["u_clk_reset.stage2"]
+reason = "the synchronized clk reset clears the APB side's view of the clk domain (u_apb_bridge.u_alive_sync) at once, and the pclk state machine reads that view as data. In this RTL several pclk registers read the view directly, so at the first edge after its fall they can take different values and leave the handshake set; the patched RTL registers the view once ahead of every reader."
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -89,11 +98,6 @@ reason = "asserted asynchronously and released through the clk reset synchronize
 scheme = "reset"
 from = ["presetn"]
 reason = "asserted asynchronously and released through the pclk reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_reset.stage2"]
-reason = "the synchronized clk reset asserts the APB side's view of the clk domain at once and is released through its own synchronizer in pclk"
 
 # power over the power-virus window of the workload run
 [power]

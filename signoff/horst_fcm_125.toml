@@ -80,6 +80,12 @@ scheme = "qualified"
 from = ["u_apb_bridge.access_rdata_held", "u_apb_bridge.access_error_held"]
 reason = "held in clk registers that load only as the acknowledge rises, and read in pclk only after the synchronized acknowledge"
 
+# the APB side's view of the clk reset, a data crossing that enters through the view's reset pins
+[[crossing]]
+scheme = "other"
+from = ["u_clk_reset.stage2"]
+reason = "the synchronized clk reset clears the APB side's view of the clk domain (u_apb_bridge.u_alive_sync) at once, and the pclk state machine reads that view as data. The view falls at any moment, so it passes one pclk register (u_apb_bridge.clk_alive) before any reader, and every reader takes the same value at each edge. The reset_clk bench run forces a split capture at the first edge after the fall."
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -90,11 +96,6 @@ reason = "asserted asynchronously and released through the clk reset synchronize
 scheme = "reset"
 from = ["presetn"]
 reason = "asserted asynchronously and released through the pclk reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_reset.stage2"]
-reason = "the synchronized clk reset asserts the APB side's view of the clk domain at once and is released through its own synchronizer in pclk"
 
 # power over the power-virus window of the workload run
 [power]

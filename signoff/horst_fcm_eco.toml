@@ -3,40 +3,12 @@ design = "eco/horst_fcm_eco.json"
 # The main decks take up to half an hour on the whole die.
 patience = 4
 
-# the patched RTL's netlist, and the layout of the ECO on route-5's routed top
+# the patched RTL's netlist (release 1.3's ECO and the alive view's register), and release 1.3's
+# top laid out from it
 [files]
 synth = "build/eco/synth/horst_fcm.v"
 def = "build/horst_fcm/final/horst_fcm.def"
 gds = "build/horst_fcm/final/horst_fcm.gds"
-
-# A metal-only change: the loads of the gate that joined the alive register with test_mode move to
-# the register's output, and every cell, filler and wire above Metal3 stays as it was.
-[frozen]
-start = "build/horst_fcm/base_final/horst_fcm.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 takes the APB bridge's view of the clk reset through its synchronizer in test mode too, by reconnecting four pins on route-5's routed top"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the alive register's output net and the join's output net
-[[goal]]
-figure = "nets_rerouted"
-max = 2
 
 [[macro]]
 name = "fcm_partition"
@@ -109,6 +81,12 @@ scheme = "qualified"
 from = ["u_apb_bridge.access_rdata_held", "u_apb_bridge.access_error_held"]
 reason = "held in clk registers that load only as the acknowledge rises, and read in pclk only after the synchronized acknowledge"
 
+# the APB side's view of the clk reset, a data crossing that enters through the view's reset pins
+[[crossing]]
+scheme = "other"
+from = ["u_clk_reset.stage2"]
+reason = "the synchronized clk reset clears the APB side's view of the clk domain (u_apb_bridge.u_alive_sync) at once, and the pclk state machine reads that view as data. The view falls at any moment, so it passes one pclk register (u_apb_bridge.clk_alive) before any reader, and every reader takes the same value at each edge. The reset_clk bench run forces a split capture at the first edge after the fall."
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -119,11 +97,6 @@ reason = "asserted asynchronously and released through the clk reset synchronize
 scheme = "reset"
 from = ["presetn"]
 reason = "asserted asynchronously and released through the pclk reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clk_reset.stage2"]
-reason = "the synchronized clk reset asserts the APB side's view of the clk domain at once and is released through its own synchronizer in pclk"
 
 # power over the power-virus window of the workload run
 [power]
