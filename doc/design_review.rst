@@ -105,7 +105,7 @@ The architecture and the interface were reviewed before design work by working c
    * - E2
      - Release 1.3 ECO. In test mode with ``clk`` slower than ``pclk`` (at the shift period of 50 ns), an access that starts in the first ``pclk`` cycle after ``rst_n`` rises still waits forever when the first ``clk`` edge comes after the third ``pclk`` edge (8 of 51 phases in a scratch simulation).
      - minor
-     - None in metal. The interface specification states that the test-mode answer needs ``clk`` at its own period, and that with a slower ``clk`` the APB must not be used until 3 ``clk`` cycles after ``rst_n`` rises. A fix for every clock rate would release the alive view from the ``clk`` side and needs new cells.
+     - None in metal. The interface specification states that the test-mode answer needs ``clk`` at its own period, and that with a slower ``clk`` the APB must not be used until 3 ``clk`` cycles after ``rst_n`` rises. A fix for every clock rate would release the alive view from the ``clk`` side and needs new cells. From release 1.5 on, with the view's register of A1, the first ``clk`` edge must come before the fourth ``pclk`` edge.
      - Not run. The bench runs ``clk`` at 8.51 ns only.
    * - E3
      - Release 1.3 ECO. Without its own test the change rests on equivalence alone, which holds ``test_mode`` at 0 and so does not see the test-mode path at all.
@@ -116,12 +116,27 @@ The architecture and the interface were reviewed before design work by working c
      - Release 1.3 ECO. The metal-only change leaves four cells with nothing to drive: the joining gate ``_05226_`` (o21ai), the nand3 ``_05225_`` and the inverter ``_05224_`` ahead of it, and the buffer ``load_slew5099``, whose 2.27 mm wire from ``rst_n``'s input buffer now ends at the dead nand3. Their stuck-at faults cannot be tested.
      - minor
      - None in a metal-only ECO. Every input of them is driven, so nothing floats. They are named in the ECO's record and go away at the next full layout.
-     - The ECO's sign-off: structure, equivalence, LVS and the frozen check pass with them in place (run eco-1).
+     - The ECO's sign-off: structure, equivalence, LVS and the frozen check pass with them in place (run eco-1). Release 1.5 lays release 1.3's top out again from the patched RTL, without them.
    * - E5
      - Release 1.3 ECO. The specification still said that every ``fcm_reset_sync`` is bypassed in test mode.
      - minor
      - The specification names the alive view as the exception.
      - Read in review only.
+   * - A1
+     - Release 1.3 and the 125 MHz grade, found after release 1.4. Either reset clears the APB bridge's view of the ``clk`` reset (``u_alive_sync``) at any moment, and several ``pclk`` registers read the view as data: ``request``, ``apb_state``, ``pready``, ``pslverr``, ``prdata`` and the enable of ``u_hold_gate``. When ``rst_n`` alone falls during an access, the first ``pclk`` edge after the fall can leave ``request`` at 1 while ``apb_state`` goes to ``APB_RELEASE`` and the access completes with ``pslverr``. Only the ``APB_REQUEST`` branch clears ``request``, so the ``clk`` side stays in ``CLK_RELEASE`` after ``rst_n`` rises and every later access waits forever. Two-state simulation and the sign-off configurations, which listed the view's reset pins under the reset scheme, cannot show it.
+     - serious
+     - The view passes one ``pclk`` register (``u_apb_bridge.clk_alive``) before any other register reads it (``eco/apb_alive_view_rtl.patch``), and both tops are laid out again from that RTL. The ``pclk`` side sees the ``clk`` domain out of reset one ``pclk`` cycle later (interface specification, Resets). The top's sign-off configurations list the view's crossing as data, under scheme ``other``, which the command takes on its reason.
+     - ``test=reset_clk``, whose split-capture case (``eco/apb_alive_view_bench.patch``) holds ``request`` at its old value at the first edge after the view falls and then checks three accesses against the bound. Results are in the run record "Release 1.5". The equivalence and RTL checks of each top's sign-off prove the layout's register against the patched RTL.
+   * - A2
+     - Found after release 1.4. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no mode times a path from either port. The grade's run record and its repair constraints said that sign-off gave these ports 30 ns in ``shift``.
+     - minor
+     - None in the design, and the locked constraints stay as they are. The integration notes (Scan and test mode, Port timing budgets) and the README list the untimed transitions, and the run record and the repair constraints' comments say what is true.
+     - The project's port-path report, which prints both ports as held by case analysis in each mode. Otherwise read in review only.
+   * - A3
+     - Found after release 1.4. The interface specification left seven cases open or wrong as written: an access set up while ``rst_n`` is still low and the APB side is still leaving ``presetn`` can be served; ``rst_n`` falling in the last cycles of an access can complete it without ``pslverr``; ``CONTROL``'s check for more than one bit; when a partition register access finishes; a record captured before a software freeze; ``POST_COUNT`` written during the post-trigger count; and the current level's settings changed during a capture.
+     - minor
+     - The interface specification states each case (Resets, Top registers, Partition timing, Trigger sequencer, Order of events), worded for the bridge of A1.
+     - Read in review only. No run was made for these wordings.
    * - G1
      - 125 MHz grade. At 8.0 ns five ``clk`` periods equal two ``pclk`` periods, so a free-running ``pclk`` meets ``clk`` at two offsets only in a run. The test-mode race that ``test=reset_both`` runs waits up to 100 ``pclk`` edges for a release whose next ``clk`` edge lies within 0.2 ns of its target. With seed 12 (``pclk`` phase 14.73 ns) the edges fall 0.73 and 4.73 ns after a ``clk`` edge, every target misses, and the run fails. The crossing cases of ``reset_clk``, ``reset_apb`` and ``reset_both`` also see two offsets each, where the requirements ask for the resets in each cycle of a transfer between asynchronous clocks.
      - serious
@@ -150,6 +165,6 @@ The architecture and the interface were reviewed before design work by working c
 
 Rows E1 to E5 come from a review of release 1.3's ECO (the APB bridge's view of the ``clk`` reset kept synchronized in test mode) against the requirements, which worked crossings, scan and reset control of the changed path and the resets alone and together through the RTL in a scratch simulation. It found no fault in these cases: functional operation is unchanged, since the joining gate passes the alive register's output with ``test_mode`` at 0; the crossings of the alive stages are the ones that the sign-off configuration lists; both alive stages are scan flops whose reset ``rst_n & presetn`` the ports control in test mode; after ``rst_n`` alone, ``presetn`` alone or both, at any phase to either clock, the ``pclk`` side sees the ``clk`` domain out of reset within 3 ``pclk`` cycles and the first access after ``presetn`` is served; an acknowledge left by an access that ``presetn`` cut short only lengthens the bridge's release; and an access waiting when ``rst_n`` falls in test mode completes with ``pslverr`` at the next edge.
 
-Rows G1 to G4 come from a review of the 125 MHz grade's budgets and clocking against the requirements before its first run. It worked the grade's constraints, limits and sign-off configurations against release 1.3's and found these cases to hold: at 8.0 ns the partition's input register has 4.35 ns, its pin and output registers 1.75 ns and its reset tree 3.25 ns, the top uses about 3 ns of its 6.0 ns share, and the SRAM read paths leave about 0.65 ns before clock OCV; the ``rst_n`` and crossing bounds of 8.0 ns equal the shorter period, and data held behind the request gets at least 16 ns; a partition access spends 11 ``clk`` cycles, 88 ns, which fits in 5 ``pclk`` cycles, so the access bound holds for any ``clk`` period up to 9.09 ns; the reset lengths of 8 ``clk`` and 4 ``pclk`` cycles are met by the bench's 80.5 ns; power scales to 103.4 mW, and 1.25 times that drops about 0.77% through both levels; and the shift constraints, the freeze latency, the unload and the record rate do not depend on the period. Row G5 was found by a probe of release 1.3's bench while G1 was mended.
+Rows G1 to G4 come from a review of the 125 MHz grade's budgets and clocking against the requirements before its first run. It worked the grade's constraints, limits and sign-off configurations against release 1.3's and found these cases to hold: at 8.0 ns the partition's input register has 4.35 ns, its pin and output registers 1.75 ns and its reset tree 3.25 ns, the top uses about 3 ns of its 6.0 ns share, and the SRAM read paths leave about 0.65 ns before clock OCV; the ``rst_n`` and crossing bounds of 8.0 ns equal the shorter period, and data held behind the request gets at least 16 ns; a partition access spends 11 ``clk`` cycles, 88 ns, which fits in 5 ``pclk`` cycles, so the access bound holds for any ``clk`` period up to 9.09 ns; the reset lengths of 8 ``clk`` and 4 ``pclk`` cycles are met by the bench's 80.5 ns; power scales to 103.4 mW, and 1.25 times that drops about 0.77% through both levels; and the shift constraints, the freeze latency, the unload and the record rate do not depend on the period. Row G5 was found by a probe of release 1.3's bench while G1 was mended. Rows A1 to A3 were found after release 1.4: A1 by a simulation of the bridge that splits the capture at the first ``pclk`` edge after the view falls, A2 by the project's port-path report of the grade's top, and A3 by reading the interface specification against the RTL.
 
 Testbench runs are named by their plusarg, as the design description lists them, and the directed cases by their names in the model's case list. Every run also checks, in every cycle, that ``unload_valid`` is high only during an unload and ``unload_data`` holds while a beat waits, that ``trigger_out`` falls only at an arming write or ``rst_n``, and that ``pready``, ``pslverr`` and ``prdata`` are known once ``presetn`` has acted. The keep-out check has run only on hand-written layouts and a trial floorplan of the top. Of the sign-off runs on final layouts, only the partition's is recorded.

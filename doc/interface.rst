@@ -233,7 +233,7 @@ The top and the partition meet on the following cycle relations. Cycle *t* is th
    * - register write
      - When ``reg_write`` is high in cycle *t*, the register at ``reg_address`` takes ``reg_wdata`` at the end of cycle *t*\ +1.
    * - register read
-     - When ``reg_read`` is high in cycle *t*, ``reg_rdata`` carries the register's value in cycle *t*\ +4 and holds it until the next read's value arrives. ``reg_write`` and ``reg_read`` are never high together, and the top waits for each access to finish before it starts the next.
+     - When ``reg_read`` is high in cycle *t*, ``reg_rdata`` carries the register's value in cycle *t*\ +4 and holds it until the next read's value arrives. ``reg_write`` and ``reg_read`` are never high together. A write finishes at the end of cycle *t*\ +1 and a read when its value arrives in cycle *t*\ +4, and the top waits for each access to finish before it starts the next.
 
 Operation
 ---------
@@ -275,7 +275,7 @@ The sequencer has four levels, 0 to 3, and starts at level 0 on arming. Each lev
 
 The masks of level *n* are 64-bit per partition, one bit for each pin and polarity, with bit 2\ *p* for fail-high and bit 2\ *p*\ +1 for fail-low of pin *p*. A pin that fails in both polarities counts once.
 
-The sequencer judges captured records only. While at level *n*, it counts the records for which the level's condition holds. On the *m*-th such record, where *m* is ``LEVELn_OCCURRENCE`` (0 counts as 1), the sequencer moves to level *n*\ +1, and the next record is judged by level *n*\ +1's settings. It moves at most one level per record. When the last used level is passed, the trigger fires on that record (the triggering record): ``trigger_out`` rises in cycle *N*\ +5 and stays high until the next arming or ``rst_n``, ``STATUS.triggered`` is set, and the sequencer stops.
+The sequencer judges captured records only. While at level *n*, it counts the records for which the level's condition holds. On the *m*-th such record, where *m* is ``LEVELn_OCCURRENCE`` (0 counts as 1), the sequencer moves to level *n*\ +1, and the next record is judged by level *n*\ +1's settings. It moves at most one level per record. When ``LEVELn_OCCURRENCE`` of the current level is lowered to or below the count already reached, the level is passed on the next record for which its condition holds. A current level that a write leaves with no enabled condition is never passed. When the last used level is passed, the trigger fires on that record (the triggering record): ``trigger_out`` rises in cycle *N*\ +5 and stays high until the next arming or ``rst_n``, ``STATUS.triggered`` is set, and the sequencer stops.
 
 After the trigger, the history goes on for ``POST_COUNT`` (*P*, 0 to 1,018) more cycles and then freezes. With triggering record *N*, the newest record in the history is *N*\ +4+\ *P*, or *N*\ +5+\ *P* when *N*\ +4+\ *P* is an even half. Since the history holds 1,024 records, record *N* is always in it.
 
@@ -353,7 +353,7 @@ Top registers
    * - 0x010
      - ``POST_COUNT``
      - RW
-     - 9:0; a write of a value above 1,018, taken as a 32-bit number, stores 1,018
+     - 9:0; a write of a value above 1,018, taken as a 32-bit number, stores 1,018. Taken at the trigger.
    * - 0x100 + 0x20\ *n*
      - ``LEVELn_ENABLE``
      - RW
@@ -387,7 +387,7 @@ Top registers
 
 A ``CONTROL`` write acts on the bits that are 1, in ``clk`` before the access completes on the APB. It completes with ``pslverr`` and has no effect when:
 
-- more than one bit is 1;
+- more than one of bits 3:0 is 1;
 - ``arm`` is 1 during an unload, from the write that starts it until its last beat has moved;
 - ``unload`` is 1 while the history is not frozen or an unload runs.
 
@@ -445,7 +445,7 @@ Order of events
    * - ``arm`` and a trigger in the same cycle
      - arming wins: the trigger is lost and a new capture starts
    * - software freeze and a trigger in the same cycle
-     - the history freezes at once; whether ``triggered`` is set is free
+     - the history freezes at once; whether ``triggered`` is set is free. A record captured before a software freeze is still judged and can fire the trigger after the freeze has acted, and its post-trigger freeze then has no effect.
    * - ``cycle_clear`` and a record judged by the cycle condition
      - the record is judged by the count before or after the clear; which is free
    * - ``arm`` during an unload
@@ -475,11 +475,12 @@ A reset of one domain alone creates, repeats or loses no access:
 
 - An access that completes without ``pslverr`` has taken effect exactly once.
 - An access made while the ``clk`` domain is in reset, or waiting when that reset begins, completes with ``pslverr``. A write so refused has no effect that survives the reset.
+- An access that ``rst_n`` meets in its last two ``pclk`` cycles, before the edge at which ``pready`` is sampled high, either completes with ``pslverr`` or is served normally; which is free. Served, it has taken effect once, before the reset.
 - An access cut short by ``presetn`` takes effect once, with its own address and data, or not at all.
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
-- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 3 ``pclk`` cycles. An access that starts within that time, including one that starts before the ``clk`` domain itself leaves reset, either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
+- After ``rst_n`` rises, the ``pclk`` side sees the ``clk`` domain out of reset within 2 ``clk`` cycles plus 4 ``pclk`` cycles. An access that starts within that time, including one that starts before the ``clk`` domain itself leaves reset, either completes with ``pslverr`` and has no effect, or is served normally; which is free. So does an access that starts before ``rst_n`` rises while the APB side is still leaving ``presetn`` (the up to 3 more cycles given under Registers). Later ones are served normally.
 
-In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers, so that each domain leaves reset as its reset input rises. Which record has cycle number 0 after a reset in test mode is not defined. From release 1.3 on, the APB bridge's view of the ``clk`` domain's reset is still released through its own two ``pclk`` stages, so the APB answers as in functional operation (releases 1.0 to 1.2 could leave an access that started right after ``rst_n`` waiting forever):
+In test mode (``test_mode`` high) the registers take their reset straight from ``rst_n`` and ``presetn``, past the synchronizers, so that each domain leaves reset as its reset input rises. Which record has cycle number 0 after a reset in test mode is not defined. From release 1.3 on, the APB bridge's view of the ``clk`` domain's reset is still released through its own ``pclk`` stages, so the APB answers as in functional operation (releases 1.0 to 1.2 could leave an access that started right after ``rst_n`` waiting forever):
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +490,12 @@ In test mode (``test_mode`` high) the registers take their reset straight from `
      - After it rises
    * - ``rst_n`` alone
      - every access completes with ``pslverr`` and has no effect
-     - the ``pclk`` side sees the ``clk`` domain out of reset within 3 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
+     - the ``pclk`` side sees the ``clk`` domain out of reset within 4 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
    * - ``presetn`` alone
      - an access cut short takes effect once, with its own address and data, or not at all
      - the first access is served normally, also when it starts in the first ``pclk`` cycle
    * - both
-     - as for each alone
+     - as for each alone, except that an access that starts before ``rst_n`` rises while the APB side is still leaving ``presetn`` (the first 3 ``pclk`` cycles after ``presetn`` rises) either completes with ``pslverr`` and has no effect, or is served normally; which is free
      - as for ``rst_n`` alone, counted from the later of the two rising
 
-An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 16 ``pclk`` cycles given under Registers. This needs the first ``clk`` edge after ``rst_n`` rises to come before the third ``pclk`` edge, which holds with ``clk`` at 8.51 ns and at the 125 MHz grade's 8.0 ns. With ``clk`` slower than ``pclk`` (at the shift period of 50 ns, for example), the APB must not be used in test mode until 3 ``clk`` cycles after ``rst_n`` rises, or an access that starts in that time can wait forever.
+An access that starts while ``rst_n`` rises in test mode is never left waiting: it completes within the 16 ``pclk`` cycles given under Registers. This needs the first ``clk`` edge after ``rst_n`` rises to come before the fourth ``pclk`` edge, which holds with ``clk`` at 8.51 ns and at the 125 MHz grade's 8.0 ns. With ``clk`` slower than ``pclk`` (at the shift period of 50 ns, for example), the APB must not be used in test mode until 3 ``clk`` cycles after ``rst_n`` rises, or an access that starts in that time can wait forever.
