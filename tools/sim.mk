@@ -158,15 +158,14 @@ eco-bench-layout: eco-bench-sources sim-stages $(PARTITION_NETLIST) $(TOP_NETLIS
 
 eco-bench-released eco-bench-rtl eco-bench-synth eco-bench-layout: eco-bench-%:
 	mkdir -p $(ECO_SIM_DIR)
-	cd $(ROOT) && $(call run_sim,$(ECO_SIM_DIR)/$*.log,$(SIM_MODELS) $(eco_files.$*) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN) \
-	  $(if $(filter synth layout,$*),-DBENCH_NETLIST),BENCH)
+	cd $(ROOT) && $(call run_sim,$(ECO_SIM_DIR)/$*.log,$(SIM_MODELS) $(eco_files.$*) $(ECO_BENCH) --top horst_fcm_tb $(ECO_RUN),BENCH)
 	grep "BENCH" $(ECO_SIM_DIR)/$*.log | tail -1 | grep -q "^BENCH $(if $(filter released,$*),FAIL,PASS)"
 	$(if $(filter released,$*),grep -q "never completes" $(ECO_SIM_DIR)/$*.log \
 	  && echo "released RTL: BENCH FAIL through the wait limit$(comma) as it must",! grep -q "BENCH FAIL" $(ECO_SIM_DIR)/$*.log)
 
-# The alive view's split-capture case in reset_clk, with the patched bench at both periods: it must
-# end in BENCH FAIL through the wait limit on the RTL without the view's register, and pass on the
-# patched RTL.
+# The alive view's split-capture case in reset_clk (SPLIT_CAPTURE), with the patched bench at both
+# periods: it must end in BENCH FAIL through the wait limit on the RTL without the view's register,
+# and pass on the patched RTL.
 ALIVE_RUN ?= +test=reset_clk +seed=10
 ALIVE_SIM_DIR := $(SIM_DIR)/alive
 ALIVE_UNMENDED := $(ALIVE_SIM_DIR)/unmended
@@ -190,7 +189,7 @@ $(ALIVE_CASES): alive-bench-sources
 	$(eval rtl := $(word 3,$(subst -, ,$@)))
 	$(eval bench := $(word 4,$(subst -, ,$@)))
 	cd $(ROOT) && { $(call run_sim,$(ALIVE_SIM_DIR)/$(rtl)_$(bench).log,$(SIM_MODELS) $(alive_files.$(rtl)) $(alive_bench.$(bench)) \
-	  --top horst_fcm_tb $(ALIVE_RUN) $(alive_period.$(bench)),BENCH); true; }
+	  -DSPLIT_CAPTURE --top horst_fcm_tb $(ALIVE_RUN) $(alive_period.$(bench)),BENCH); true; }
 	grep "BENCH" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log | tail -1 | grep -q "^BENCH $(if $(filter unmended,$(rtl)),FAIL,PASS)"
 	$(if $(filter unmended,$(rtl)),grep -q "never completes" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log \
 	  && echo "$(rtl) RTL$(comma) $(bench) bench: BENCH FAIL through the wait limit$(comma) as it must",! grep -q "BENCH FAIL" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log)
