@@ -126,7 +126,7 @@ The architecture and the interface were reviewed before design work by working c
      - Release 1.3 and the 125 MHz grade, found after release 1.4. Either reset clears the APB bridge's view of the ``clk`` reset (``u_alive_sync``) at any moment, and several ``pclk`` registers read the view as data: ``request``, ``apb_state``, ``pready``, ``pslverr``, ``prdata`` and the enable of ``u_hold_gate``. When ``rst_n`` alone falls during an access, the first ``pclk`` edge after the fall can leave ``request`` at 1 while ``apb_state`` goes to ``APB_RELEASE`` and the access completes with ``pslverr``. Only the ``APB_REQUEST`` branch clears ``request``, so the ``clk`` side stays in ``CLK_RELEASE`` after ``rst_n`` rises and every later access waits forever. Two-state simulation and the sign-off configurations, which listed the view's reset pins under the reset scheme, cannot show it.
      - serious
      - The view passes one ``pclk`` register (``u_apb_bridge.clk_alive``) before any other register reads it (``eco/apb_alive_view_rtl.patch``), and both tops are laid out again from that RTL. The ``pclk`` side sees the ``clk`` domain out of reset one ``pclk`` cycle later (interface specification, Resets). The top's sign-off configurations list the view's crossing as data, under scheme ``other``, which the command takes on its reason.
-     - ``test=reset_clk``, whose split-capture case (``eco/apb_alive_view_bench.patch``) holds ``request`` at its old value at the first edge after the view falls and then checks three accesses against the bound. Results are in the run record "Release 1.5". The equivalence and RTL checks of each top's sign-off prove the layout's register against the patched RTL.
+     - The split-capture case of ``test=reset_clk`` (``eco/apb_alive_view_bench.patch``), which holds ``request`` at its old value at the first edge after the view falls and then checks three accesses against the bound. It forces a register inside the design, which sign-off's bench must not do, so it is compiled only with ``SPLIT_CAPTURE`` and runs in ``make alive-bench-sim`` at 8.51 and 8.0 ns: BENCH FAIL through the wait limit without the register (``apb access to 012c never completes``), BENCH PASS with it. Sign-off's own ``reset_clk`` runs leave the case out. The equivalence and RTL checks of each top's sign-off prove the layout's register against the patched RTL.
    * - A2
      - Found after release 1.4. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no mode times a path from either port. The grade's run record and its repair constraints said that sign-off gave these ports 30 ns in ``shift``.
      - minor

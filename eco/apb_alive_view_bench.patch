@@ -29,13 +29,15 @@
            fail($sformatf("access %0d starting %0.1f ns after rst_n rises is refused", i, apb_start_ns - released_ns));
          refused_count += int'(error);
        end
-@@ -1838,6 +1838,45 @@
+@@ -1838,6 +1838,47 @@
        write_register(level_address(2, 8'h0C), 32'hE000_0000 + delay);
        expect_register(level_address(2, 8'h0C), 32'hE000_0000 + delay, "first access after rst_n in a transfer");
      end
 +
-+    // rst_n while a read waits for the clk side
-+`ifndef BENCH_NETLIST
++    // rst_n while a read waits for the clk side, with a split capture at the first edge after the alive
++    // view falls. The case forces a register inside the design, so it is compiled only with SPLIT_CAPTURE,
++    // and the regular runs and the netlist runs leave it out.
++`ifdef SPLIT_CAPTURE
 +    fork
 +      apb_transfer(1'b0, partition_address(0, 8'h08), 32'h0, data, error);
 +      begin
@@ -70,12 +72,12 @@
 +    expect_register(level_address(1, 8'h0C), 32'h3C3C_0001, "access after rst_n with request held one edge");
 +    expect_register(partition_address(0, 8'h08), 32'h0, "HISTORY_STATUS after rst_n with request held one edge");
 +`else
-+    note("rst_n while a read waits, request held one edge: skipped, the netlist has no bridge signals to force");
++    note("rst_n while a read waits, request held one edge: left out, since SPLIT_CAPTURE is not defined");
 +`endif
    endtask
  
    // presetn alone
-@@ -2087,8 +2126,8 @@
+@@ -2087,8 +2128,8 @@
        fail($sformatf("%s: the access after it is refused with pslverr", what));
      other_expected = error ? kept : ~new_value;
  

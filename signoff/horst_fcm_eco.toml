@@ -6,7 +6,7 @@ patience = 4
 # the patched RTL's netlist (release 1.3's ECO and the alive view's register), and release 1.3's
 # top laid out from it
 [files]
-synth = "build/eco/synth/horst_fcm.v"
+synth = "build/horst_fcm/synth/horst_fcm.v"
 def = "build/horst_fcm/final/horst_fcm.def"
 gds = "build/horst_fcm/final/horst_fcm.gds"
 
@@ -85,7 +85,7 @@ reason = "held in clk registers that load only as the acknowledge rises, and rea
 [[crossing]]
 scheme = "other"
 from = ["u_clk_reset.stage2"]
-reason = "the synchronized clk reset clears the APB side's view of the clk domain (u_apb_bridge.u_alive_sync) at once, and the pclk state machine reads that view as data. The view falls at any moment, so it passes one pclk register (u_apb_bridge.clk_alive) before any reader, and every reader takes the same value at each edge. The reset_clk bench run forces a split capture at the first edge after the fall."
+reason = "the synchronized clk reset clears the APB side's view of the clk domain (u_apb_bridge.u_alive_sync) at once, and the pclk state machine reads that view as data. The view falls at any moment, so it passes one pclk register (u_apb_bridge.clk_alive) before any reader, and every reader takes the same value at each edge. The split-capture case of reset_clk, compiled with SPLIT_CAPTURE, holds the request at its old value at the first edge after the fall and fails without the register."
 
 # resets
 [[crossing]]
