@@ -29,7 +29,19 @@
            fail($sformatf("access %0d starting %0.1f ns after rst_n rises is refused", i, apb_start_ns - released_ns));
          refused_count += int'(error);
        end
-@@ -1838,6 +1838,47 @@
+@@ -1819,6 +1819,11 @@
+                        error));
+       refused_count += int'(error);
+       wait_domains();
++
++      // the window of 4 pclk cycles refuses most of the first reads, so STATUS is read again after it
++      apb_transfer(1'b0, STATUS, 32'h0, data, error);
++      if (error || data !== 32'h0)
++        fail($sformatf("STATUS read after the window after rst_n rises is %h, pslverr %b", data, error));
+     end
+     note($sformatf("STATUS reads right after rst_n: %0d refused, %0d served", refused_count,
+                    $size(deltas) - refused_count));
+@@ -1838,6 +1843,47 @@
        write_register(level_address(2, 8'h0C), 32'hE000_0000 + delay);
        expect_register(level_address(2, 8'h0C), 32'hE000_0000 + delay, "first access after rst_n in a transfer");
      end
@@ -77,7 +89,7 @@
    endtask
  
    // presetn alone
-@@ -2087,8 +2128,8 @@
+@@ -2087,8 +2133,8 @@
        fail($sformatf("%s: the access after it is refused with pslverr", what));
      other_expected = error ? kept : ~new_value;
  
