@@ -18,8 +18,8 @@ fcm_partition,synth_cells,11271
 fcm_partition,timed_endpoints,24518
 fcm_partition,wire_length_um,1.04408e+06
 fcm_partition_125,bench_freeze_latency_cycles,7
-fcm_partition_125,bench_power_end_ns,29108
-fcm_partition_125,bench_power_start_ns,12724
+fcm_partition_125,bench_power_end_ns,29148
+fcm_partition_125,bench_power_start_ns,12764
 fcm_partition_125,bench_record_rate_pct,100
 fcm_partition_125,bench_unload_beats,4608
 fcm_partition_125,bench_unload_cycles,4608
@@ -55,40 +55,40 @@ horst_fcm,synth_cells,7563
 horst_fcm,timed_endpoints,16808
 horst_fcm,wire_length_um,2.09134e+06
 horst_fcm_125,bench_freeze_latency_cycles,7
-horst_fcm_125,bench_power_end_ns,29108
-horst_fcm_125,bench_power_start_ns,12724
+horst_fcm_125,bench_power_end_ns,29148
+horst_fcm_125,bench_power_start_ns,12764
 horst_fcm_125,bench_record_rate_pct,100
 horst_fcm_125,bench_unload_beats,4608
 horst_fcm_125,bench_unload_cycles,4608
-horst_fcm_125,cell_area_um2,285543
+horst_fcm_125,cell_area_um2,290246
 horst_fcm_125,core_area_um2,7.63794e+06
 horst_fcm_125,die_area_um2,7.7112e+06
 horst_fcm_125,excepted_endpoints,3448
 horst_fcm_125,exceptions,16
-horst_fcm_125,hold_slack_ns,0.064428
+horst_fcm_125,hold_slack_ns,0.05745
 horst_fcm_125,max_delays_ns,78
 horst_fcm_125,period_ns,8
-horst_fcm_125,power_mw,102.739
-horst_fcm_125,setup_slack_ns,0.421982
-horst_fcm_125,synth_cells,7570
-horst_fcm_125,timed_endpoints,16806
-horst_fcm_125,wire_length_um,2.25401e+06
+horst_fcm_125,power_mw,103.113
+horst_fcm_125,setup_slack_ns,0.533534
+horst_fcm_125,synth_cells,7556
+horst_fcm_125,timed_endpoints,16812
+horst_fcm_125,wire_length_um,2.25077e+06
 horst_fcm_eco,bench_freeze_latency_cycles,7
 horst_fcm_eco,bench_power_end_ns,30376
 horst_fcm_eco,bench_power_start_ns,12948
 horst_fcm_eco,bench_record_rate_pct,100
 horst_fcm_eco,bench_unload_beats,4608
 horst_fcm_eco,bench_unload_cycles,4608
-horst_fcm_eco,cell_area_um2,281562
+horst_fcm_eco,cell_area_um2,285686
 horst_fcm_eco,core_area_um2,7.63794e+06
 horst_fcm_eco,die_area_um2,7.7112e+06
-horst_fcm_eco,excepted_endpoints,3452
+horst_fcm_eco,excepted_endpoints,3448
 horst_fcm_eco,exceptions,16
-horst_fcm_eco,hold_slack_ns,0.05095
+horst_fcm_eco,hold_slack_ns,0.048863
 horst_fcm_eco,max_delays_ns,78.51
 horst_fcm_eco,period_ns,8.51
-horst_fcm_eco,power_mw,97.1622
-horst_fcm_eco,setup_slack_ns,1.06991
-horst_fcm_eco,synth_cells,7558
-horst_fcm_eco,timed_endpoints,16808
-horst_fcm_eco,wire_length_um,2.09133e+06
+horst_fcm_eco,power_mw,97.107
+horst_fcm_eco,setup_slack_ns,1.13806
+horst_fcm_eco,synth_cells,7574
+horst_fcm_eco,timed_endpoints,16812
+horst_fcm_eco,wire_length_um,2.13373e+06
