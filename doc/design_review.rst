@@ -105,7 +105,7 @@ The architecture and the interface were reviewed before design work by working c
    * - E2
      - Release 1.3 ECO. In test mode with ``clk`` slower than ``pclk`` (at the shift period of 50 ns), an access that starts in the first ``pclk`` cycle after ``rst_n`` rises still waits forever when the first ``clk`` edge comes after the third ``pclk`` edge (8 of 51 phases in a scratch simulation).
      - minor
-     - None in metal. The interface specification states that the test-mode answer needs ``clk`` at its own period, and that with a slower ``clk`` the APB must not be used until 3 ``clk`` cycles after ``rst_n`` rises. A fix for every clock rate would release the alive view from the ``clk`` side and needs new cells. From release 1.5 on, with the view's register of A1, the first ``clk`` edge must come before the fourth ``pclk`` edge.
+     - None in metal. The interface specification states that the test-mode answer needs ``clk`` at its own period, and that with a slower ``clk`` the APB must not be used until 3 ``clk`` cycles after ``rst_n`` rises. A fix for every clock rate would release the alive view from the ``clk`` side and needs new cells. From version 1.5 on, with the view's register of A1, the first ``clk`` edge must come before the fourth ``pclk`` edge.
      - Not run. The bench runs ``clk`` at 8.51 ns only.
    * - E3
      - Release 1.3 ECO. Without its own test the change rests on equivalence alone, which holds ``test_mode`` at 0 and so does not see the test-mode path at all.
@@ -116,7 +116,7 @@ The architecture and the interface were reviewed before design work by working c
      - Release 1.3 ECO. The metal-only change leaves four cells with nothing to drive: the joining gate ``_05226_`` (o21ai), the nand3 ``_05225_`` and the inverter ``_05224_`` ahead of it, and the buffer ``load_slew5099``, whose 2.27 mm wire from ``rst_n``'s input buffer now ends at the dead nand3. Their stuck-at faults cannot be tested.
      - minor
      - None in a metal-only ECO. Every input of them is driven, so nothing floats. They are named in the ECO's record and go away at the next full layout.
-     - The ECO's sign-off: structure, equivalence, LVS and the frozen check pass with them in place (run eco-1). Release 1.5 lays release 1.3's top out again from the patched RTL, without them.
+     - The ECO's sign-off: structure, equivalence, LVS and the frozen check pass with them in place (run eco-1). Version 1.5 lays release 1.3's top out again from the patched RTL, without them.
    * - E5
      - Release 1.3 ECO. The specification still said that every ``fcm_reset_sync`` is bypassed in test mode.
      - minor

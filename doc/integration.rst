@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Release 1.3 delivers the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records). Release 1.4 adds a 125 MHz grade of the same block, which is given under 125 MHz grade, and every other section describes release 1.3.
+Every figure below names the run that made it. Version 1.5 delivers both tops laid out again from RTL in which the APB bridge's view of the ``clk`` reset passes one more ``pclk`` register, release 1.3's in run ``top-15`` and the 125 MHz grade's in run ``grade-8``, on the same partitions. Its pins, outline, pin order, macro places, power grid and taps are release 1.3's, and the section Tops of version 1.5 gives the figures that moved. Elsewhere the figures of the tops name the runs of release 1.3 and 1.4, and the chip must take the clock insertion and port arcs from version 1.5's own Liberty views. Release 1.3 delivered the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records). Release 1.4 adds a 125 MHz grade of the same block, which is given under 125 MHz grade, and every other section describes release 1.3.
 
 Pins
 ----
@@ -31,7 +31,7 @@ Clocks
    * - ``pclk``
      - 50 MHz (20 ns), asynchronous to ``clk``
      - 20 MHz (50 ns)
-     - the APB bridge's ``pclk`` side, 90 registers
+     - the APB bridge's ``pclk`` side, 91 registers
 
 The top's ``clk`` tree starts at the ``clk`` pin at the centre of the north edge. It drives the top's registers, the two vector SRAMs and the ``clk`` pins of the four partitions, each of which has a tree of its own. The top delivers each partition's ``clk`` pin early by the partition's insertion delay at the pin's slew, so that the partition's registers arrive with the top's on the mean at the slow and at the fast corner, well within the 0.7 ns skew limit. For this the partition's clock report gives its registers' mean latency at several slews of its ``clk`` pin. ``pclk`` has a small tree near the APB pins.
 
@@ -222,7 +222,7 @@ Scan and test mode
 
 The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k]`` through a segment of the top and then through chain *k* of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, east to west, and ends at ``scan_out[k]``. The last partition, ``u_part0``, lies next to the scan pins. Chain 8 runs on ``pclk`` and holds the APB bridge's ``pclk`` registers. Every register is a mux-D scan flop, and the clock gates pass the clock while ``scan_en`` is high.
 
-.. list-table:: Scan flops on each chain in the final layouts of ``route-4``
+.. list-table:: Scan flops on each chain, partition of ``route-4`` and top of version 1.5 (both grades alike)
    :header-rows: 1
 
    * - Chain
@@ -238,11 +238,11 @@ The block has 9 scan chains. Chain *k* (0 to 7) runs on ``clk`` from ``scan_in[k
      - 502
      - 2,376
    * - 8
-     - 90
+     - 91
      -
-     - 90
+     - 91
 
-The block holds 19,086 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from either port is timed. The settle time of their transitions is verified nowhere: the ``scan_en`` tree to every scan flop's select, every clock gate's test enable and the SRAM wrappers' enable gates, and the ``test_mode`` paths to the reset bypasses. The chip's test program must allow for the scan enable tree's delay after each change of ``scan_en`` or ``test_mode``, before the next shift or capture edge. In the partitions of ``route-4`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-4`` found no unknown output (run ``clean-4``).
+The block holds 19,087 scan flops. A shift runs with ``test_mode`` and ``scan_en`` at 1, both clocks at up to 20 MHz and both resets held high, so loading the longest chain takes 2,376 cycles (118.8 us). The SRAMs are outside the chains and stay idle while ``scan_en`` is high, so scan does not test them. In ``func`` both test ports must be held at 0. Sign-off holds ``scan_en`` and ``test_mode`` constant by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from either port is timed. The settle time of their transitions is verified nowhere: the ``scan_en`` tree to every scan flop's select, every clock gate's test enable and the SRAM wrappers' enable gates, and the ``test_mode`` paths to the reset bypasses. The chip's test program must allow for the scan enable tree's delay after each change of ``scan_en`` or ``test_mode``, before the next shift or capture edge. In the partitions of ``route-4`` every chain ends on a register with a reset, so the scan outputs are known after a reset in ``func``. The reset simulation of the layout netlists of ``route-4`` found no unknown output (run ``clean-4``).
 
 Hand-off views
 --------------
@@ -304,6 +304,50 @@ On ``route-5`` the top's views check passed every item at all three corners agai
      - -0.007
      - -0.006
 
+Tops of version 1.5
+-------------------
+
+Both tops were laid out again from the patched RTL at commit 0c267b7, with the partitions of ``route-4`` and grade-7 unchanged. Release 1.3's top now takes the grade's placement hook, which keeps a reset inverter that placement left behind the ``rst_n`` port and keeps the port nets out of repair. The table gives the figures that moved, from each top's sign-off and the project's own checks on its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3's top, ``top-15`` (was ``eco-1``)
+     - 125 MHz grade's top, ``grade-8`` (was grade-7)
+   * - sign-off setup / hold, func
+     - +1.138 / +0.049 ns (+1.070 / +0.051)
+     - +0.534 / +0.057 ns (+0.422 / +0.064)
+   * - flat setup / hold, func; shift
+     - +0.860 / +0.049 ns; +24.449 / +0.049 ns
+     - +0.407 / +0.048 ns; +22.910 / +0.057 ns
+   * - skew of ``clk`` registers, slow / fast
+     - 0.223 / 0.186 ns (0.269 / 0.187)
+     - 0.219 / 0.190 ns (0.216 / 0.215)
+   * - partitions' mean arrival against the top's, slow / fast
+     - -0.013 to +0.065 ns / -0.084 to -0.006 ns (within 0.023)
+     - within 0.019 / 0.011 ns (0.017 / 0.058)
+   * - port paths at their budgets, inputs / outputs, setup and hold
+     - +1.346 / +0.085 ns, +1.966 / +0.161 ns
+     - +0.616 / +0.102 ns, +1.436 / +0.172 ns
+   * - drop at 1.25 times through both levels, VDD / VSS
+     - 0.710% / 0.685%
+     - 0.742% / 0.725%
+   * - workload power
+     - 97.107 mW (97.162)
+     - 103.113 mW (102.739)
+   * - placed cells at the top
+     - 13,129 (12,775)
+     - 13,436 (13,215), 22 over the grade's own target
+   * - sequencer cells' median x
+     - 2,834 um (2,862)
+     - 3,521 um (3,562)
+   * - views check, largest gap
+     - setup -0.029 ns at ``compare_record[35]``, clock-to-output +0.036 ns at ``scan_out[3]``, at most 47% of the allowance
+     - setup -0.011 ns at ``pwdata[31]``, clock-to-output +0.015 ns at ``pslverr``, at most 35% of the allowance
+
+The partitions' registers of ``top-15`` arrive up to 0.084 ns before the top's on the mean at the fast corner, against 0.023 ns on ``eco-1``, because the top's tree came out differently on the new netlist. Release 1.3 sets no target on this figure, and the skew of 0.223 ns stays well within 0.7 ns.
+
 125 MHz grade
 -------------
 
@@ -362,6 +406,8 @@ The grade's sign-off status is given in the README, under Status.
 
 Sign-off status
 ---------------
+
+In version 1.5 both partitions say SIGNOFF PASS again (so15-part, so125-part-2). Release 1.3's top of ``top-15`` says SIGNOFF OPEN on the mutant score alone, with setup +1.138 ns, hold +0.049 ns and 97.107 mW (so15-top). The grade's top of ``grade-8`` passed 28 checks and missed its own goal of placed cells by 22, with the mutant score open (so125-top-2). The rest of this section describes the runs of release 1.3.
 
 Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.070 ns, hold +0.051 ns and a power of 97.162 mW. It says SIGNOFF OPEN, so the top is not signed off. The sign-off of release 1.3's top, ``eco-1``, under its own configuration (``signoff/horst_fcm_eco.toml``), passed 30 checks with the same figures, its frozen table and its goals among them, and is SIGNOFF OPEN on the same row. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 

@@ -264,6 +264,13 @@ Release 1.3's ECO has a simulation of its own, ``make eco-bench-sim``, with the 
 
 ``make mutant-shadow MUTANT_DESIGN=eco/horst_fcm_eco.json`` runs the mutant shadow simulation on the ECO's patched RTL and bench. The survivors' patches apply to the patched copies by their path from ``rtl/`` on. All 11 cases came out as expected in run eco-1 (84 s on 6 threads).
 
+Split-capture run
+-----------------
+
+The APB bridge's view of the ``clk`` reset passes one ``pclk`` register before any other register reads it (``eco/apb_alive_view_rtl.patch``). ``eco/apb_alive_view_bench.patch`` adds a case to ``test=reset_clk`` for it: a read of partition 0's ``HISTORY_STATUS`` waits with ``request`` high, ``rst_n`` alone falls 3 ns after a ``pclk`` edge, and ``request`` is forced to keep its value through the first ``pclk`` edge after the view's synchronizer falls, as a register that resolves late at that edge would. The read must complete with ``pslverr`` and read 0, and after the window of 2 ``clk`` and 4 ``pclk`` cycles a write, its read-back and a read of ``HISTORY_STATUS`` must each complete within the bench's 13 cycles. The case forces a signal inside the design, which the sign-off command's bench must not do, so it is compiled only with ``SPLIT_CAPTURE``, and the sign-off runs and the netlist runs leave it out.
+
+``make alive-bench-sim`` runs ``+test=reset_clk +seed=10`` with ``SPLIT_CAPTURE`` on the release bench at 8.51 ns and on the grade's bench at 8.0 ns. Each must end in ``BENCH FAIL`` through the wait limit (``apb access to 012c never completes``) on the RTL without the view's register, and in ``BENCH PASS`` on the patched RTL. All four came out so at commit c992f12, in about 2 s each.
+
 What is not covered
 -------------------
 
@@ -272,4 +279,4 @@ The scan and reset simulations run without delays, so they show neither setup no
 The 125 MHz grade
 -----------------
 
-``GRADE=_125`` runs the three simulations on the grade's netlists and RTL, in ``build/sims_125``: ``make scan-sim LEVEL=fcm_partition_125``, ``make scan-sim LEVEL=horst_fcm_125``, ``make reset-sim GRADE=_125 RESET_NETLISTS="rtl synth layout"`` and ``make mutant-shadow GRADE=_125 MUTANT_DESIGN=designs/horst_fcm_125.json``. The shadow simulation then runs the grade's bench, with its own patch, at 8.0 ns. On run grade-7 the scan shift passed through the partition's 8 chains and the top's 9 (4,013 and 19,086 flops), the reset simulation passed on the RTL, the synthesized and the final netlists with three seeds each, and all 11 shadow cases came out as expected (run shadow-125). The reset testbench keeps its own ``clk`` of 8.51 ns, which a simulation without timing does not depend on.
+``GRADE=_125`` runs the three simulations on the grade's netlists and RTL, in ``build/sims_125``: ``make scan-sim LEVEL=fcm_partition_125``, ``make scan-sim LEVEL=horst_fcm_125``, ``make reset-sim GRADE=_125 RESET_NETLISTS="rtl synth layout"`` and ``make mutant-shadow GRADE=_125 MUTANT_DESIGN=designs/horst_fcm_125.json``. The shadow simulation then runs the grade's bench, with its own patch, at 8.0 ns. On run grade-7 the scan shift passed through the partition's 8 chains and the top's 9 (4,013 and 19,086 flops; 19,087 on the tops of version 1.5), the reset simulation passed on the RTL, the synthesized and the final netlists with three seeds each, and all 11 shadow cases came out as expected (run shadow-125). The reset testbench keeps its own ``clk`` of 8.51 ns, which a simulation without timing does not depend on.

@@ -188,7 +188,7 @@ Clocks, modes and resets
 
 The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and the shift mode ``shift`` has both at 1. Timing is closed at slow_1p08V_125C with maximum RC and 5% OCV, and hold also at fast_1p32V_m40C with minimum RC. The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. The skew between ``clk`` registers is at most 0.7 ns across the hierarchy. Apart from its ``clk`` period, the 125 MHz grade (see Release) keeps every target of this section, the port budgets in ns included.
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port. The APB bridge's view of the ``clk`` reset (``u_apb_bridge.u_alive_sync``) is the exception from release 1.3 on: it is data, not a reset, and is released through its two ``pclk`` stages in test mode too, so that a request cannot rise before the ``clk`` side has seen it low. Either reset clears the view at once, at any moment, so from release 1.5 on it passes one more ``pclk`` register (``u_apb_bridge.clk_alive``) before any other register reads it, and every reader takes the same value at each edge.
+``rst_n`` and ``presetn`` are asserted asynchronously and released through an ``fcm_reset_sync`` in the clock of their domain. The partitions receive the top's synchronized ``clk`` reset. Its release reaches the partitions' registers across the die and must meet recovery and removal there like any other path. In test mode the reset synchronizers are bypassed and the registers take their reset straight from the port. The APB bridge's view of the ``clk`` reset (``u_apb_bridge.u_alive_sync``) is the exception from release 1.3 on: it is data, not a reset, and is released through its two ``pclk`` stages in test mode too, so that a request cannot rise before the ``clk`` side has seen it low. Either reset clears the view at once, at any moment, so from version 1.5 on it passes one more ``pclk`` register (``u_apb_bridge.clk_alive``) before any other register reads it, and every reader takes the same value at each edge.
 
 Clock tree
 ~~~~~~~~~~
@@ -407,7 +407,7 @@ The utilization is that of the partition's final layout of its fourth route (run
 Release
 -------
 
-This specification is version 1.5. Release 1.5 registers the APB bridge's view of the ``clk`` reset once in ``pclk`` ahead of every reader, by an RTL patch of its own on the copies that carry release 1.3's ECO, and lays out both tops again from that RTL: release 1.3's top, which no longer carries the metal-only change of run eco-1, and the 125 MHz grade's. The partitions' RTL and layouts are unchanged. The ``pclk`` side now sees the ``clk`` domain out of reset one ``pclk`` cycle later (interface specification, Resets), and the access bound of 16 ``pclk`` cycles stays. The testbench gains a case of its own for the change, also as a patch.
+This specification is version 1.5. It registers the APB bridge's view of the ``clk`` reset once in ``pclk`` ahead of every reader, by an RTL patch of its own on the copies that carry release 1.3's ECO, and lays out both tops again from that RTL: release 1.3's top, which no longer carries the metal-only change of run eco-1, and the 125 MHz grade's. The partitions' RTL and layouts are unchanged. The ``pclk`` side now sees the ``clk`` domain out of reset one ``pclk`` cycle later (interface specification, Resets), and the access bound of 16 ``pclk`` cycles stays. The testbench gains a case of its own for the change, also as a patch.
 
 Version 1.4 left release 1.3 as it was and added a 125 MHz grade of the same block, with ``clk`` at 8.0 ns in ``func`` and every other target unchanged. The grade is synthesized from copies of the frozen RTL with the ECO's RTL patch applied, so the test-mode fix of release 1.3 is in its netlist, and both levels are laid out again in release 1.3's outlines, pins, pin order, macro placement, power grid and supply taps. Its testbench is release 1.3's, with the ECO's patch and one more of its own. That patch sets the ``clk``-to-``pclk`` offset of each reset trial by stretching one idle ``pclk`` low phase, because at 8.0 ns five ``clk`` periods equal two ``pclk`` periods and a free-running ``pclk`` meets ``clk`` at only two offsets.
 

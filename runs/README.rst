@@ -941,3 +941,157 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - the same sizes and flat figures as grade-7; not kept
      - grade_125.rst
+   * - top-15-0
+     - 0c267b7 (working tree before it)
+     - horst_fcm
+     - stopped in resize: the reset tree found _05278_ behind the rst_n port seeing the reset inverted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - version_1_5.rst
+   * - top-15
+     - 0c267b7
+     - horst_fcm
+     - routed and hold ECO, from the patched RTL with the grade's placement hook
+     - +1.150 (flow)
+     - 0.000
+     - +0.025 (flow)
+     - none
+     - 0
+     - 13,135 cells in the flow
+     - version_1_5.rst
+   * - grade-8
+     - 0c267b7
+     - horst_fcm_125
+     - routed and hold ECO, from the patched RTL
+     - +0.457 (flow)
+     - 0.000
+     - +0.030 (flow)
+     - none
+     - 0
+     - 13,442 cells in the flow; flat skew 0.219 / 0.190 ns
+     - version_1_5.rst
+   * - clean-10
+     - e63b1ce
+     - both, both grades
+     - make (every view) from a clean clone with an empty HOME, 4 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every DEF and Liberty view byte for byte, GDS and SPEF apart from dates; 11 min
+     - version_1_5.rst
+   * - so15-part
+     - 9dbc868
+     - fcm_partition
+     - whole sign-off
+     - +0.684
+     - 0.000
+     - +0.064
+     - -
+     - 0 with the extra rules
+     - SIGNOFF PASS, 30 passed, record 20 of 20
+     - version_1_5.rst
+   * - so15-top-0, so125-part-0
+     - e63b1ce's parent
+     - horst_fcm_eco, fcm_partition_125
+     - whole sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - design failed on the bench reaching inside the design
+     - version_1_5.rst
+   * - so15-top-1
+     - e63b1ce
+     - horst_fcm_eco
+     - whole sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lvs in error while the partition's sign-off ran
+     - version_1_5.rst
+   * - so125-part-2
+     - e63b1ce
+     - fcm_partition_125
+     - whole sign-off with --record
+     - +0.407
+     - 0.000
+     - +0.048
+     - -
+     - 0 with the extra rules
+     - SIGNOFF PASS, 29 passed; 15,750 cells; 22.738 mW
+     - version_1_5.rst
+   * - so15-top
+     - e63b1ce
+     - horst_fcm_eco
+     - whole sign-off with --record
+     - +1.138
+     - 0.000
+     - +0.049
+     - -
+     - 0
+     - SIGNOFF OPEN, 29 passed, mutants open; 13,129 cells; 97.107 mW
+     - version_1_5.rst
+   * - so125-top-0
+     - e63b1ce
+     - horst_fcm_125
+     - whole sign-off, stopped when the bench changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - version_1_5.rst
+   * - so15-top-bench, so125-part-bench
+     - d311afb
+     - horst_fcm_eco, fcm_partition_125
+     - --only the bench's checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all passed but the top's mutants (25 of 30); figures as before
+     - version_1_5.rst
+   * - so125-top-2
+     - d311afb
+     - horst_fcm_125
+     - whole sign-off with --record
+     - +0.534
+     - 0.000
+     - +0.057
+     - -
+     - 0
+     - SIGNOFF FAIL, 28 passed, goals failed (13,436 cells), mutants open; 103.113 mW
+     - version_1_5.rst
+   * - alive-sim
+     - d311afb
+     - both grades
+     - split-capture runs, make alive-bench-sim
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BENCH FAIL without the register, BENCH PASS with it, at 8.51 and 8.0 ns
+     - version_1_5.rst
+   * - shadow-15
+     - d311afb
+     - both grades
+     - mutant shadow on the frozen, the patched and the grade's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11 of 11 each (10 of 11 on e63b1ce's bench)
+     - version_1_5.rst

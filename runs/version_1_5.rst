@@ -1,0 +1,153 @@
+Version 1.5
+===========
+
+Version 1.5 registers the APB bridge's view of the ``clk`` reset once in ``pclk`` ahead of every reader, in release 1.3's top and in the 125 MHz grade's, and lays out both tops again from that RTL. The partitions are release 1.3's and the grade's, unchanged. The change is a patch of its own (``eco/apb_alive_view_rtl.patch``) on the copies that already carry release 1.3's ECO, and the testbench's case for it is a patch too (``eco/apb_alive_view_bench.patch``).
+
+Cause
+-----
+
+``u_apb_bridge.u_alive_sync`` is a reset synchronizer in ``pclk`` that either reset clears at once, and its output was read as data by ``request``, ``apb_state``, ``pready``, ``pslverr``, ``prdata`` and the enable of ``u_hold_gate``, each through its own gates. When ``rst_n`` alone falls during an access, the view falls at a moment unrelated to ``pclk``, and the first ``pclk`` edge after it can find some of these registers with the old value and some with the new. With ``request`` left at 1 while ``apb_state`` goes to ``APB_RELEASE`` and the access completes with ``pslverr``, nothing clears ``request`` again: the ``clk`` side waits in ``CLK_RELEASE`` for the request to fall after ``rst_n`` rises, and every later access waits forever. The sign-off configurations listed the view's reset pins under the reset scheme, whose reason covered the synchronizer but not its reads, and two-state simulation gives every register the same value at an edge, so no earlier run could fail.
+
+Fix
+---
+
+The synchronizer's output (now ``clk_alive_async``) passes one ``pclk`` register, ``u_apb_bridge.clk_alive``, reset by the ``pclk`` reset, before any other register reads it. Every reader then takes the same value at each edge. The register can resolve late only at the edge after the fall, and has a whole ``pclk`` period to settle before its readers sample it. The ``pclk`` side now sees the ``clk`` domain out of reset one ``pclk`` cycle later: within 2 ``clk`` and 4 ``pclk`` cycles of ``rst_n`` rising, and within 4 ``pclk`` cycles in test mode, which needs the first ``clk`` edge after ``rst_n`` rises to come before the fourth ``pclk`` edge. The first access after ``presetn``, the count of 13 cycles and the bound of 16 are unchanged, since the bridge leaves ``APB_RELEASE`` after the view's register has taken its value. The interface specification (Resets) gives the new figures.
+
+The top's sign-off configurations list the crossing from ``u_clk_reset.stage2`` into the view as data, under scheme ``other``, with its reason. The command's ``synchroniser`` scheme takes only a crossing into data pins, and a trial entry under it left the view's two reset-pin crossings unlisted, so the entry stands on its reason, which the command prints as not verified. The equivalence and RTL checks prove the layouts' registers against the patched RTL.
+
+The testbench
+-------------
+
+``eco/apb_alive_view_bench.patch`` adds the split capture to ``test=reset_clk``: a read of partition 0's ``HISTORY_STATUS`` waits with ``request`` high, ``rst_n`` alone falls 3 ns after a ``pclk`` edge, and ``request`` is forced to keep its value through the first ``pclk`` edge after the synchronizer's output falls. The read must then complete with ``pslverr``, and three accesses after the window must each complete within 13 cycles. It also moves the bench's release windows to 4 ``pclk`` cycles. Sign-off's bench must not reach inside the design, and its power and mutant runs build the bench on netlists, so the first sign-off runs of release 1.3's top and of the grade's partition with the case compiled in failed ``design``, ``power``, ``ir`` and ``mutants`` on it and were stopped. The case is now compiled only with ``SPLIT_CAPTURE``, by ``make alive-bench-sim``:
+
+.. code-block:: text
+
+   unmended RTL, release bench:  BENCH FAIL [reset_clk] cycle 23771: apb access to 012c never completes
+   unmended RTL, grade bench:    BENCH FAIL [reset_clk] cycle 24680: apb access to 012c never completes
+   patched RTL, release bench:   BENCH PASS
+   patched RTL, grade bench:     BENCH PASS
+
+Built by hand in the sign-off command's simulator (Verilator) with the same files, ``SPLIT_CAPTURE`` and the same plusargs, the release bench of commit e63b1ce gave the same two results on the unmended and the patched RTL. The grade bench ran there only with an earlier version of the case, which was compiled in by default, with the same results. With the case left out, all twelve bench runs pass in sign-off's bench at both periods (so15-top-bench and so125-top-2), and ``reset_test_mode`` still fails on the released RTL as the ECO's run requires.
+
+Layouts
+-------
+
+Release 1.3's top is laid out from the patched RTL through ``flow/horst_fcm_patched``, which takes release 1.3's locked settings. Placement of this netlist left one of the reset's own inverters, under a rebuffer name, behind the ``rst_n`` port, and the release's reset tree stopped on it (``_05278_ sees the reset inverted``), as the grade's first top had. The grade's placement hook, which renames such an inverter before the reset tree runs and keeps the port nets out of repair, now serves both tops (``flow/common/top_pre_resize.tcl``). The metal-only ECO of run eco-1 (``eco/apb_test_mode.tcl``) and the layout before it are no longer built. They stay in the tree and run with ``make signoff`` at commit f4bacfd.
+
+The grade's top is laid out by its own settings, as in grade-7, with only the repair constraints' comments changed.
+
+Both tops came out of the flow routed with no router violation. The release top's flow reported setup +1.150 ns and hold +0.025 ns after its hold ECO, and the grade's +0.457 ns and +0.030 ns.
+
+Sign-off
+--------
+
+Every run was made in the working build, on the layouts of commit 0c267b7 and the partitions as they were. ``make`` from a clean clone of commit e63b1ce with an empty HOME (run ``clean-10``, 11 minutes on 4 threads) rebuilt every DEF and Liberty view of both levels of both grades byte for byte, and every GDS and SPEF apart from their dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration, commit
+     - Verdict
+   * - so15-part
+     - ``fcm_partition``, 9dbc868 (the partition's inputs as at f4bacfd)
+     - SIGNOFF PASS, 30 passed, ``record`` 20 of 20: setup +0.684 ns, hold +0.064 ns, 21.595 mW, 15,509 cells, as route-4
+   * - so15-top-0
+     - ``horst_fcm_eco``, e63b1ce's parent
+     - stopped: ``design`` failed on the bench reaching inside the design, ``power``, ``ir`` and ``mutants`` could not build the bench, and ``equiv`` found no netlist at the old path
+   * - so125-part-0
+     - ``fcm_partition_125``, the same
+     - stopped, for the same bench fault
+   * - so15-top-1
+     - ``horst_fcm_eco``, e63b1ce
+     - stopped after ``lvs`` stood in error: the partition's own sign-off had not yet ended, so nothing showed its GDS clean
+   * - so125-part-2
+     - ``fcm_partition_125``, e63b1ce, ``--record``
+     - SIGNOFF PASS, 29 passed: +0.407 / +0.048 ns, 22.738 mW, 15,750 cells, as so125-part
+   * - so15-top
+     - ``horst_fcm_eco``, e63b1ce, ``--record``
+     - SIGNOFF OPEN, 29 passed, ``mutants`` open (25 of 30): setup +1.138 ns, hold +0.049 ns, 97.107 mW, 13,129 cells
+   * - so125-top-0
+     - ``horst_fcm_125``, e63b1ce
+     - stopped when the bench changed (d311afb)
+   * - so15-top-bench, so125-part-bench
+     - ``--only`` the bench's checks (lock, design, bench, coverage, mutants, gatesim, power), d311afb
+     - PARTIAL: every check passed but the top's ``mutants`` (the same 25 of 30); the same power and bench figures as so15-top and so125-part-2
+   * - so125-top-2
+     - ``horst_fcm_125``, d311afb, ``--record``
+     - SIGNOFF FAIL, 28 passed, ``goals`` failed on placed cells (13,436, at most 13,414), ``mutants`` open (25 of 30): setup +0.534 ns, hold +0.057 ns, 103.113 mW
+
+.. code-block:: text
+
+   so15-top:     SIGNOFF OPEN horst_fcm_eco (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   so125-top-2:  FAIL  goals        8 of 9 items passed, 0 s
+                         fail placed_cells: 13436 (at most 13414)
+                 SIGNOFF FAIL horst_fcm_125 (not signed off): 28 passed; failed: goals; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The goal's row went into ``signoff/pending`` after so125-top-2, and ``--only placement,goals`` then printed the item as open. The whole grade top was not run again.
+
+The crossing entry under scheme ``other`` passed on both tops with the note ``listed with a reason, and not verified: other/u_clk_reset.stage2``.
+
+The grade's cells
+-----------------
+
+Grade-7, rebuilt from its commit (9dbc868) with the same settings, placed 13,221 cells in the flow and grade-8 13,442. The difference is in the hold repair and the tree:
+
+.. code-block:: text
+
+   cells named            grade-7  grade-8
+   hold*                      563      791   (+228)
+     feeding an SCD pin in u_regs, u_unload, u_cycle_counter: 13 -> 200
+   clock tree                 610      648   (+38)
+   sg13g2_inv_*             1,828    1,730   (-98)
+
+The new register changes placement, and the stitching by location then joins other neighbours in the top's scan segments, so the shift paths need more hold buffers. The flow repairs hold in shift too, because sign-off times it. No attempt was made to bring the count back under the goal, whose row is open.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3's top (top-15)
+     - The grade's top (grade-8)
+   * - flat timing, func setup / hold, shift setup / hold
+     - +0.860 / +0.049 ns, +24.449 / +0.049 ns
+     - +0.407 / +0.048 ns, +22.910 / +0.057 ns
+   * - skew slow / fast, partitions' mean against the top's
+     - 0.223 / 0.186 ns; -0.013 to +0.065 ns slow, -0.084 to -0.006 ns fast
+     - 0.219 / 0.190 ns (targets 0.30 / 0.20); within 0.019 ns slow, 0.011 ns fast (target 0.05)
+   * - port paths, inputs / outputs, setup and hold
+     - +1.346 / +0.085 ns, +1.966 / +0.161 ns
+     - +0.616 / +0.102 ns, +1.436 / +0.172 ns
+   * - drop through both levels at 1.25 times, VDD / VSS
+     - 0.710% / 0.685%
+     - 0.742% / 0.725%
+   * - views check
+     - pass at three corners
+     - pass at three corners
+   * - floorplan, TopMetal2 spacing, port buffers
+     - pass; farthest port buffer 42.9 um
+     - pass; farthest port buffer 44.8 um
+   * - scan shift
+     - 9 chains, 19,087 flops, chain 8 with 91
+     - the same
+   * - reset simulation, RTL, synthesized and layout netlists, three seeds
+     - pass
+     - pass
+   * - mutant shadow
+     - 11 of 11 on the frozen RTL and bench, 11 of 11 on the patched RTL and bench
+     - 11 of 11
+   * - drop-in against release 1.3's top and partition
+     - -
+     - pass
+
+The first mutant shadow run on the patched bench of e63b1ce gave 10 of 11 on the patched RTL and on the grade: the bench fault ``armed_reset`` (``STATUS.armed`` without its reset) no longer failed ``reset_clk``, because the longer window refused every first ``STATUS`` read after ``rst_n``. The bench now reads ``STATUS`` again after the window (commit d311afb), and all three runs give 11 of 11. The ECO's test-mode runs (``make eco-bench-sim``) and the split-capture runs pass as required on d311afb. The check faults passed 88 of 88.
+
+The grade's two clock targets, missed by grade-7, are met on grade-8, and their pending rows are gone. The release top's partitions arrive up to 0.084 ns early on the mean at the fast corner, where eco-1 had 0.023 ns. Release 1.3 sets no target on that figure.
+
+Not run
+-------
+
+``make signoff`` from a clean clone and the release runs (``--release``) were not made for version 1.5, so it is not a release. The tops' whole sign-off ran once each on the final bench for the grade and once on the bench of e63b1ce for release 1.3's top, whose bench checks were then run again on the final bench (so15-top-bench).
