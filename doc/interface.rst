@@ -474,7 +474,7 @@ Both resets are asserted asynchronously and released through a synchronizer in t
 A reset of one domain alone creates, repeats or loses no access:
 
 - An access that completes without ``pslverr`` has taken effect exactly once.
-- An access made while the ``clk`` domain is in reset, or waiting when that reset begins, completes with ``pslverr``. A write so refused has no effect that survives the reset.
+- An access made while the ``clk`` domain is in reset, or waiting when that reset begins, completes with ``pslverr``, except as the next bullet and the last one say. A write so refused has no effect that survives the reset.
 - An access that ``rst_n`` meets in its last two ``pclk`` cycles, before the edge at which ``pready`` is sampled high, either completes with ``pslverr`` or is served normally; which is free. Served, it has taken effect once, before the reset.
 - An access cut short by ``presetn`` takes effect once, with its own address and data, or not at all.
 - After ``presetn`` rises, the first access is served normally, also when it starts in the first ``pclk`` cycle.
