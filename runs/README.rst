@@ -1095,3 +1095,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - 11 of 11 each (10 of 11 on e63b1ce's bench)
      - version_1_5.rst
+   * - ci-16
+     - 83fe754
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 17 min 56 s; the split-capture runs failed without the register and passed with it, as they must
+     - version_1_5.rst

@@ -147,6 +147,11 @@ The first mutant shadow run on the patched bench of e63b1ce gave 10 of 11 on the
 
 The grade's two clock targets, missed by grade-7, are met on grade-8, and their pending rows are gone. The release top's partitions arrive up to 0.084 ns early on the mean at the fast corner, where eco-1 had 0.023 ns. Release 1.3 sets no target on that figure.
 
+Landing check
+-------------
+
+``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration.
+
 Not run
 -------
 
