@@ -215,41 +215,6 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPOR
 	$(WRITE_DEF)
 endif
 
-# A functional ECO (FUNCTIONAL_ECO_TCL, set by the Makefile) runs on the routed layout as a flow
-# variant of its own, after the hold ECO where there is one, and its layout is then the level's.
-# It reads the patched RTL's netlist (ECO_NETLIST, made by the Makefile's eco-synth) through the
-# endpoints that read the changed register (FUNCTIONAL_ECO_REGISTER) there (eco/netlist_support.py).
-ifneq ($(FUNCTIONAL_ECO_TCL),)
-FUNCTIONAL_ECO_INPUT := $(LAYOUT_RESULTS)
-FUNCTIONAL_ECO_RESULTS := $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/functional_eco
-FUNCTIONAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=functional_eco
-FUNCTIONAL_ECO_SUPPORT := $(FUNCTIONAL_ECO_RESULTS).support.tcl
-LAYOUT_RESULTS = $(FUNCTIONAL_ECO_RESULTS)
-
-.PHONY: functional-eco-netlist
-$(ECO_NETLIST): functional-eco-netlist
-functional-eco-netlist:
-	$(SUBMAKE) -f $(ROOT)/Makefile NUM_CORES=$(NUM_CORES) eco-synth
-
-$(FUNCTIONAL_ECO_SUPPORT): $(ECO_NETLIST) $(ROOT)/eco/netlist_support.py $(STD_LEF) $(ADDITIONAL_LEFS)
-	python3 $(ROOT)/eco/netlist_support.py $(ECO_NETLIST) '$(FUNCTIONAL_ECO_REGISTER)' \
-	  $(addprefix --lef ,$(STD_LEF) $(ADDITIONAL_LEFS)) > $@.tmp
-	mv $@.tmp $@
-
-$(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb: $(FUNCTIONAL_ECO_INPUT)/6_final.odb $(FUNCTIONAL_ECO_SUPPORT) $(FUNCTIONAL_ECO_TCL)
-	$(call eco_run,$(FUNCTIONAL_ECO_INPUT),6_1_fill.sdc,functional_eco,ECO_SUPPORT=$(FUNCTIONAL_ECO_SUPPORT),,$(FUNCTIONAL_ECO_TCL))
-
-$(FUNCTIONAL_ECO_RESULTS)/6_final.odb: $(FUNCTIONAL_ECO_RESULTS)/6_1_fill.odb $(call hooks,FINAL_REPORT)
-	$(FUNCTIONAL_ECO_ORFS) $(ESTIMATES) do-6_report do-gds
-	$(WRITE_DEF)
-
-# the layout before the functional ECO, which keeps its own sign-off
-BASE_FINAL_DIR := $(BUILD)/base_final
-$(BASE_FINAL_DIR)/$(DESIGN_NAME).%: $(FUNCTIONAL_ECO_INPUT)/6_final.odb
-	mkdir -p $(BASE_FINAL_DIR)
-	cp $(FUNCTIONAL_ECO_INPUT)/6_final.$* $@
-endif
-
 # timing, clock, constraint and placement checks on a stage's database
 TIMING_LIBS = $(STD_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
 corner_libs = $(STD_LIB_$(1)) $(ADDITIONAL_$(1)_LIBS)

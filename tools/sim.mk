@@ -35,10 +35,9 @@ endef
 # netlists of the layout stages, from the router's databases
 PARTITION_RESULTS := $(ROOT)/build/$(PARTITION_LEVEL)/results/ihp-sg13g2/fcm_partition/base
 TOP_FLOW_RESULTS := $(ROOT)/build/$(TOP_LEVEL)/results/ihp-sg13g2/horst_fcm
-# the top's final layout is the functional ECO's, else the hold ECO's, where there is one
+# the top's final layout is the hold ECO's, where there is one
 TOP_RESULTS := $(TOP_FLOW_RESULTS)/$(if $(filter-out 6_final,$(SIM_STAGE) $(SIM_TOP_STAGE)),base,$(if \
-  $(wildcard $(TOP_FLOW_RESULTS)/functional_eco/6_final.odb),functional_eco,$(if \
-  $(wildcard $(TOP_FLOW_RESULTS)/eco/6_final.odb),eco,base)))
+  $(wildcard $(TOP_FLOW_RESULTS)/eco/6_final.odb),eco,base))
 SIM_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
 latest_stage = $(firstword $(foreach stage,$(SIM_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 SIM_PARTITION_STAGE ?= $(or $(SIM_STAGE),$(call latest_stage,$(PARTITION_RESULTS)))
@@ -173,8 +172,11 @@ alive_files.mended = $(eco_files.rtl)
 alive_files.unmended = $(subst $(ECO_SRC)/,$(ALIVE_UNMENDED)/,$(eco_files.rtl))
 alive_bench.release = $(ECO_BENCH)
 alive_bench.grade = $(GRADE_SRC)/tb/horst_fcm_tb.sv
-alive_period.release =
 alive_period.grade = +period_ns=8.0
+# alive-bench-RTL-BENCH: the RTL (unmended or mended) and the bench (release or grade) of a case
+alive_rtl = $(word 3,$(subst -, ,$(1)))
+alive_bench = $(word 4,$(subst -, ,$(1)))
+alive_log = $(ALIVE_SIM_DIR)/$(call alive_rtl,$(1))_$(call alive_bench,$(1)).log
 ALIVE_CASES := $(foreach rtl,unmended mended,$(foreach bench,release grade,alive-bench-$(rtl)-$(bench)))
 
 .PHONY: alive-bench-sim alive-bench-sources $(ALIVE_CASES)
@@ -186,10 +188,8 @@ alive-bench-sources:
 
 $(ALIVE_CASES): alive-bench-sources
 	mkdir -p $(ALIVE_SIM_DIR)
-	$(eval rtl := $(word 3,$(subst -, ,$@)))
-	$(eval bench := $(word 4,$(subst -, ,$@)))
-	cd $(ROOT) && { $(call run_sim,$(ALIVE_SIM_DIR)/$(rtl)_$(bench).log,$(SIM_MODELS) $(alive_files.$(rtl)) $(alive_bench.$(bench)) \
-	  -DSPLIT_CAPTURE --top horst_fcm_tb $(ALIVE_RUN) $(alive_period.$(bench)),BENCH); true; }
-	grep "BENCH" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log | tail -1 | grep -q "^BENCH $(if $(filter unmended,$(rtl)),FAIL,PASS)"
-	$(if $(filter unmended,$(rtl)),grep -q "never completes" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log \
-	  && echo "$(rtl) RTL$(comma) $(bench) bench: BENCH FAIL through the wait limit$(comma) as it must",! grep -q "BENCH FAIL" $(ALIVE_SIM_DIR)/$(rtl)_$(bench).log)
+	cd $(ROOT) && $(call run_sim,$(call alive_log,$@),$(SIM_MODELS) $(alive_files.$(call alive_rtl,$@)) \
+	  $(alive_bench.$(call alive_bench,$@)) -DSPLIT_CAPTURE --top horst_fcm_tb $(ALIVE_RUN) $(alive_period.$(call alive_bench,$@)),BENCH)
+	grep "BENCH" $(call alive_log,$@) | tail -1 | grep -q "^BENCH $(if $(filter unmended,$(call alive_rtl,$@)),FAIL,PASS)"
+	$(if $(filter unmended,$(call alive_rtl,$@)),grep -q "never completes" $(call alive_log,$@) \
+	  && echo "unmended RTL$(comma) $(call alive_bench,$@) bench: BENCH FAIL through the wait limit$(comma) as it must",! grep -q "BENCH FAIL" $(call alive_log,$@))
