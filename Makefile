@@ -18,7 +18,8 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(ROOT)/eco/apb_test_mode_rtl.patch $(ROOT)/eco/apb_test_mode_bench.patch \
   $(ROOT)/eco/apb_alive_view_rtl.patch $(ROOT)/eco/apb_alive_view_bench.patch
 ECO_DESIGN := $(ROOT)/eco/horst_fcm_eco.json
-ECO_NETLIST := $(ECO_DIR)/synth/horst_fcm.v
+# release 1.3's top is synthesized from them, so its netlist is the patched RTL's
+ECO_NETLIST := $(ROOT)/build/horst_fcm/synth/horst_fcm.v
 # The 125 MHz grade (levels fcm_partition_125 and horst_fcm_125) is synthesized from the same
 # patched copies, so that it carries the ECO in its netlist.
 GRADE ?= $(if $(filter %_125,$(LEVEL)),_125)
@@ -88,7 +89,7 @@ help:
 	@echo "             the partition and on the top before and after the ECO, and the own checks on the ECO's layout"
 	@echo "  eco-src    the RTL and bench with eco/'s patches, in build/eco/src"
 	@echo "  grade-src  the 125 MHz grade's bench, the ECO's with the grade's own patch, in build/grade_125/src"
-	@echo "  eco-synth  the patched RTL's netlist in build/eco/synth"
+	@echo "  eco-synth  the patched RTL's netlist, release 1.3's top's, in build/horst_fcm/synth"
 	@echo "  eco-bench-sim  the ECO's test-mode run: BENCH FAIL on the released RTL, BENCH PASS on the patched"
 	@echo "             RTL, its netlist and its layout's netlists"
 	@echo "  check-views  views against their GDS and sign-off's timing (VIEWS_SIGNOFF=build/signoff/LEVEL)"
@@ -357,6 +358,6 @@ GRADE_BENCH_PATCH := $(ROOT)/flow/horst_fcm_125/bench_phase.patch
 grade-src: eco-src
 	$(call patched_copy,$(ECO_SRC)/tb,$(GRADE_BENCH_PATCH),$(GRADE_SRC))
 
-# the patched RTL synthesized as the top is, into a folder of its own
+# the patched RTL's netlist, which is release 1.3's top's
 eco-synth: eco-src
-	$(SUBMAKE) LEVEL=horst_fcm FUNCTIONAL_ECO_TCL= DESIGN_FILE=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth synth
+	$(SUBMAKE) LEVEL=horst_fcm synth

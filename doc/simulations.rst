@@ -269,7 +269,7 @@ Split-capture run
 
 The APB bridge's view of the ``clk`` reset passes one ``pclk`` register before any other register reads it (``eco/apb_alive_view_rtl.patch``). ``eco/apb_alive_view_bench.patch`` adds a case to ``test=reset_clk`` for it: a read of partition 0's ``HISTORY_STATUS`` waits with ``request`` high, ``rst_n`` alone falls 3 ns after a ``pclk`` edge, and ``request`` is forced to keep its value through the first ``pclk`` edge after the view's synchronizer falls, as a register that resolves late at that edge would. The read must complete with ``pslverr`` and read 0, and after the window of 2 ``clk`` and 4 ``pclk`` cycles a write, its read-back and a read of ``HISTORY_STATUS`` must each complete within the bench's 13 cycles. The case forces a signal inside the design, which the sign-off command's bench must not do, so it is compiled only with ``SPLIT_CAPTURE``, and the sign-off runs and the netlist runs leave it out.
 
-``make alive-bench-sim`` runs ``+test=reset_clk +seed=10`` with ``SPLIT_CAPTURE`` on the release bench at 8.51 ns and on the grade's bench at 8.0 ns. Each must end in ``BENCH FAIL`` through the wait limit (``apb access to 012c never completes``) on the RTL without the view's register, and in ``BENCH PASS`` on the patched RTL. All four came out so at commit c992f12, in about 2 s each.
+``make alive-bench-sim`` runs ``+test=reset_clk +seed=10`` with ``SPLIT_CAPTURE`` on the release bench at 8.51 ns and on the grade's bench at 8.0 ns. Each must end in ``BENCH FAIL`` through the wait limit (``apb access to 012c never completes``) on the RTL without the view's register, and in ``BENCH PASS`` on the patched RTL. All four came out so at commit c992f12 and again at d311afb, in about 2 s each.
 
 What is not covered
 -------------------

@@ -1106,3 +1106,47 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 17 min 56 s; the split-capture runs failed without the register and passed with it, as they must
      - version_1_5.rst
+   * - slack-15
+     - e63b1ce's parent (working tree of 0c267b7's layouts)
+     - horst_fcm_eco, horst_fcm_125
+     - --only slack,clocks,electrical,crossings on the new tops
+     - +1.138 / +0.534
+     - 0.000
+     - +0.049 / +0.057
+     - -
+     - -
+     - all passed; the whole sign-off runs followed
+     - version_1_5.rst
+   * - cross-trial
+     - the same
+     - horst_fcm_125
+     - --only crossings with the alive view's entry under scheme synchroniser, then other
+     - -
+     - -
+     - -
+     - -
+     - -
+     - synchroniser: failed, 2 crossings unlisted; other: 8 of 8, not verified
+     - version_1_5.rst
+   * - grade7-rebuild
+     - 9dbc868
+     - fcm_partition_125, horst_fcm_125
+     - grade-7 built again in a scratch clone, to count the grade-8 top's cells against it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,221 cells in the flow against grade-8's 13,442; 228 more hold cells, 187 of them on scan paths
+     - version_1_5.rst
+   * - checks-15
+     - e63b1ce and d311afb
+     - both, both grades
+     - the own checks of make signoff, step by step on the sign-off outputs of so15-part, so125-part-2, so15-top and so125-top-2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all passed: flat, port paths, IR, views, floorplan, TopMetal2, port wires, drop-in, scan, reset, sim and check faults, ECO runs, mutant shadow
+     - version_1_5.rst

@@ -18,12 +18,12 @@ The top's sign-off configurations list the crossing from ``u_clk_reset.stage2`` 
 The testbench
 -------------
 
-``eco/apb_alive_view_bench.patch`` adds the split capture to ``test=reset_clk``: a read of partition 0's ``HISTORY_STATUS`` waits with ``request`` high, ``rst_n`` alone falls 3 ns after a ``pclk`` edge, and ``request`` is forced to keep its value through the first ``pclk`` edge after the synchronizer's output falls. The read must then complete with ``pslverr``, and three accesses after the window must each complete within 13 cycles. It also moves the bench's release windows to 4 ``pclk`` cycles. Sign-off's bench must not reach inside the design, and its power and mutant runs build the bench on netlists, so the first sign-off runs of release 1.3's top and of the grade's partition with the case compiled in failed ``design``, ``power``, ``ir`` and ``mutants`` on it and were stopped. The case is now compiled only with ``SPLIT_CAPTURE``, by ``make alive-bench-sim``:
+``eco/apb_alive_view_bench.patch`` adds the split capture to ``test=reset_clk``: a read of partition 0's ``HISTORY_STATUS`` waits with ``request`` high, ``rst_n`` alone falls 3 ns after a ``pclk`` edge, and ``request`` is forced to keep its value through the first ``pclk`` edge after the synchronizer's output falls. The read must then complete with ``pslverr``, and three accesses after the window must each complete within 13 cycles. It also moves the bench's release windows to 4 ``pclk`` cycles. Sign-off's bench must not reach inside the design, and its power and mutant runs build the bench on netlists, so the first sign-off runs of release 1.3's top and of the grade's partition with the case compiled in failed ``design``, ``power``, ``ir`` and ``mutants`` on it and were stopped. The case is now compiled only with ``SPLIT_CAPTURE``, by ``make alive-bench-sim`` (run ``alive-sim``, commit d311afb with the make rules of this record's last section):
 
 .. code-block:: text
 
-   unmended RTL, release bench:  BENCH FAIL [reset_clk] cycle 23771: apb access to 012c never completes
-   unmended RTL, grade bench:    BENCH FAIL [reset_clk] cycle 24680: apb access to 012c never completes
+   unmended RTL, release bench:  BENCH FAIL [reset_clk] cycle 23914: apb access to 012c never completes
+   unmended RTL, grade bench:    BENCH FAIL [reset_clk] cycle 24850: apb access to 012c never completes
    patched RTL, release bench:   BENCH PASS
    patched RTL, grade bench:     BENCH PASS
 
@@ -106,6 +106,8 @@ The new register changes placement, and the stitching by location then joins oth
 Own checks
 ----------
 
+The own checks of ``make signoff`` ran step by step in the working build (run ``checks-15``): the checks on the partitions, the drop-in check, the scan and reset simulations and the check faults at commit e63b1ce, the checks on the tops' sign-off outputs and the mutant shadow at d311afb.
+
 .. list-table::
    :header-rows: 1
 
@@ -147,10 +149,27 @@ The first mutant shadow run on the patched bench of e63b1ce gave 10 of 11 on the
 
 The grade's two clock targets, missed by grade-7, are met on grade-8, and their pending rows are gone. The release top's partitions arrive up to 0.084 ns early on the mean at the fast corner, where eco-1 had 0.023 ns. Release 1.3 sets no target on that figure.
 
+Slack before sign-off and the crossing entry
+--------------------------------------------
+
+Before the whole sign-off runs, ``--only slack,clocks,electrical,crossings`` on both new tops (run ``slack-15``) passed: release 1.3's top +1.138 / +0.049 ns, the grade's +0.534 / +0.057 ns. In the same layouts ``--only crossings`` decided the crossing entry (run ``cross-trial``). Under scheme ``synchroniser`` the entry for ``u_clk_reset.stage2`` matched nothing, and the view's two reset-pin crossings stood unlisted:
+
+.. code-block:: text
+
+   fail unlisted/func: 2 crossings with no [[crossing]] entry: u_clk_reset.stage2 (clk) to u_apb_bridge.u_alive_sync.stage2 (pclk)
+   fail synchroniser/u_clk_reset.stage2: u_clk_reset.stage2: matches no crossing that an earlier entry has not taken
+
+Under scheme ``other`` the check passed 8 of 8, with the entry printed as not verified.
+
 Landing check
 -------------
 
 ``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration.
+
+Review of the change
+--------------------
+
+A reading of the change found two pieces of work that the new layout made redundant, and both were taken out without changing any result. ``make eco-synth`` synthesized the patched RTL into ``build/eco/synth``, which is now the same netlist, byte for byte, as the one the flow of release 1.3's top makes in ``build/horst_fcm/synth``. ``eco-synth`` now makes that netlist, and the simulations and sign-off read it. The flow include's rules for the metal-only ECO and for the layout before it could no longer be reached from the build, and they are gone (they run at f4bacfd). The split-capture rules read each case from the target's name in place of setting variables while the recipe runs. The ECO's test-mode runs, the split-capture runs and the reset simulation on the synthesized netlist passed again after this, and neither top's layout was rebuilt.
 
 Not run
 -------
