@@ -1150,3 +1150,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - all passed: flat, port paths, IR, views, floorplan, TopMetal2, port wires, drop-in, scan, reset, sim and check faults, ECO runs, mutant shadow
      - version_1_5.rst
+   * - ci-17
+     - a109192
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, after the review's changes to the make files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 19 min 19 s
+     - version_1_5.rst
