@@ -135,7 +135,7 @@ The architecture and the interface were reviewed before design work by working c
    * - A3
      - Found after release 1.4. The interface specification left seven cases open or wrong as written: an access set up while ``rst_n`` is still low and the APB side is still leaving ``presetn`` can be served; ``rst_n`` falling in the last cycles of an access can complete it without ``pslverr``; ``CONTROL``'s check for more than one bit; when a partition register access finishes; a record captured before a software freeze; ``POST_COUNT`` written during the post-trigger count; and the current level's settings changed during a capture.
      - minor
-     - The interface specification states each case (Resets, Top registers, Partition timing, Trigger sequencer, Order of events), worded for the bridge of A1.
+     - The interface specification states each case (Resets and its test-mode table, Top registers, Partition timing, Trigger sequencer, Order of events), worded for the bridge of A1.
      - Read in review only. No run was made for these wordings.
    * - G1
      - 125 MHz grade. At 8.0 ns five ``clk`` periods equal two ``pclk`` periods, so a free-running ``pclk`` meets ``clk`` at two offsets only in a run. The test-mode race that ``test=reset_both`` runs waits up to 100 ``pclk`` edges for a release whose next ``clk`` edge lies within 0.2 ns of its target. With seed 12 (``pclk`` phase 14.73 ns) the edges fall 0.73 and 4.73 ns after a ``clk`` edge, every target misses, and the run fails. The crossing cases of ``reset_clk``, ``reset_apb`` and ``reset_both`` also see two offsets each, where the requirements ask for the resets in each cycle of a transfer between asynchronous clocks.

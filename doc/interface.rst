@@ -489,7 +489,7 @@ In test mode (``test_mode`` high) the registers take their reset straight from `
      - While it is low
      - After it rises
    * - ``rst_n`` alone
-     - every access completes with ``pslverr`` and has no effect
+     - every access completes with ``pslverr`` and has no effect, except one that ``rst_n`` meets in its last two ``pclk`` cycles, which is free as in functional operation
      - the ``pclk`` side sees the ``clk`` domain out of reset within 4 ``pclk`` cycles. An access that starts within that time either completes with ``pslverr`` and has no effect, or is served normally; which is free. Later ones are served normally.
    * - ``presetn`` alone
      - an access cut short takes effect once, with its own address and data, or not at all
