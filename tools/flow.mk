@@ -166,7 +166,8 @@ $(PARTITION_CLOCK_REPORT): partition-clock-report
 	  LEVEL=$(notdir $(patsubst %/reports/,%,$(dir $@))) $@
 endif
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE) $(ESTIMATE_FILES)
+# the routing stage also follows the scripts that its hooks source (GLOBAL_ROUTE_SOURCES)
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(call hooks,GLOBAL_ROUTE) $(call hooks,DETAIL_ROUTE) $(ESTIMATE_FILES) $(GLOBAL_ROUTE_SOURCES)
 	$(ORFS) $(ESTIMATES) do-route
 	$(WRITE_DEF)
 
