@@ -21,9 +21,20 @@ export SEQUENCER_REGION_Y2 = 868
 
 # clock tree: a delay buffer stays at every partition pin, and timing repair after the tree and after
 # global routing reads the grade's repair constraints
-export POST_CTS_TCL = $(GRADE_DIR)/cts.tcl
+export TOP_CTS_TCL = $(GRADE_DIR)/cts.tcl
 export LEVEL_SDC = $(GRADE_DIR)/repair.sdc
-CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC) $(GRADE_DIR)/cts.tcl
+
+# hold before routing: the scan shift ends, each a flop's Q into its neighbour's SCD pin, are
+# repaired at a margin of their own after the repair of every other end, both after the tree and
+# after global routing (flow/common/shift_hold.tcl). The margin is just under zero, as in the routed
+# ECO, since at zero or above the repair also pads ends that meet hold narrowly.
+export SHIFT_HOLD_MARGIN = -0.001
+export POST_CTS_TCL = $(COMMON_DIR)/top_cts_shift_hold.tcl
+CTS_SOURCES = $(LEVEL_DIR)/clock_balance.tcl $(LEVEL_SDC) $(TOP_CTS_TCL) $(COMMON_DIR)/post_cts.tcl \
+  $(COMMON_DIR)/shift_hold.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/top_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/top_post_global_route.tcl
+GLOBAL_ROUTE_SOURCES = $(COMMON_DIR)/shift_hold.tcl $(LEVEL_DIR)/partition_diodes.tcl
 
 # hold ECO on the routed database: the release's, with each balanced cell sized within its own
 # function, since the grade's tree may drive the partitions' pins from inverters
