@@ -39,3 +39,6 @@ GLOBAL_ROUTE_SOURCES = $(COMMON_DIR)/shift_hold.tcl $(LEVEL_DIR)/partition_diode
 # hold ECO on the routed database: the release's, with each balanced cell sized within its own
 # function, since the grade's tree may drive the partitions' pins from inverters
 ECO_TCL = $(GRADE_DIR)/eco.tcl
+# the top's gated branches: the earliest branch at the fast corner is slowed while the top's
+# registers at the slow corner stay within 0.28 ns, under the grade's own 0.30 ns
+export ECO_SLOW_SPREAD = 0.28

@@ -101,6 +101,83 @@ foreach name [balance_partitions] {
     [balance_format $start] [balance_format [balance_errors $latencies $means $name]]]
 }
 
+# The top's own gated branches against the grade's skew target at the fast corner (0.20 ns in
+# flat timing). The tree builder balances the branches behind the clock gates only coarsely, and
+# the branch that arrives earliest sets the spread of the top's registers. The first cell after
+# that branch's gate is sized down within its function, one size at a time, while the spread of
+# the top's registers at the fast corner shrinks by more than 0.002 ns and the spread at the slow
+# corner stays within ECO_SLOW_SPREAD. Each choice is timed on the routed nets' extraction, as the
+# balance above. Registers not behind a gate, or a branch whose first cell has no smaller size,
+# end the step. The partitions' registers lie inside the top's spread, as flat timing shows.
+proc branch_spread {} {
+  set block [ord::get_db_block]
+  set fast {}
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock] || [get_full_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    lappend fast [list [get_property $pin arrival_min_rise] $pin]
+    lappend slow [get_property $pin arrival_max_rise]
+  }
+  set fast [lsort -real -index 0 $fast]
+  set slow [lsort -real $slow]
+  return [list [expr {[lindex $fast end 0] - [lindex $fast 0 0]}] [expr {[lindex $slow end] - [lindex $slow 0]}] \
+    [lindex $fast 0 1]]
+}
+
+# the first cell after the clock gate on the way to a register's clock pin, or "" if none
+proc branch_root {pin} {
+  set cell ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lassign [balance_driver $pin] driver only
+    set ref [get_property $driver ref_name]
+    if {[string match sg13g2_*lgcp* $ref]} {
+      return $cell
+    }
+    if {![string match sg13g2_buf_* $ref] && ![string match sg13g2_inv_* $ref]} {
+      return ""
+    }
+    set cell $driver
+    set pin [get_pins [get_full_name $driver]/A]
+  }
+  return ""
+}
+
+set branch_sizes [dict create \
+  buf {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} \
+  inv {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}]
+lassign [branch_spread] fast_spread slow_spread earliest
+puts [format "eco branches: top registers spread %.3f ns at fast, %.3f ns at slow" $fast_spread $slow_spread]
+for {set round 0} {$round < 8} {incr round} {
+  set root [branch_root $earliest]
+  if {$root eq ""} {
+    puts "eco branches: [get_full_name $earliest] is behind no clock gate's buffer; the step ends"
+    break
+  }
+  set master [get_property $root ref_name]
+  set family [expr {[string match sg13g2_inv_* $master] ? "inv" : "buf"}]
+  set smaller [lrange [dict get $branch_sizes $family] [expr {[lsearch [dict get $branch_sizes $family] $master] + 1}] end]
+  if {![llength $smaller]} {
+    puts "eco branches: [get_full_name $root] has no smaller size; the step ends"
+    break
+  }
+  replace_cell $root [lindex $smaller 0]
+  lassign [branch_spread] fast slow next
+  if {$fast > $fast_spread - 0.002 || $slow > $::env(ECO_SLOW_SPREAD)} {
+    replace_cell $root $master
+    puts [format "eco branches: %s to %s gives %.3f ns at fast and %.3f ns at slow; kept %s and the step ends" \
+      [get_full_name $root] [lindex $smaller 0] $fast $slow $master]
+    break
+  }
+  puts [format "eco branches: %s from %s to %s for %s, spread %.3f ns at fast and %.3f ns at slow" \
+    [get_full_name $root] $master [lindex $smaller 0] [get_full_name $earliest] $fast $slow]
+  set fast_spread $fast
+  set slow_spread $slow
+  set earliest $next
+}
+
 # setup first, to a margin that the flow's nominal view did not hold
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 # Hold is repaired at the ends that fail, to a margin just under zero: at a
