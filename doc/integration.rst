@@ -3,7 +3,7 @@ Integration notes
 
 HORST-FCM is delivered as one hard block, ``horst_fcm``, of 7,140 x 1,080 um in IHP SG13G2. It contains four instances of the hardened partition ``fcm_partition`` in a row along the south edge and ten SRAMs, two in each partition and two at the top. The compare records enter on the south edge, and all other signals on the north edge, east of the fuse bank corner. The block uses all seven metal layers of the kit, so the chip routes nothing over it. Coordinates are in the block's frame, with the origin at the south-west corner of the die. The ports, registers and resets are given in the interface specification, and the floorplan and its sizes in the specification.
 
-Every figure below names the run that made it. Version 1.5 delivers both tops laid out again from RTL in which the APB bridge's view of the ``clk`` reset passes one more ``pclk`` register, release 1.3's in run ``top-15`` and the 125 MHz grade's in run ``grade-8``, on the same partitions. Its pins, outline, pin order, macro places, power grid and taps are release 1.3's, and the section Tops of version 1.5 gives the figures that moved. Elsewhere the figures of the tops name the runs of release 1.3 and 1.4, and the chip must take the clock insertion and port arcs from version 1.5's own Liberty views. Release 1.3 delivered the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records). Release 1.4 adds a 125 MHz grade of the same block, which is given under 125 MHz grade, and every other section describes release 1.3.
+Every figure below names the run that made it. Version 1.5 delivers both tops laid out again from RTL in which the APB bridge's view of the ``clk`` reset passes one more ``pclk`` register, release 1.3's in run ``top-15`` and the 125 MHz grade's in run ``grade-9``, on the same partitions. Its pins, outline, pin order, macro places, power grid and taps are release 1.3's, and the section Tops of version 1.5 gives the figures that moved. Elsewhere the figures of the tops name the runs of release 1.3 and 1.4, and the chip must take the clock insertion and port arcs from version 1.5's own Liberty views. Release 1.3 delivered the top of run ``eco-1``: the layout of run ``route-5`` with a functional ECO in metal alone, made at commit 379b635, which moves four pins to another net and routes two nets again, so that an APB access in test mode right after ``rst_n`` completes (ECO of release 1.3, in the run records). Its cells, pins, clock tree and every layer above Metal3 are route-5's, and its sign-off, flat timing, drop and power figures equal route-5's to 0.001 ns and 0.001 mW, so the figures of route-5 below hold for it. Run ``route-5`` is the top's layout at commit ae2975c, on the partition of run ``route-4``, and its record is Fifth route of the top, in the run records. Run ``route-4`` is the layout of version 1.1, with both levels at commit f09e088, and its record is Fourth route of both levels. Run ``route-3`` was the layout of version 1.0. Run ``views-1`` built both levels with ``make`` from an empty build folder at commit d032800 and checked the views (Hand-off views of both levels, in the run records). Release 1.4 adds a 125 MHz grade of the same block, which is given under 125 MHz grade, and every other section describes release 1.3.
 
 Pins
 ----
@@ -307,46 +307,46 @@ On ``route-5`` the top's views check passed every item at all three corners agai
 Tops of version 1.5
 -------------------
 
-Both tops were laid out again from the patched RTL at commit 0c267b7, with the partitions of ``route-4`` and grade-7 unchanged. Release 1.3's top now takes the grade's placement hook, which keeps a reset inverter that placement left behind the ``rst_n`` port and keeps the port nets out of repair. The table gives the figures that moved, from each top's sign-off and the project's own checks on its outputs.
+Both tops were laid out again from the patched RTL, release 1.3's at commit 0c267b7 and the grade's at commit aa67a9c, with the partitions of ``route-4`` and grade-7 unchanged. Release 1.3's top now takes the grade's placement hook, which keeps a reset inverter that placement left behind the ``rst_n`` port and keeps the port nets out of repair. The grade's top repairs the hold of its scan shift paths before routing at a margin of its own, after every other end, and its routed ECO slows the earliest gated branch of the top's clock tree. The table gives the figures that moved, from each top's sign-off (so15-top-2 and so125-top-4) and the project's own checks on its outputs (checks-15 and checks-16).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.3's top, ``top-15`` (was ``eco-1``)
-     - 125 MHz grade's top, ``grade-8`` (was grade-7)
+     - 125 MHz grade's top, ``grade-9`` (was grade-7)
    * - sign-off setup / hold, func
      - +1.138 / +0.049 ns (+1.070 / +0.051)
-     - +0.534 / +0.057 ns (+0.422 / +0.064)
+     - +0.513 / +0.013 ns (+0.422 / +0.064)
    * - flat setup / hold, func; shift
      - +0.860 / +0.049 ns; +24.449 / +0.049 ns
-     - +0.407 / +0.048 ns; +22.910 / +0.057 ns
+     - +0.407 / +0.013 ns; +23.574 / +0.013 ns
    * - skew of ``clk`` registers, slow / fast
      - 0.223 / 0.186 ns (0.269 / 0.187)
-     - 0.219 / 0.190 ns (0.216 / 0.215)
+     - 0.205 / 0.176 ns (0.216 / 0.215)
    * - partitions' mean arrival against the top's, slow / fast
      - -0.013 to +0.065 ns / -0.084 to -0.006 ns (within 0.023)
-     - within 0.019 / 0.011 ns (0.017 / 0.058)
+     - within 0.022 / 0.022 ns (0.017 / 0.058)
    * - port paths at their budgets, inputs / outputs, setup and hold
      - +1.346 / +0.085 ns, +1.966 / +0.161 ns
-     - +0.616 / +0.102 ns, +1.436 / +0.172 ns
+     - +0.748 / +0.043 ns, +1.566 / +0.171 ns
    * - drop at 1.25 times through both levels, VDD / VSS
      - 0.710% / 0.685%
      - 0.742% / 0.725%
    * - workload power
      - 97.107 mW (97.162)
-     - 103.113 mW (102.739)
+     - 103.091 mW (102.739)
    * - placed cells at the top
      - 13,129 (12,775)
-     - 13,436 (13,215), 22 over the grade's own target
+     - 13,326 (13,215), under the grade's own 13,414
    * - sequencer cells' median x
      - 2,834 um (2,862)
      - 3,521 um (3,562)
    * - views check, largest gap
      - setup -0.029 ns at ``compare_record[35]``, clock-to-output +0.036 ns at ``scan_out[3]``, at most 47% of the allowance
-     - setup -0.011 ns at ``pwdata[31]``, clock-to-output +0.015 ns at ``pslverr``, at most 35% of the allowance
+     - setup -0.011 ns at ``pwrite``, clock-to-output +0.015 ns at ``pslverr``, at most 35% of the allowance
 
-The partitions' registers of ``top-15`` arrive up to 0.084 ns before the top's on the mean at the fast corner, against 0.023 ns on ``eco-1``, because the top's tree came out differently on the new netlist. Release 1.3 sets no target on this figure, and the skew of 0.223 ns stays well within 0.7 ns.
+The grade's worst hold, +0.013 ns at the fast corner, is a scan shift path between two of the top's level registers behind different clock gates, and its worst input hold, +0.043 ns, the path from ``scan_in[8]`` into the first flop of the ``pclk`` chain. Both meet sign-off's limits, and they matter only while ``scan_en`` selects the scan data. The partitions' registers of ``top-15`` arrive up to 0.084 ns before the top's on the mean at the fast corner, against 0.023 ns on ``eco-1``, because the top's tree came out differently on the new netlist. Release 1.3 sets no target on this figure, and the skew of 0.223 ns stays well within 0.7 ns.
 
 125 MHz grade
 -------------
@@ -407,7 +407,7 @@ The grade's sign-off status is given in the README, under Status.
 Sign-off status
 ---------------
 
-In version 1.5 both partitions say SIGNOFF PASS again (so15-part, so125-part-2). Release 1.3's top of ``top-15`` says SIGNOFF OPEN on the mutant score alone, with setup +1.138 ns, hold +0.049 ns and 97.107 mW (so15-top). The grade's top of ``grade-8`` passed 28 checks and missed its own goal of placed cells by 22, with the mutant score open (so125-top-2). The rest of this section describes the runs of release 1.3.
+In version 1.5 both partitions say SIGNOFF PASS again (so15-part, so125-part-2). Release 1.3's top of ``top-15`` says SIGNOFF OPEN on the mutant score alone, with setup +1.138 ns, hold +0.049 ns and 97.107 mW (so15-top, and so15-top-2 again). The grade's top of ``grade-9`` says SIGNOFF OPEN on the mutant score alone too, with its goals met: setup +0.513 ns, hold +0.013 ns, 103.091 mW and 13,326 placed cells (so125-top-4). The rest of this section describes the runs of release 1.3.
 
 Both levels are routed to GDS with their scan chains and clock trees, with no router violation. The partition's whole sign-off run on ``route-4`` says SIGNOFF PASS, with setup +0.684 ns at the slow corner, hold +0.064 ns at the fast one and a power of 21.595 mW. The top's whole sign-off run on ``route-5`` passed 29 checks, LVS and DRC among them, with setup +1.070 ns, hold +0.051 ns and a power of 97.162 mW. It says SIGNOFF OPEN, so the top is not signed off. The sign-off of release 1.3's top, ``eco-1``, under its own configuration (``signoff/horst_fcm_eco.toml``), passed 30 checks with the same figures, its frozen table and its goals among them, and is SIGNOFF OPEN on the same row. Every check passes but ``mutants``, which is open at 25 of 30 caught (83.3%, where 85% is required). Its row in sign-off's pending list starts with ``tool:``, since three of the five survivors are of the kinds that the sign-off command sets aside, but its analysis of each ended at its CPU limit on the top without an answer.
 

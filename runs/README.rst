@@ -1161,3 +1161,124 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 19 min 19 s
      - version_1_5.rst
+   * - shift-1
+     - ce9b08b's working tree, SHIFT_HOLD_MARGIN 0.03
+     - horst_fcm_125
+     - routed and hold ECO in a scratch build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,688 cells in the flow: the repair pads shift ends that meet narrowly at a margin of zero or more
+     - version_1_5.rst
+   * - shift-2
+     - ce9b08b's working tree, SHIFT_HOLD_MARGIN -0.001
+     - horst_fcm_125
+     - routed and hold ECO in a scratch build
+     - +0.535 (flow)
+     - 0.000
+     - +0.024 (flow)
+     - none
+     - 0
+     - 13,339 cells in the flow; the same DEF as grade-9-0
+     - version_1_5.rst
+   * - grade-9-0
+     - ce9b08b
+     - horst_fcm_125
+     - routed and hold ECO, the shift ends repaired at their own margin
+     - +0.535 (flow)
+     - 0.000
+     - +0.024 (flow)
+     - none
+     - 0
+     - 13,339 cells in the flow; flat skew 0.224 / 0.201 ns, fast over the grade's 0.20
+     - version_1_5.rst
+   * - top-16
+     - ce9b08b
+     - horst_fcm
+     - routed and hold ECO, the shift ends repaired at their own margin
+     - +1.154 (flow)
+     - 0.000
+     - +0.027 (flow)
+     - none
+     - 0
+     - 13,050 cells in the flow; a 2.1 mm net without a buffer
+     - version_1_5.rst
+   * - so125-top-3
+     - ce9b08b
+     - horst_fcm_125
+     - whole sign-off with --record, on grade-9-0
+     - +0.513
+     - 0
+     - +0.014
+     - -
+     - 0
+     - SIGNOFF OPEN, 29 passed, mutants open; 13,333 placed cells, 103.091 mW
+     - version_1_5.rst
+   * - so16-top
+     - ce9b08b
+     - horst_fcm
+     - whole sign-off with --record, on top-16
+     - +1.064
+     - 0
+     - +0.052
+     - -
+     - 0
+     - SIGNOFF FAIL: electrical, slew 2.616 ns at remap5638/B1 (at most 2.507); 97.149 mW
+     - version_1_5.rst
+   * - top-15 again
+     - 5ff4487
+     - horst_fcm
+     - routed and hold ECO, release 1.3's top with its settings of top-15 at 4 threads
+     - +1.150 (flow)
+     - 0.000
+     - +0.025 (flow)
+     - none
+     - 0
+     - 13,135 cells in the flow; the same DEF as a scratch build of commit 5b47e5a
+     - version_1_5.rst
+   * - so15-top-2
+     - 5ff4487
+     - horst_fcm
+     - whole sign-off with --record, on top-15 again
+     - +1.138
+     - 0
+     - +0.049
+     - -
+     - 0
+     - SIGNOFF OPEN, 29 passed, mutants open; 13,129 cells, 97.107 mW, every figure as so15-top
+     - version_1_5.rst
+   * - grade-9
+     - aa67a9c
+     - horst_fcm_125
+     - hold ECO again on grade-9-0's routed layout, with the earliest gated branch slowed
+     - +0.535 (flow)
+     - 0.000
+     - +0.025 (flow)
+     - none
+     - 0
+     - 13,332 cells in the flow; the ECO's top spread 0.166 / 0.216 ns fast / slow
+     - version_1_5.rst
+   * - so125-top-4
+     - aa67a9c
+     - horst_fcm_125
+     - whole sign-off with --record, on grade-9
+     - +0.513
+     - 0
+     - +0.013
+     - -
+     - 0
+     - SIGNOFF OPEN, 29 passed, goals among them, mutants open; 13,326 placed cells, 103.091 mW
+     - version_1_5.rst
+   * - checks-16
+     - aa67a9c
+     - horst_fcm, horst_fcm_125
+     - the own checks that read a top's layout or sign-off outputs, on grade-9 and top-15 again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all passed; grade-9 flat skew 0.205 / 0.176 ns, partitions within 0.022 ns; top-15 as checks-15
+     - version_1_5.rst

@@ -184,4 +184,4 @@ The own checks ran on the sign-off outputs with ``--grade 125``: flat timing (``
 
 Unchecked here: the ``--release`` runs of both grade levels and the clean ``make signoff`` are recorded in the release record of 1.4.
 
-Version 1.5 lays the grade's top out again from RTL with the APB bridge's alive view registered (run grade-8, ``runs/version_1_5.rst``). Grade-8 meets both of the grade's clock targets that grade-7 missed, 0.190 ns of fast skew and every partition within 0.019 ns of the top's mean arrival, and misses the grade's own goal of placed cells at the top by 22.
+Version 1.5 lays the grade's top out again from RTL with the APB bridge's alive view registered (runs grade-8 and grade-9, ``runs/version_1_5.rst``). Grade-8 meets both of the grade's clock targets that grade-7 missed, 0.190 ns of fast skew and every partition within 0.019 ns of the top's mean arrival, and misses the grade's own goal of placed cells at the top by 22. Grade-9 repairs the scan shift ends at a margin of their own and slows the earliest gated clock branch in its ECO: 13,326 placed cells, 0.176 ns of fast skew and every partition within 0.022 ns.

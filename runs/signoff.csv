@@ -60,19 +60,19 @@ horst_fcm_125,bench_power_start_ns,12764
 horst_fcm_125,bench_record_rate_pct,100
 horst_fcm_125,bench_unload_beats,4608
 horst_fcm_125,bench_unload_cycles,4608
-horst_fcm_125,cell_area_um2,290246
+horst_fcm_125,cell_area_um2,289629
 horst_fcm_125,core_area_um2,7.63794e+06
 horst_fcm_125,die_area_um2,7.7112e+06
 horst_fcm_125,excepted_endpoints,3448
 horst_fcm_125,exceptions,16
-horst_fcm_125,hold_slack_ns,0.05745
+horst_fcm_125,hold_slack_ns,0.01328
 horst_fcm_125,max_delays_ns,78
 horst_fcm_125,period_ns,8
-horst_fcm_125,power_mw,103.113
-horst_fcm_125,setup_slack_ns,0.533534
+horst_fcm_125,power_mw,103.091
+horst_fcm_125,setup_slack_ns,0.513096
 horst_fcm_125,synth_cells,7556
 horst_fcm_125,timed_endpoints,16812
-horst_fcm_125,wire_length_um,2.25077e+06
+horst_fcm_125,wire_length_um,2.24031e+06
 horst_fcm_eco,bench_freeze_latency_cycles,7
 horst_fcm_eco,bench_power_end_ns,30376
 horst_fcm_eco,bench_power_start_ns,12948

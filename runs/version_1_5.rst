@@ -34,14 +34,14 @@ Layouts
 
 Release 1.3's top is laid out from the patched RTL through ``flow/horst_fcm_patched``, which takes release 1.3's locked settings. Placement of this netlist left one of the reset's own inverters, under a rebuffer name, behind the ``rst_n`` port, and the release's reset tree stopped on it (``_05278_ sees the reset inverted``), as the grade's first top had. The grade's placement hook, which renames such an inverter before the reset tree runs and keeps the port nets out of repair, now serves both tops (``flow/common/top_pre_resize.tcl``). The metal-only ECO of run eco-1 (``eco/apb_test_mode.tcl``) and the layout before it are no longer built. They stay in the tree and run with ``make signoff`` at commit f4bacfd.
 
-The grade's top is laid out by its own settings, as in grade-7, with only the repair constraints' comments changed.
+The grade's top was first laid out by its own settings, as in grade-7, with only the repair constraints' comments changed (grade-8). It missed the grade's goal of placed cells, and its final layout is grade-9 (commit aa67a9c): the same netlist and placement, with the scan shift ends repaired at a margin of their own before routing and the earliest gated clock branch slowed in the routed ECO (The grade's cells, below).
 
-Both tops came out of the flow routed with no router violation. The release top's flow reported setup +1.150 ns and hold +0.025 ns after its hold ECO, and the grade's +0.457 ns and +0.030 ns.
+Both tops came out of the flow routed with no router violation. The release top's flow reported setup +1.150 ns and hold +0.025 ns after its hold ECO, grade-8 +0.457 ns and +0.030 ns, and grade-9 +0.535 ns and +0.025 ns in the flow's final report as sign-off times it.
 
 Sign-off
 --------
 
-Every run was made in the working build, on the layouts of commit 0c267b7 and the partitions as they were. ``make`` from a clean clone of commit e63b1ce with an empty HOME (run ``clean-10``, 11 minutes on 4 threads) rebuilt every DEF and Liberty view of both levels of both grades byte for byte, and every GDS and SPEF apart from their dates.
+Every run was made in the working build, on the layouts of commit 0c267b7 (grade-9-0 and top-16 of ce9b08b, grade-9 of aa67a9c, top-15 rebuilt at 5ff4487) and the partitions as they were. ``make`` from a clean clone of commit e63b1ce with an empty HOME (run ``clean-10``, 11 minutes on 4 threads) rebuilt every DEF and Liberty view of both levels of both grades byte for byte, and every GDS and SPEF apart from their dates.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,18 @@ Every run was made in the working build, on the layouts of commit 0c267b7 and th
    * - so125-top-2
      - ``horst_fcm_125``, d311afb, ``--record``
      - SIGNOFF FAIL, 28 passed, ``goals`` failed on placed cells (13,436, at most 13,414), ``mutants`` open (25 of 30): setup +0.534 ns, hold +0.057 ns, 103.113 mW
+   * - so125-top-3
+     - ``horst_fcm_125``, ce9b08b, ``--record``, on grade-9-0
+     - SIGNOFF OPEN, 29 passed, ``goals`` among them (13,333 placed cells), ``mutants`` open (25 of 30): setup +0.513 ns, hold +0.014 ns, 103.091 mW
+   * - so16-top
+     - ``horst_fcm_eco``, ce9b08b, ``--record``, on top-16
+     - SIGNOFF FAIL, 28 passed, ``electrical`` failed on one pin's slew, ``mutants`` open: setup +1.064 ns, hold +0.052 ns, 97.149 mW. Its figures in ``runs/signoff.csv`` were written over by so15-top-2
+   * - so15-top-2
+     - ``horst_fcm_eco``, 5ff4487, ``--record``, on top-15 rebuilt
+     - SIGNOFF OPEN, 29 passed, ``mutants`` open (25 of 30): setup +1.138 ns, hold +0.049 ns, 97.107 mW, 13,129 cells, every figure as so15-top
+   * - so125-top-4
+     - ``horst_fcm_125``, aa67a9c, ``--record``, on grade-9
+     - SIGNOFF OPEN, 29 passed, ``goals`` among them (13,326 placed cells, at most 13,414), ``mutants`` open (25 of 30): setup +0.513 ns, hold +0.013 ns, 103.091 mW
 
 .. code-block:: text
 
@@ -84,7 +96,18 @@ Every run was made in the working build, on the layouts of commit 0c267b7 and th
                          fail placed_cells: 13436 (at most 13414)
                  SIGNOFF FAIL horst_fcm_125 (not signed off): 28 passed; failed: goals; open: mutants; not applicable: frozen, rebuilt, faults, record
 
-The goal's row went into ``signoff/pending`` after so125-top-2, and ``--only placement,goals`` then printed the item as open. The whole grade top was not run again.
+The goal's row went into ``signoff/pending`` after so125-top-2, and ``--only placement,goals`` then printed the item as open. It was taken out again before so125-top-3, whose ``goals`` check passed on it, as so125-top-4's did:
+
+.. code-block:: text
+
+   so16-top:     FAIL  electrical   17 of 19 items passed, 940 s
+                         fail slew/func/slow_1p08V_125C: 1 pins over; worst remap5638/B1 2.616 ns (at most 2.507)
+                         fail slew/shift/slow_1p08V_125C: 1 pins over; worst remap5638/B1 2.616 ns (at most 2.507)
+   so15-top-2:   SIGNOFF OPEN horst_fcm_eco (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   so125-top-4:  PASS  goals        9 of 9 items passed, 0 s
+                 SIGNOFF OPEN horst_fcm_125 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The worst hold of grade-9 in sign-off, +0.013 ns at the fast corner, is a scan shift path between two ``u_regs`` level registers behind different clock gates, where grade-8's worst was +0.057 ns. The shift ends now carry only the hold cells that the estimates and the routed extraction ask for.
 
 The crossing entry under scheme ``other`` passed on both tops with the note ``listed with a reason, and not verified: other/u_clk_reset.stage2``.
 
@@ -101,28 +124,49 @@ Grade-7, rebuilt from its commit (9dbc868) with the same settings, placed 13,221
    clock tree                 610      648   (+38)
    sg13g2_inv_*             1,828    1,730   (-98)
 
-The new register changes placement, and the stitching by location then joins other neighbours in the top's scan segments, so the shift paths need more hold buffers. The flow repairs hold in shift too, because sign-off times it. No attempt was made to bring the count back under the goal, whose row is open.
+On grade-8's routed database, timed at the fast corner on the ECO's extraction with the shift constraints, 204 SCD pins had hold cells in front of them (256 cells in all). The launching flop's clock arrived 0.07 to 0.19 ns before the capturing flop's (median 0.13 ns), and in every case the two sat behind different clock gates: a ``u_regs`` level register beside another level's, a FIFO word beside the next word's same bit. Taking the hold cells' own delay off each path's slack left 202 of the 204 met; the other two are the ports ``scan_in[0]`` and ``scan_in[8]``. This is an estimate, since the wires would change without the cells. 179 of the 256 cells came from the repair after the tree and 77 from the repair after global routing, none from the routed ECO. Both repairs work to ``HOLD_SLACK_MARGIN`` (0.1 ns), which allows for the wire estimates of the functional paths, and pad every shift path that comes within it. Which neighbours the stitching by location joins follows the placement, so the count moved with the new register.
+
+The mend repairs the scan shift ends at a margin of their own (``flow/common/shift_hold.tcl``). Each hold repair before routing runs in two passes: every other end at ``HOLD_SLACK_MARGIN`` with the SCD ends left out, by a false path on their hold side, then the SCD ends at ``SHIFT_HOLD_MARGIN`` once the false path is taken back. The grade's settings run this after the tree, around the grade's own tree hook (``flow/common/top_cts_shift_hold.tcl``), and after global routing, through hooks before and after the stage's repair (``flow/common/top_pre_global_route.tcl`` and ``top_post_global_route.tcl``, which then places release 1.3's partition diodes). The routed ECO repairs every end that still misses on the extraction, as before. The constraints that each stage writes equal those of grade-8. The locked settings and hooks of ``flow/horst_fcm`` are unchanged: a first trial that edited them failed sign-off's ``lock`` check and was stopped.
+
+Each attempt laid out the grade's top from the same netlist, in a scratch build at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``SHIFT_HOLD_MARGIN``
+     - Result
+   * - shift-1
+     - 0.03 ns, the tree balance's forecast error on route-5
+     - 13,688 cells in the flow, 246 more than grade-8. At a margin of zero or more the router's repair also pads ends that meet hold narrowly: after global routing it found no SCD end below 0.03 ns and still placed 366 hold cells (``237 endpoints meet hold too narrowly for coupling and variation``).
+   * - shift-2
+     - -0.001 ns, as the routed ECO
+     - 13,339 cells in the flow (hold cells 791 to 695); the flow's final report as sign-off times it +0.535 / +0.024 ns. The main build then gave the same DEF byte for byte (grade-9-0, commit ce9b08b).
+
+The same hooks were tried on release 1.3's top through its own settings (top-16, commit ce9b08b): 13,050 cells against 13,135, but its repair after the tree now left a sequencer gate 2.1 mm from the flop that drives it without a buffer, and sign-off failed ``electrical`` on that pin's slew (so16-top below). Top-15 had a buffer beside the flop there. Release 1.3's top meets its own figures on top-15, so it keeps that layout and its settings (commit 5ff4487), and its flow still pads the shift ends at ``HOLD_SLACK_MARGIN``.
+
+Grade-9-0 placed 13,333 cells in sign-off and was SIGNOFF OPEN on the ``tool:`` mutant row alone (so125-top-3), but flat timing on its outputs read the skew of the ``clk`` registers at the fast corner at 0.201 ns, against the grade's own 0.20 ns. Both ends were the top's own registers, ``u_unload.g_history_word[0]`` early at 0.934 ns behind its clock gate, about 0.02 ns ahead of every other branch, and ``u_regs.g_level[0]`` late at 1.134 ns. The grade's ECO now sizes down, within its function, the first cell after the gate of the branch that arrives earliest, one size at a time, while the top's spread at the fast corner shrinks by more than 0.002 ns and the spread at the slow corner stays within ``ECO_SLOW_SPREAD`` (0.28 ns), each choice timed on the routed extraction. On grade-9 (commit aa67a9c) it sized the branches of history word 0 and of level 3's occurrence register from ``inv_2`` to ``inv_1`` and stopped at the third: the top's spread went from 0.190 to 0.166 ns at the fast corner and from 0.235 to 0.216 ns at the slow one, on the ECO's extraction. The hold ECO then placed 20 cells at 4 ends, and grade-9 has 13,332 cells in the flow.
 
 Own checks
 ----------
 
-The own checks of ``make signoff`` ran step by step in the working build (run ``checks-15``): the checks on the partitions, the drop-in check, the scan and reset simulations and the check faults at commit e63b1ce, the checks on the tops' sign-off outputs and the mutant shadow at d311afb.
+The own checks of ``make signoff`` ran step by step in the working build (run ``checks-15``): the checks on the partitions, the drop-in check, the scan and reset simulations and the check faults at commit e63b1ce, the checks on the tops' sign-off outputs and the mutant shadow at d311afb. Run ``checks-16`` ran the checks that read a top's layout or its sign-off outputs again at commit aa67a9c: on grade-9 and so125-top-4's outputs, and on top-15 rebuilt and so15-top-2's outputs, where every figure came out as in checks-15. The RTL, the benches and the partitions are unchanged, so the mutant shadow, the ECO's runs, the split-capture runs, the reset simulation of the RTL and the synthesized netlists and the check faults were not run again.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Release 1.3's top (top-15)
-     - The grade's top (grade-8)
+     - The grade's top (grade-9)
    * - flat timing, func setup / hold, shift setup / hold
      - +0.860 / +0.049 ns, +24.449 / +0.049 ns
-     - +0.407 / +0.048 ns, +22.910 / +0.057 ns
+     - +0.407 / +0.013 ns, +23.574 / +0.013 ns
    * - skew slow / fast, partitions' mean against the top's
      - 0.223 / 0.186 ns; -0.013 to +0.065 ns slow, -0.084 to -0.006 ns fast
-     - 0.219 / 0.190 ns (targets 0.30 / 0.20); within 0.019 ns slow, 0.011 ns fast (target 0.05)
+     - 0.205 / 0.176 ns (targets 0.30 / 0.20); within 0.022 ns slow, 0.022 ns fast (target 0.05)
    * - port paths, inputs / outputs, setup and hold
      - +1.346 / +0.085 ns, +1.966 / +0.161 ns
-     - +0.616 / +0.102 ns, +1.436 / +0.172 ns
+     - +0.748 / +0.043 ns, +1.566 / +0.171 ns
    * - drop through both levels at 1.25 times, VDD / VSS
      - 0.710% / 0.685%
      - 0.742% / 0.725%
@@ -137,17 +181,17 @@ The own checks of ``make signoff`` ran step by step in the working build (run ``
      - the same
    * - reset simulation, RTL, synthesized and layout netlists, three seeds
      - pass
-     - pass
+     - pass (the layout netlist of grade-9 in checks-16)
    * - mutant shadow
      - 11 of 11 on the frozen RTL and bench, 11 of 11 on the patched RTL and bench
-     - 11 of 11
+     - 11 of 11 (checks-15)
    * - drop-in against release 1.3's top and partition
      - -
      - pass
 
 The first mutant shadow run on the patched bench of e63b1ce gave 10 of 11 on the patched RTL and on the grade: the bench fault ``armed_reset`` (``STATUS.armed`` without its reset) no longer failed ``reset_clk``, because the longer window refused every first ``STATUS`` read after ``rst_n``. The bench now reads ``STATUS`` again after the window (commit d311afb), and all three runs give 11 of 11. The ECO's test-mode runs (``make eco-bench-sim``) and the split-capture runs pass as required on d311afb. The check faults passed 88 of 88.
 
-The grade's two clock targets, missed by grade-7, are met on grade-8, and their pending rows are gone. The release top's partitions arrive up to 0.084 ns early on the mean at the fast corner, where eco-1 had 0.023 ns. Release 1.3 sets no target on that figure.
+The grade's two clock targets, missed by grade-7, are met on grade-8 and on grade-9, and their pending rows are gone. On grade-9-0 flat timing failed the fast skew target by 0.001 ns (0.201 ns), which grade-9's ECO step mends (The grade's cells). The input hold of +0.043 ns is the path from ``scan_in[8]`` into the first flop of the ``pclk`` chain, an SCD end (grade-8: +0.102 ns at ``compare_record``). The release top's partitions arrive up to 0.084 ns early on the mean at the fast corner, where eco-1 had 0.023 ns. Release 1.3 sets no target on that figure.
 
 Slack before sign-off and the crossing entry
 --------------------------------------------
@@ -174,4 +218,4 @@ A reading of the change found two pieces of work that the new layout made redund
 Not run
 -------
 
-``make signoff`` from a clean clone and the release runs (``--release``) were not made for version 1.5, so it is not a release. The tops' whole sign-off ran once each on the final bench for the grade and once on the bench of e63b1ce for release 1.3's top, whose bench checks were then run again on the final bench (so15-top-bench).
+``make signoff`` from a clean clone and the release runs (``--release``) were not made for version 1.5, so it is not a release. The last whole sign-off of each top ran on the final bench: so15-top-2 on top-15 and so125-top-4 on grade-9. The two-pass shift hold repair was not tried on the partitions, whose layouts are unchanged and meet their figures.
