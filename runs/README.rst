@@ -1282,3 +1282,25 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - all passed; grade-9 flat skew 0.205 / 0.176 ns, partitions within 0.022 ns; top-15 as checks-15
      - version_1_5.rst
+   * - clean-11
+     - aa67a9c
+     - both, both grades
+     - make from a clean clone with an empty HOME, 4 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 minutes; every DEF and view as the working build, byte for byte, GDS and SPEF apart from dates
+     - version_1_5.rst
+   * - ci-18
+     - 7e7d6d6
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, with grade-9's settings and records
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 16 min 55 s
+     - version_1_5.rst

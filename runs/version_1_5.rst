@@ -41,7 +41,7 @@ Both tops came out of the flow routed with no router violation. The release top'
 Sign-off
 --------
 
-Every run was made in the working build, on the layouts of commit 0c267b7 (grade-9-0 and top-16 of ce9b08b, grade-9 of aa67a9c, top-15 rebuilt at 5ff4487) and the partitions as they were. ``make`` from a clean clone of commit e63b1ce with an empty HOME (run ``clean-10``, 11 minutes on 4 threads) rebuilt every DEF and Liberty view of both levels of both grades byte for byte, and every GDS and SPEF apart from their dates.
+Every run was made in the working build, on the layouts of commit 0c267b7 (grade-9-0 and top-16 of ce9b08b, grade-9 of aa67a9c, top-15 rebuilt at 5ff4487) and the partitions as they were. ``make`` from a clean clone of commit e63b1ce with an empty HOME (run ``clean-10``, 11 minutes on 4 threads) rebuilt every DEF and Liberty view of both levels of both grades byte for byte, and every GDS and SPEF apart from their dates. ``make`` from a clean clone of commit aa67a9c with an empty HOME (run ``clean-11``, 10 minutes on 4 threads) did the same, and its DEF, LEF, Liberty, netlist and constraint views of all four levels equal, byte for byte, those of the working build in which grade-9 and top-15 were made; its GDS and SPEF differ only in their dates.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ Under scheme ``other`` the check passed 8 of 8, with the entry printed as not ve
 Landing check
 -------------
 
-``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration. After the review's changes to the make files it passed again in 19 min 19 s at commit a109192 (run ``ci-17``).
+``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration. After the review's changes to the make files it passed again in 19 min 19 s at commit a109192 (run ``ci-17``). With grade-9's settings and records it passed in 16 min 55 s at commit 7e7d6d6 (run ``ci-18``).
 
 Review of the change
 --------------------
