@@ -145,9 +145,6 @@ proc branch_root {pin} {
   return ""
 }
 
-set branch_sizes [dict create \
-  buf {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} \
-  inv {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}]
 lassign [branch_spread] fast_spread slow_spread earliest
 puts [format "eco branches: top registers spread %.3f ns at fast, %.3f ns at slow" $fast_spread $slow_spread]
 for {set round 0} {$round < 8} {incr round} {
@@ -157,22 +154,24 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
   set master [get_property $root ref_name]
-  set family [expr {[string match sg13g2_inv_* $master] ? "inv" : "buf"}]
-  set smaller [lrange [dict get $branch_sizes $family] [expr {[lsearch [dict get $branch_sizes $family] $master] + 1}] end]
-  if {![llength $smaller]} {
+  # the balance's sizes above, smallest first
+  set family [dict get $sizes [expr {[string match sg13g2_inv_* $master] ? "inv" : "buf"}]]
+  set index [lsearch $family $master]
+  if {$index <= 0} {
     puts "eco branches: [get_full_name $root] has no smaller size; the step ends"
     break
   }
-  replace_cell $root [lindex $smaller 0]
+  set smaller [lindex $family [expr {$index - 1}]]
+  replace_cell $root $smaller
   lassign [branch_spread] fast slow next
   if {$fast > $fast_spread - 0.002 || $slow > $::env(ECO_SLOW_SPREAD)} {
     replace_cell $root $master
     puts [format "eco branches: %s to %s gives %.3f ns at fast and %.3f ns at slow; kept %s and the step ends" \
-      [get_full_name $root] [lindex $smaller 0] $fast $slow $master]
+      [get_full_name $root] $smaller $fast $slow $master]
     break
   }
   puts [format "eco branches: %s from %s to %s for %s, spread %.3f ns at fast and %.3f ns at slow" \
-    [get_full_name $root] $master [lindex $smaller 0] [get_full_name $earliest] $fast $slow]
+    [get_full_name $root] $master $smaller [get_full_name $earliest] $fast $slow]
   set fast_spread $fast
   set slow_spread $slow
   set earliest $next
