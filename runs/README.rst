@@ -1304,3 +1304,36 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - passed in 16 min 55 s
      - version_1_5.rst
+   * - scd-8
+     - d311afb (grade-8's layout)
+     - horst_fcm_125
+     - each SCD pin's hold path timed at the fast corner on the ECO's extraction, with the shift constraints
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 204 SCD pins behind hold cells (256 cells), launch clock 0.07 to 0.19 ns early; 202 met without the cells' delay
+     - version_1_5.rst
+   * - so125-top-3-0, so16-top-0
+     - ce9b08b's parent, working tree
+     - horst_fcm_125, horst_fcm
+     - whole sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lock failed: flow/horst_fcm/config.mk and cts.tcl are locked files and had been edited
+     - version_1_5.rst
+   * - grade-9 again
+     - 48bfd4e
+     - horst_fcm_125
+     - routed again from global routing after the review of the hooks and the ECO step
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF and every view but GDS and SPEF byte for byte as grade-9, GDS apart from dates
+     - version_1_5.rst

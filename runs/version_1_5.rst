@@ -124,9 +124,9 @@ Grade-7, rebuilt from its commit (9dbc868) with the same settings, placed 13,221
    clock tree                 610      648   (+38)
    sg13g2_inv_*             1,828    1,730   (-98)
 
-On grade-8's routed database, timed at the fast corner on the ECO's extraction with the shift constraints, 204 SCD pins had hold cells in front of them (256 cells in all). The launching flop's clock arrived 0.07 to 0.19 ns before the capturing flop's (median 0.13 ns), and in every case the two sat behind different clock gates: a ``u_regs`` level register beside another level's, a FIFO word beside the next word's same bit. Taking the hold cells' own delay off each path's slack left 202 of the 204 met; the other two are the ports ``scan_in[0]`` and ``scan_in[8]``. This is an estimate, since the wires would change without the cells. 179 of the 256 cells came from the repair after the tree and 77 from the repair after global routing, none from the routed ECO. Both repairs work to ``HOLD_SLACK_MARGIN`` (0.1 ns), which allows for the wire estimates of the functional paths, and pad every shift path that comes within it. Which neighbours the stitching by location joins follows the placement, so the count moved with the new register.
+On grade-8's routed database, timed at the fast corner on the ECO's extraction with the shift constraints (run ``scd-8``), 204 SCD pins had hold cells in front of them (256 cells in all). The launching flop's clock arrived 0.07 to 0.19 ns before the capturing flop's (median 0.13 ns), and in every case the two sat behind different clock gates: a ``u_regs`` level register beside another level's, a FIFO word beside the next word's same bit. Taking the hold cells' own delay off each path's slack left 202 of the 204 met; the other two are the ports ``scan_in[0]`` and ``scan_in[8]``. This is an estimate, since the wires would change without the cells. 179 of the 256 cells came from the repair after the tree and 77 from the repair after global routing, none from the routed ECO. Both repairs work to ``HOLD_SLACK_MARGIN`` (0.1 ns), which allows for the wire estimates of the functional paths, and pad every shift path that comes within it. Which neighbours the stitching by location joins follows the placement, so the count moved with the new register.
 
-The mend repairs the scan shift ends at a margin of their own (``flow/common/shift_hold.tcl``). Each hold repair before routing runs in two passes: every other end at ``HOLD_SLACK_MARGIN`` with the SCD ends left out, by a false path on their hold side, then the SCD ends at ``SHIFT_HOLD_MARGIN`` once the false path is taken back. The grade's settings run this after the tree, around the grade's own tree hook (``flow/common/top_cts_shift_hold.tcl``), and after global routing, through hooks before and after the stage's repair (``flow/common/top_pre_global_route.tcl`` and ``top_post_global_route.tcl``, which then places release 1.3's partition diodes). The routed ECO repairs every end that still misses on the extraction, as before. The constraints that each stage writes equal those of grade-8. The locked settings and hooks of ``flow/horst_fcm`` are unchanged: a first trial that edited them failed sign-off's ``lock`` check and was stopped.
+The mend repairs the scan shift ends at a margin of their own (``flow/common/shift_hold.tcl``). Each hold repair before routing runs in two passes: every other end at ``HOLD_SLACK_MARGIN`` with the SCD ends left out, by a false path on their hold side, then the SCD ends at ``SHIFT_HOLD_MARGIN`` once the false path is taken back. The grade's settings run this after the tree, around the grade's own tree hook (``flow/common/top_cts_shift_hold.tcl``), and after global routing, through hooks before and after the stage's repair (``flow/common/top_pre_global_route.tcl`` and ``top_post_global_route.tcl``, which then places release 1.3's partition diodes). The routed ECO repairs every end that still misses on the extraction, as before. The constraints that each stage writes equal those of grade-8. The locked settings and hooks of ``flow/horst_fcm`` are unchanged: a first trial that edited them laid out both tops with the same result, but the sign-off runs on it (so125-top-3-0 and so16-top-0) failed ``lock`` on ``flow/horst_fcm/config.mk`` and ``cts.tcl`` and were stopped, and the hooks moved to ``flow/common`` and the grade's own settings.
 
 Each attempt laid out the grade's top from the same netlist, in a scratch build at 4 threads:
 
@@ -138,7 +138,7 @@ Each attempt laid out the grade's top from the same netlist, in a scratch build 
      - Result
    * - shift-1
      - 0.03 ns, the tree balance's forecast error on route-5
-     - 13,688 cells in the flow, 246 more than grade-8. At a margin of zero or more the router's repair also pads ends that meet hold narrowly: after global routing it found no SCD end below 0.03 ns and still placed 366 hold cells (``237 endpoints meet hold too narrowly for coupling and variation``).
+     - 13,688 cells in the flow, 246 more than grade-8. At a margin of zero or more the router's repair also pads ends that meet hold narrowly: after global routing it found no SCD end below 0.03 ns and still placed 366 hold cells, for 237 such ends (``tools/excerpts/grade_9.txt``).
    * - shift-2
      - -0.001 ns, as the routed ECO
      - 13,339 cells in the flow (hold cells 791 to 695); the flow's final report as sign-off times it +0.535 / +0.024 ns. The main build then gave the same DEF byte for byte (grade-9-0, commit ce9b08b).
@@ -214,6 +214,8 @@ Review of the change
 --------------------
 
 A reading of the change found two pieces of work that the new layout made redundant, and both were taken out without changing any result. ``make eco-synth`` synthesized the patched RTL into ``build/eco/synth``, which is now the same netlist, byte for byte, as the one the flow of release 1.3's top makes in ``build/horst_fcm/synth``. ``eco-synth`` now makes that netlist, and the simulations and sign-off read it. The flow include's rules for the metal-only ECO and for the layout before it could no longer be reached from the build, and they are gone (they run at f4bacfd). The split-capture rules read each case from the target's name in place of setting variables while the recipe runs. The ECO's test-mode runs, the split-capture runs and the reset simulation on the synthesized netlist passed again after this, and neither top's layout was rebuilt.
+
+A second reading, of the shift hold hooks and the ECO's branch step, changed three things without changing a result (commit 48bfd4e). The branch step had its own list of buffer and inverter sizes beside the one the partition balance already keeps in the same script, and a root cell of a size missing from its list would have been sized to the largest; it now takes the balance's list and ends there. The hook after global routing estimated parasitics that the stage had just estimated, and bracketed the repair itself with incremental routing, where the stage brackets only the legalization after its repair; it now does as the stage does. Rebuilt from global routing at 4 threads (run ``grade-9 again``), grade-9's DEF and views came out byte for byte the same, and its GDS apart from dates. Left as they are: the tree hook legalizes twice, once in release 1.3's locked ``post_cts.tcl`` and once after the shift pass, since the shift pass adds cells after the locked script has ended; and the branch step finds the top's registers with its own loop, since the locked ``clock_balance.tcl`` returns only their means. The branch step mends the spread after routing, where the tree builder's coarse balance of gated branches is the cause; balancing them in the tree stage was not tried.
 
 Not run
 -------
