@@ -5,9 +5,9 @@
 # too. At HOLD_SLACK_MARGIN, which allows for the wire estimates of the
 # functional paths, the repair padded most shift paths whose two flops sit
 # behind different clock gates, whose trees reach them up to 0.19 ns apart,
-# although sign-off's extraction met them without the buffers. How many
-# such neighbours a chain has follows the placement, so the count of these
-# buffers moved with every new placement. Each repair before routing
+# although nearly all of them, by an estimate on the routed extraction, met
+# hold without the buffers. How many such neighbours a chain has follows the
+# placement, so the count of these buffers moved with the placement. Each repair before routing
 # therefore runs in two passes: every other end at HOLD_SLACK_MARGIN with the
 # SCD ends left out, then the SCD ends at SHIFT_HOLD_MARGIN. The routed
 # layout's hold ECO then repairs every end that misses on the extraction.
