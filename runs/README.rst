@@ -1337,3 +1337,14 @@ Each run that decided something has a record in this folder. Figures come from t
      - -
      - DEF and every view but GDS and SPEF byte for byte as grade-9, GDS apart from dates
      - version_1_5.rst
+   * - ci-19
+     - d8e1a02
+     - both
+     - .ci/run (make ci) from a clean clone with an empty HOME, after the second reading
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 17 min 19 s
+     - version_1_5.rst

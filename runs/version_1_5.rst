@@ -208,7 +208,7 @@ Under scheme ``other`` the check passed 8 of 8, with the entry printed as not ve
 Landing check
 -------------
 
-``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration. After the review's changes to the make files it passed again in 19 min 19 s at commit a109192 (run ``ci-17``). With grade-9's settings and records it passed in 16 min 55 s at commit 7e7d6d6 (run ``ci-18``).
+``.ci/run`` from a clean clone of commit 83fe754 with an empty HOME passed in 17 min 56 s (run ``ci-16``). It now also runs the split-capture runs, and its early sign-off of the top uses the patched RTL's configuration. After the review's changes to the make files it passed again in 19 min 19 s at commit a109192 (run ``ci-17``). With grade-9's settings and records it passed in 16 min 55 s at commit 7e7d6d6 (run ``ci-18``), and after the second reading in 17 min 19 s at d8e1a02 (run ``ci-19``).
 
 Review of the change
 --------------------
